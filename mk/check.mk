@@ -31,7 +31,7 @@ ci-function:
 
 # placed partition and its views, which the top's early run reads
 ci-place-part:
-	$(MAKE) --no-print-directory flow-part
+	$(MAKE) --no-print-directory flow-part-place PART_VIEW_SOURCE=place
 
 ci-early-part: early-part
 
@@ -41,7 +41,7 @@ ci-early-top:
 
 # the partition is the level CI places; the top is judged on its netlist
 ci-floorplan:
-	$(MAKE) --no-print-directory flow-check-part
+	$(MAKE) --no-print-directory flow-check-part PART_VIEW_SOURCE=place
 
 lock:
 	$(SIGNOFF) lock

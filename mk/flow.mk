@@ -11,12 +11,16 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
+early_settings = $(filter-out %/cts.tcl %/route.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
+route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
 
-.PHONY: flow flow-part flow-top flow-check flow-check-part flow-check-top flow-pictures FORCE
+.PHONY: flow flow-part flow-part-place flow-top flow-check flow-check-part flow-check-top flow-pictures FORCE
 flow: flow-part flow-top
-flow-part: $(BUILD)/qru_part/place.odb $(part_views)
-flow-top: $(BUILD)/qru_top/place.odb
+flow-part: $(BUILD)/qru_part/final.gds $(part_views)
+flow-part-place: $(BUILD)/qru_part/place.odb $(part_views)
+flow-top: $(BUILD)/qru_top/final.gds
 flow-pictures: $(BUILD)/qru_part/place.png $(BUILD)/qru_top/place.png
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -28,7 +32,7 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.done flow/scripts/picture.py
 	env PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_MACROS)" \
 	  timeout 600 klayout -zz -r flow/scripts/picture.py
 flow-check: flow-check-part flow-check-top
-flow-check-part: flow-part
+flow-check-part: flow-part-place
 	env CHECK_LEVEL=qru_part CHECK_BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
 flow-check-top: flow-top
 	env CHECK_LEVEL=qru_top CHECK_BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
@@ -64,18 +68,18 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.done
 
 $(eval $(call flow_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(2) $(call constraint_files,$(1)) \
   flow/scripts/floorplan.tcl flow/scripts/util.tcl flow/scripts/scan.tcl flow/scripts/macros_$(1).tcl \
-  flow/scripts/pins_$(1).tcl flow/settings/common.tcl $(filter-out %/cts.tcl,$(wildcard flow/settings/$(1)/*.tcl)),\
+  flow/scripts/pins_$(1).tcl flow/settings/common.tcl $(call early_settings,$(1)),\
   $(OPENROAD) flow/scripts/floorplan.tcl))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.done
 
 $(eval $(call flow_stage,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(2) flow/scripts/pdn.tcl flow/scripts/pdn_$(1).tcl \
-  flow/scripts/util.tcl flow/settings/common.tcl $(filter-out %/cts.tcl,$(wildcard flow/settings/$(1)/*.tcl)),\
+  flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)),\
   $(OPENROAD) flow/scripts/pdn.tcl))
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.done
 
 $(eval $(call flow_stage,$(1),place,$(BUILD)/$(1)/pdn.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/scan.tcl flow/scripts/chains_$(1).tcl \
-  flow/scripts/util.tcl flow/settings/common.tcl $(filter-out %/cts.tcl,$(wildcard flow/settings/$(1)/*.tcl)),\
+  flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)),\
   $(OPENROAD) flow/scripts/place.tcl))
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.done
 endef
@@ -83,16 +87,50 @@ endef
 $(eval $(call flow_level,qru_part,))
 $(eval $(call flow_level,qru_top,$(part_views)))
 
-$(eval $(call flow_stage,qru_part,abstract,$(BUILD)/qru_part/place.odb $(call constraint_files,qru_part) \
-  flow/scripts/abstract.tcl flow/scripts/util.tcl flow/settings/common.tcl $(filter-out %/cts.tcl,$(wildcard flow/settings/qru_part/*.tcl)),\
-  sh -c 'for corner in $(VIEW_CORNERS); do CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
+# the views come from the routed partition; CI takes them from placement
+PART_VIEW_SOURCE ?= final
+$(eval $(call flow_stage,qru_part,abstract,$(BUILD)/qru_part/$(PART_VIEW_SOURCE).odb $(call constraint_files,qru_part) \
+  flow/scripts/abstract.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,qru_part),\
+  sh -c 'for corner in $(VIEW_CORNERS); do \
+    ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
 $(part_views): $(BUILD)/qru_part/abstract.done
 
-$(eval $(call flow_stage,qru_part,cts,$(BUILD)/qru_part/place.odb $(call constraint_files,qru_part) \
-  flow/scripts/cts.tcl flow/scripts/util.tcl flow/settings/common.tcl $(wildcard flow/settings/qru_part/*.tcl),\
-  $(OPENROAD) flow/scripts/cts.tcl))
-$(BUILD)/qru_part/cts.odb: $(BUILD)/qru_part/cts.done
 
 .PHONY: clock-report-part
 clock-report-part: $(BUILD)/qru_part/cts.done
 	env CLOCK_DB=$(BUILD)/qru_part/cts.odb $(OPENROAD) scripts/clock_report.tcl
+
+# clock tree, global route, detailed route, ECO and GDS, both levels
+define route_level
+$(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(2) $(call constraint_files,$(1)) \
+  flow/scripts/cts.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call tree_settings,$(1)),\
+  $(OPENROAD) flow/scripts/cts.tcl))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.done
+
+$(eval $(call flow_stage,$(1),grt,$(BUILD)/$(1)/cts.odb $(2) $(call constraint_files,$(1)) \
+  flow/scripts/grt.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  $(OPENROAD) flow/scripts/grt.tcl))
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.done
+
+$(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint_files,$(1)) \
+  flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  $(OPENROAD) flow/scripts/route.tcl))
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
+
+$(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
+  flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  $(OPENROAD) flow/scripts/eco.tcl))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
+
+$(eval $(call flow_stage,$(1),final,$(BUILD)/$(1)/eco.odb $(3) flow/scripts/final.tcl flow/scripts/gds.py \
+  flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  sh -c '$(OPENROAD) flow/scripts/final.tcl && \
+    env GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$(BUILD)/$(1)/final.gds \
+      GDS_LEFS="$(PICTURE_LEFS) $(4)" GDS_CELLS="$(3) $(KIT_GDS)" klayout -zz -r flow/scripts/gds.py'))
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.done
+endef
+
+KIT_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(eval $(call route_level,qru_part,,,))
+$(eval $(call route_level,qru_top,$(part_views),$(BUILD)/qru_part/final.gds,$(BUILD)/qru_part/qru_part.lef))

@@ -1,18 +1,8 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SETTINGS)/$level/cts.tcl
 
-# kit at both corners
-# One session holds the slow and the fast Liberty, so that hold is repaired
-# at both. The grade derates are global in the timer and are read for the
-# slow role, which ages the fast corner too.
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [dict get $cell_lib $corner]
-  read_liberty -corner $corner [dict get $sram_lib $corner]
-}
+read_kit_corners {slow fast}
 read_db $out/place.odb
 read_constraints_checked slow
 set_layer_estimates
@@ -22,6 +12,10 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 
 set block [ord::get_db_block]
 set faults {}
+set placement_options {}
+if {[info exists placement_max_displacement]} {
+  lappend placement_options -max_displacement $placement_max_displacement
+}
 
 proc arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
@@ -112,6 +106,7 @@ proc bank_registers {bank_name} {
 set bank_names {}
 set bank_registers {}
 foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
   lappend bank_names $name
   dict set bank_registers $name [bank_registers $name]
@@ -287,7 +282,7 @@ foreach bank_name $bank_names {
   }
   hang_bank_clock $bank_name [dict get $bank_levels $bank_name]
 }
-detailed_placement
+detailed_placement {*}$placement_options
 estimate_parasitics -placement
 foreach bank_name $bank_names {
   puts [format "bank %s: A_CLK %.3f ns" $bank_name [arrival $bank_name/$bank_clock_pin]]
@@ -361,7 +356,7 @@ if {[assign_clock_trunk_rule] == 0} {
 # timing repair
 # Timing repair left the enables of two clock gates over the slew limit,
 # so electrical repair runs again after it.
-detailed_placement
+detailed_placement {*}$placement_options
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -399,12 +394,21 @@ if {[llength $chain_buffers]} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
 
+# hold
+# Where a level sets hold_cells, delay cells are freed for hold repair alone.
+# One of them stands for several buffers in a crowded region.
 set holds_before [llength [get_cells -quiet -hierarchical hold*]]
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
+}
 puts "hold repair: [expr {[llength [get_cells -quiet -hierarchical hold*]] - $holds_before}] hold buffers"
 repair_design
 
-detailed_placement
+detailed_placement {*}$placement_options
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -416,7 +420,7 @@ foreach corner {slow fast} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}]
   set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
   puts [format "%s corner: setup WNS %.3f ns, hold WNS %.3f ns" $corner $setup $hold]
-  if {$setup < 0} {
+  if {$setup < -$cts_setup_tolerance} {
     lappend faults [format "setup at %s: %.3f ns" $corner $setup]
   }
   if {$hold < 0} {

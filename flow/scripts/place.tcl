@@ -16,6 +16,9 @@ set placement_options {}
 if {[info exists place_max_phi_coef]} {
   lappend placement_options -max_phi_coef $place_max_phi_coef
 }
+if {[info exists place_padding]} {
+  lappend placement_options -pad_left $place_padding -pad_right $place_padding
+}
 if {[info exists place_timing_driven] && $place_timing_driven} {
   lappend placement_options -timing_driven
 } else {

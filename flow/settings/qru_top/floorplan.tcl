@@ -3,7 +3,10 @@ set hard_macros {qru_part}
 
 # outline from the partition's own size
 set core_margin 4.0
-set spine_height 420.0
+# The staging banks' pins face a strip of the spine that holds their
+# registers, clock buffers and hold cells. A 420 um spine left it 73 um
+# high, and legal placement after the clock tree found no site for 46 cells.
+set spine_height 500.0
 set channel_width 30.0
 
 # partitions in two rows, port windows toward the spine

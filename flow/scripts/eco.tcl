@@ -1,0 +1,161 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SETTINGS)/$level/cts.tcl
+source $::env(FLOW_SETTINGS)/$level/route.tcl
+
+read_kit_corners {slow fast}
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_constraints_checked slow
+set_propagated_clock [all_clocks]
+set_layer_estimates
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set faults {}
+set placement_options {}
+if {[info exists placement_max_displacement]} {
+  lappend placement_options -max_displacement $placement_max_displacement
+}
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/route.spef
+}
+
+proc slacks {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+  }
+}
+slacks "routed"
+report_tns
+
+# cells and connections before repair
+proc net_signature {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+detailed_placement {*}$placement_options
+
+# wires of every net whose pins changed or moved
+set touched_cells 0
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr touched_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched_nets $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $touched_cells cells changed, wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# route again
+filler_placement $fill_cells
+global_connect
+set route_options [list -droute_end_iter $drt_end_iteration -verbose 1]
+detailed_route {*}$route_options -output_drc $out/eco_drc.rpt
+for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $out/eco_antennas_$round.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_options -output_drc $out/eco_drc.rpt
+}
+global_connect
+write_stage eco
+
+# checks on the new extraction
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco.spef
+}
+slacks "after eco"
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+foreach corner {slow fast} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
+  if {$setup < 0} {
+    lappend faults [format "setup at %s: %.3f ns" $corner $setup]
+  }
+  if {$hold < 0} {
+    lappend faults [format "hold at %s: %.3f ns" $corner $hold]
+  }
+}
+set limits [captured report_check_types -max_slew -max_capacitance -max_fanout -violators]
+if {[regexp {Pin|Net} $limits]} {
+  lappend faults "slew, capacitance or fanout limits broken"
+}
+set violations [check_antennas -report_file $out/eco_antennas.rpt]
+if {$violations} {
+  lappend faults "antenna rule broken on $violations nets"
+}
+set drc_count 0
+if {[file exists $out/eco_drc.rpt]} {
+  set channel [open $out/eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+if {$drc_count} {
+  lappend faults "$drc_count routing violations, see eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  lappend faults "unrouted nets"
+}
+
+# misses are reported, and the routed database goes on to sign-off, which
+# judges it
+foreach fault $faults {
+  puts "fault: $fault"
+}

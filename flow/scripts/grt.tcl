@@ -1,0 +1,139 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SETTINGS)/$level/cts.tcl
+source $::env(FLOW_SETTINGS)/$level/route.tcl
+
+read_kit_corners {slow fast}
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints_checked slow
+set_propagated_clock [all_clocks]
+set_layer_estimates
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+
+set block [ord::get_db_block]
+set faults {}
+set placement_options {}
+if {[info exists placement_max_displacement]} {
+  lappend placement_options -max_displacement $placement_max_displacement
+}
+
+# layers
+# Trunks take Metal4 and Metal5, where their rule of double width and
+# spacing is drawn. Leaf nets and signals use Metal2 up.
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# diodes at the ports
+# The abstract that the next level reads has no antenna values, so a long
+# wire outside can break the rule on a gate inside. Each input port gets a
+# diode on its net beside the pin.
+proc port_diodes {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $master port_diode_$count]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+if {$port_diodes} {
+  puts "port diodes: [port_diodes $antenna_cell]"
+  detailed_placement {*}$placement_options
+}
+
+# first route
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "before repair, %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+}
+
+# repair on routed estimates
+repair_design
+global_route -start_incremental
+detailed_placement {*}$placement_options
+global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
+
+# hold only
+# Setup waits for extracted parasitics. Global-route estimates read the
+# partition's worst path 0.9 ns slower than the tree stage did, and setup
+# repair on them ran 20 minutes without finishing a pass.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement {*}$placement_options
+global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+
+# antennas
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# a diode is a load, and the kit allows eight
+# The buffers that split such nets are sized up afterwards, because repair
+# picked a buf_1 for 0.24 pF of the scan enable tree (1.2 ns).
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+repair_design
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [$inst getName] $diode_split_buffer
+    puts "diode split: [$inst getName] sized up"
+  }
+}
+global_route -start_incremental
+detailed_placement {*}$placement_options
+global_route -end_incremental -congestion_report_file $out/grt_congestion_diodes.rpt
+check_placement -verbose
+check_antennas -report_file $out/grt_antennas.rpt
+
+# filler before detailed routing
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+write_stage grt
+write_guides $out/grt.guide
+
+# checks
+foreach corner {slow fast} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
+  puts [format "%s corner: setup WNS %.3f ns, hold WNS %.3f ns" $corner $setup $hold]
+  if {$setup < -$grt_setup_tolerance} {
+    lappend faults [format "setup at %s: %.3f ns" $corner $setup]
+  }
+  if {$hold < 0} {
+    lappend faults [format "hold at %s: %.3f ns" $corner $hold]
+  }
+}
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+set limits [captured report_check_types -max_slew -max_capacitance -max_fanout -violators]
+if {[regexp {Pin|Net} $limits]} {
+  lappend faults "slew, capacitance or fanout limits broken"
+}
+
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "fault: $fault"
+  }
+  error "grt: [llength $faults] faults"
+}
