@@ -9,3 +9,5 @@ include mk/sim.mk
 include mk/bench.mk
 include mk/flow.mk
 include mk/check.mk
+include mk/signoff.mk
+include mk/own_sim.mk
