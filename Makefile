@@ -11,3 +11,4 @@ include mk/flow.mk
 include mk/check.mk
 include mk/signoff.mk
 include mk/own_sim.mk
+include mk/own_layout.mk
