@@ -406,7 +406,11 @@ if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
 }
 puts "hold repair: [expr {[llength [get_cells -quiet -hierarchical hold*]] - $holds_before}] hold buffers"
-repair_design
+set repair_options {}
+if {[info exists slew_margin]} {
+  lappend repair_options -slew_margin $slew_margin
+}
+repair_design {*}$repair_options
 
 detailed_placement {*}$placement_options
 optimize_mirroring

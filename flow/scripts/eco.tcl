@@ -18,6 +18,10 @@ foreach {layer adjustment} $route_adjustments {
 
 set block [ord::get_db_block]
 set faults {}
+set repair_options {}
+if {[info exists slew_margin]} {
+  lappend repair_options -slew_margin $slew_margin
+}
 set placement_options {}
 if {[info exists placement_max_displacement]} {
   lappend placement_options -max_displacement $placement_max_displacement
@@ -58,7 +62,7 @@ foreach net [$block getNets] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_options
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement {*}$placement_options

@@ -14,6 +14,10 @@ set_max_fanout $max_fanout [current_design]
 
 set block [ord::get_db_block]
 set faults {}
+set repair_options {}
+if {[info exists slew_margin]} {
+  lappend repair_options -slew_margin $slew_margin
+}
 set placement_options {}
 if {[info exists placement_max_displacement]} {
   lappend placement_options -max_displacement $placement_max_displacement
@@ -64,7 +68,7 @@ foreach corner {slow fast} {
 }
 
 # repair on routed estimates
-repair_design
+repair_design {*}$repair_options
 global_route -start_incremental
 detailed_placement {*}$placement_options
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
@@ -89,7 +93,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_design
+repair_design {*}$repair_options
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} continue
   if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {

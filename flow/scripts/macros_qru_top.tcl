@@ -41,6 +41,7 @@ puts [format "spine %.2f to %.2f um (%.1f um), channel %.1f um" $spine_y0 $spine
 
 # staging banks against the spine's north side, the trunk gap on the die centre line
 set centre [expr {($core_x0 + $core_x1) / 2}]
+set bank_boxes {}
 foreach bank $stage_banks side {west east} {
   set inst [find_macro $sram_master $bank]
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
@@ -55,5 +56,13 @@ foreach bank $stage_banks side {west east} {
   add_blockage $x [expr {$y - $pin_keepout}] [expr {$x + $width}] $y
   add_blockage [expr {$x - $bank_halo}] [expr {$y - $bank_halo}] [expr {$x + $width + $bank_halo}] [expr {$y + $height + $bank_halo}]
   puts [format "bank %s at %.2f %.2f %s" $bank $x $y $stage_orient]
+  lappend bank_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
+
+# trunk gap
+# Cells in the gap between the banks reach the rest of the spine only across
+# the banks, where no track is free, so the gap takes none.
+lassign [lindex $bank_boxes 0] west_x0 west_y0 west_x1
+lassign [lindex $bank_boxes 1] east_x0
+add_blockage $west_x1 $west_y0 $east_x0 $spine_y1
 cut_rows

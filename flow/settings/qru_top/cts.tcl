@@ -36,3 +36,8 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # At the top one bank's A_CLK either trailed its registers by 0.007 ns or
 # led them by up to 0.335 ns, so the feeder is chosen against 0.36 ns.
 set bank_clock_lead 0.36
+
+# electrical repair
+# One staging bank's read enable ended the stage at its 0.6 ns limit, so
+# the last repair keeps 10% clear of every slew limit.
+set slew_margin 10

@@ -3,10 +3,11 @@ set hard_macros {qru_part}
 
 # outline from the partition's own size
 set core_margin 4.0
-# The staging banks' pins face a strip of the spine that holds their
-# registers, clock buffers and hold cells. A 420 um spine left it 73 um
-# high, and legal placement after the clock tree found no site for 46 cells.
-set spine_height 500.0
+# The staging banks' pins face a strip of the spine that carries the
+# registers, clock buffers and hold cells of the banks and every east-west
+# bus. With a 420 um spine the strip was 73 um high and legal placement
+# failed after the clock tree; with 500 um global routing still overflowed.
+set spine_height 600.0
 set channel_width 30.0
 
 # partitions in two rows, port windows toward the spine

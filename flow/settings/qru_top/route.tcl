@@ -1,11 +1,18 @@
 # global route
-# Half of Metal2 and Metal3 is held back for pin access and the detailed
-# router's detours. The upper layers keep most of their tracks for trunks.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Every east-west bus of the top crosses the strip under the staging banks,
+# and the router counts no track over them. With the partition's settings
+# the strip overflowed by 18,360 edges before the extra iterations, with
+# these by 1,872.
+set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.05}
 set route_congestion_iterations 50
 set clock_trunk_layers Metal4-Metal5
 # global-route parasitics read setup up to 0.9 ns worse than the tree stage
 set grt_setup_tolerance 1.0
+
+# electrical repair
+# A few nets ended global routing at 1.52 ns against the 1.5 ns slew limit,
+# so repair keeps 10% clear of it.
+set slew_margin 10
 
 # antennas
 set antenna_cell sg13g2_antennanp
