@@ -56,35 +56,38 @@ Top level
 ---------
 
 The outline of ``qru_top`` follows from the partition size. Two partitions
-and the 30 um channel set the width, and two partitions and a 500 um spine
+and the 30 um channel set the width, and two partitions and a 600 um spine
 set the height, each with the 4 um core margin on both sides. The die is
 2 x 2400 + 30 + 2 x 4 = 4838.40 um wide after snapping to the site grid and
-2 x 1280 + 500 + 2 x 4 = 3069.36 um high after snapping to the row grid
-(1.58:1). The spine was first 420 um high. The strip under the staging
+2 x 1280 + 600 + 2 x 4 = 3171.42 um high after snapping to the row grid
+(1.53:1). The spine was first 420 um high. The strip under the staging
 banks was then 73 um high, and after the clock tree and hold repair the
-legaliser found no site for 46 of its cells.
+legaliser found no site for 46 of its cells. At 500 um global routing
+overflowed in the strip, which carries every east-west bus of the top.
 
 ========== =========== ============ ========== ==========
 instance   corner      orientation  x (um)     y (um)
 ========== =========== ============ ========== ==========
 u_part0    south-west  R0           4.32       7.56
 u_part1    south-east  MY           2434.08    7.56
-u_part2    north-west  MX           4.32       1780.38
-u_part3    north-east  R180         2434.08    1780.38
+u_part2    north-west  MX           4.32       1882.44
+u_part3    north-east  R180         2434.08    1882.44
 ========== =========== ============ ========== ==========
 
 All four port windows open onto the spine between the two rows, which is
-492.8 um high after row snapping. The west partitions' ports span x = 1057
+594.9 um high after row snapping. The west partitions' ports span x = 1057
 to 1605 um and the east partitions' ports x = 3234 to 3781 um. The channel
 between the west and east partitions is 29.8 um, with standard-cell rows and
 no other use than the clock trunk, the test controls and the supply pair
 described below.
 
 The staging banks ``u_stage_row`` (x = 1614.24 um) and ``u_stage_col``
-(x = 2439.36 um) sit in R0 at y = 1440.18 um against the north side of the
+(x = 2439.36 um) sit in R0 at y = 1542.24 um against the north side of the
 spine, west and east of the centre line, with a 40 um gap between them for
-the clock trunk. Their pin edges face south onto a strip of logic, 152.6 um
-high, between them and the south partitions. They lie between the port windows of the
+the clock trunk. Their pin edges face south onto a strip of logic, 254.7 um
+high, between them and the south partitions. The gap between the banks
+takes no cells, because the router counts no track over the banks and a
+cell there could reach the rest of the spine only across them. They lie between the port windows of the
 west and east partitions, so no partition port is covered. They have the
 same 15 um keep-out and 2 um halo as the partition banks, and every
 partition has a 2 um halo.

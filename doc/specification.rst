@@ -213,6 +213,23 @@ top's own logic. No function was added or removed to move these figures.
 Sharing the generator's multipliers across its stages, which the single
 rotation in flight allows, is the planned reduction.
 
+Outlines
+~~~~~~~~
+
+Both outlines are fixed with the RTL freeze. The partition's outline comes
+from its banks and its placed size at a 52% aim, and the top's from four
+partitions in two rows around a spine that holds the staging banks.
+
+========== ===================== ===================================================
+level      die (um)              contents
+========== ===================== ===================================================
+qru_part   2400.00 x 1280.00     four banks in the corners, ports on the north edge
+qru_top    4838.40 x 3171.42     four partitions, a 594.9 um spine, a 29.8 um channel
+========== ===================== ===================================================
+
+The top's aspect ratio is 1.53:1. Floorplan (sections Partition and Top level) gives the placement
+of every macro and port.
+
 Rotation loop
 ~~~~~~~~~~~~~
 

@@ -153,3 +153,84 @@ a saturated value, if the workload lacks a 7-swap tone in every partition,
 the all-zero tone, a tie with D > 0, a zero pivot or a rotation with z <= 2
 in every partition, if bad beats change a
 packet, or if the ERROR bits differ from the table above.
+
+Own checks
+----------
+
+The sign-off command judges each level alone. The checks below cover what
+it does not measure, and ``make signoff`` runs them after both levels'
+sign-off. Each has a target ending in ``-bad`` that builds a broken input at
+run time, outside the repository, and passes only when the check fails on
+it for the expected reason. A check that cannot run (a missing tool, file or
+report section, a line it cannot read, a crash or a time-out) fails.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` simulates the final netlists of both levels in Icarus
+Verilog with the PDK's cell and SRAM models, the top with the four partition
+netlists in place. With ``test_mode`` and ``scan_en`` at 1 and after a reset
+pulse, each chain receives a single 1 and then a 64-bit pattern. The chain
+length is the number of cycles the 1 takes to reach ``scan_out``. Every later
+output bit must equal the input delayed by that length, and the length must
+equal both the length traced through the netlist text and the length in the
+flow's placement report. The core chains are shifted with ``clk`` alone and
+the ring chain with ``ring_clk`` alone, so a flop on the wrong clock breaks
+its chain. Flop outputs carry a 100 ps delay, because the cell models can
+lose bits behind a clock tree in Icarus. ``make scan-shift-bad`` opens
+partition chain 1 half way along.
+
+The check covers connectivity and the shift function without delays. Hold
+in shift mode is judged by sign-off's timing in the shift mode.
+
+Unknown values after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck`` runs the RTL of ``qru_top`` in Icarus Verilog with every
+input known. It asserts both resets, reads the registers through the ring
+and plays the loads, start and joining beats of tone 0 from the case
+``small``. After reset release ``join_ready``, ``coef_valid`` and
+``ring_out`` must never be X or Z, nor may the coefficient fields while
+``coef_valid`` is high, and the first packet must equal the model's.
+``make xcheck-bad`` removes the reset of STATUS.ABORTED in a copy.
+
+Icarus 13 does not read the RTL as written, so the check rewrites 11 lines
+of ``qru_seq.sv`` and one of ``qru_part.sv`` in a copy, each rewrite matched
+by an exact count, and leaves out the two concurrent assertions. Only one
+tone of partition 0 runs, for about 500 cycles, and both resets are applied
+together.
+
+Layout checks
+~~~~~~~~~~~~~
+
+``make own-layout`` runs four checks on the final databases and on the
+netlists and parasitics that sign-off writes.
+
+* Flat timing links ``qru_top`` with the four ``qru_part`` instances as
+  their final netlists, reads each level's extracted SPEF (the partition's
+  once for each instance) and times the func and shift modes at the slow
+  and fast corners, one OpenSTA session each, with the top SDC and
+  propagated clocks. A negative setup or hold slack, or a driver without
+  parasitics, fails it.
+* For each partition instance, from the slow func session, the flops'
+  insertion delay from ``clk`` must be at most 5.1 ns and their spread at
+  most 0.7 ns. In the routed databases at least 95% of the trunk wire from
+  ``clk`` to each instance's leaf buffers must be on Metal4 or Metal5 at the
+  width of ``clock_trunk``, and every trunk net at either level must carry
+  that rule.
+* The partition's utilization (standard cells without filler over the core
+  less the banks) is printed against the 52% aim and held to the top of
+  its placement band (60%). Every channel between a partition and another
+  macro at the top must be at most 30 um wide.
+* The worst static drops of both levels' sign-off ``ir`` checks are added
+  and held to 3%.
+
+In the flat session ``at_mean_arrival`` counts the partitions' registers as
+well, so a port budget's reference can differ from the one in the top's own
+sign-off run. Insertion and skew are measured on flops only, not on the
+banks' ``A_CLK`` pins. Gaps of 60 um or more count as placement regions and
+are listed, not judged.
+
+The trunk check's bad input takes the rule off one trunk net, which fails
+the rule for every trunk net. The 95% bar on its own has not been seen to
+fail, because one net moved the share only from 96.2% to 95.8%.

@@ -104,6 +104,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 detailed_placement {*}$placement_options
 global_route -end_incremental -congestion_report_file $out/grt_congestion_diodes.rpt
+
+# electrical repair on the final routes
+# Where a level asks for it, repair runs once more, because the last reroute
+# can lengthen a net past the slew limit (an inv_1 at the top drove 800 um
+# at 1.56 ns).
+if {[info exists final_electrical_repair] && $final_electrical_repair} {
+  estimate_parasitics -global_routing
+  repair_design {*}$repair_options
+  global_route -start_incremental
+  detailed_placement {*}$placement_options
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+}
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt
 

@@ -13,13 +13,15 @@ set grt_setup_tolerance 1.0
 # A few nets ended global routing at 1.52 ns against the 1.5 ns slew limit,
 # so repair keeps 10% clear of it.
 set slew_margin 10
+set final_electrical_repair 1
 
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set port_diodes 1
-set diode_split_buffer sg13g2_buf_8
+# At the top a buf_8 here loaded its driver past the slew limit.
+set diode_split_buffer sg13g2_buf_4
 
 # filler, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
