@@ -101,10 +101,43 @@ puts "eco: $touched_cells cells changed, wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # route again
+# The router stops at its start on a wire that it cannot read (DRT-1010, a
+# segment left off the grid at a changed pin), naming the net. Those nets
+# lose their wires too, and the route starts again.
+proc route_changed {options} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {set name}]]
+    if {[llength $names] == 0} {
+      error $message
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the router named net $name, which is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [llength $names] more nets removed"
+  }
+  error "eco: the router still stops after $attempt attempts"
+}
+
 filler_placement $fill_cells
 global_connect
-set route_options [list -droute_end_iter $drt_end_iteration -verbose 1]
-detailed_route {*}$route_options -output_drc $out/eco_drc.rpt
+set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $out/eco_drc.rpt]
+route_changed $route_options
 for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $out/eco_antennas_$round.rpt]
   puts "antenna round $round: $violations nets"
@@ -113,7 +146,7 @@ for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
   filler_placement $fill_cells
   global_connect
-  detailed_route {*}$route_options -output_drc $out/eco_drc.rpt
+  route_changed $route_options
 }
 global_connect
 write_stage eco
