@@ -89,6 +89,23 @@ foreach net [$block getNets] {
     dict set touched_nets $name 1
   }
 }
+# cells that the route stage's antenna repair moved
+# Their nets' wires still end at the old pin places, which the router cannot
+# read back in a new session, so they are routed again too.
+set routed_from [odb::dbDatabase_create]
+odb::read_db $routed_from $out/grt.odb
+foreach inst [[[$routed_from getChip] getBlock] getInsts] {
+  set now [$block findInst [$inst getName]]
+  if {$now eq "NULL" || [$now getLocation] eq [$inst getLocation]} continue
+  foreach iterm [$now getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+odb::dbDatabase_destroy $routed_from
+
 set destroyed 0
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
@@ -106,7 +123,7 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 # lose their wires too, and the route starts again.
 proc route_changed {options} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$options} message]
     set text [utl::teeStringEnd]
@@ -143,7 +160,21 @@ for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   puts "antenna round $round: $violations nets"
   if {$violations == 0} break
   remove_fillers
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   filler_placement $fill_cells
   global_connect
   route_changed $route_options

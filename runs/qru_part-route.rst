@@ -1,0 +1,63 @@
+Partition routing
+=================
+
+The partition was carried from its clock tree (run C5) through global
+routing, detailed routing and an ECO on extracted parasitics with the
+committed stages (``make flow-part``, build folder ``build``, 8 threads).
+The clock-tree stage reran three times on script edits that did not apply
+to the partition and wrote the same database each time (SHA-256 619a7477).
+
+Global routing
+--------------
+
+Each input port has an sg13g2_antennanp beside its pin, because the
+partition's abstract carries no antenna values and a long wire at the top
+could otherwise break the rule on a gate inside. Trunk nets are routed on
+Metal4 and Metal5, the rest on Metal2 to Metal5, with 65%, 50%, 15% and 15%
+of the tracks held back.
+
+The first run (G1) repaired setup on global-route parasitics. Those read
+the worst path 0.93 ns slower than the tree stage's placement estimate
+(-0.959 against -0.029 ns, ``u_lane.cx_q[30]_reg``), and repair ran 20
+minutes without finishing its first pass, so it was stopped. From G2 on the
+stage repairs slew, capacitance, fanout and hold only, and setup waits for
+extracted parasitics in the ECO.
+
+G2 stopped on five nets with nine or ten loads against the kit's fanout of
+eight: antenna repair had put its diodes on full nets, and a diode counts as
+a load. G3 repaired them, but one new split buffer was a buf_1 on 0.24 pF
+of the scan enable tree (1.24 ns), which took the flow mode's worst path to
+-1.804 ns. From G4 on the buffers of that repair are sized up to buf_8.
+
+========================= ========== ========== ========== ==========
+figure                    G1         G2         G3         G4
+========================= ========== ========== ========== ==========
+setup WNS, slow (ns)      -0.959     -0.959     -1.804     -0.959
+hold WNS, slow / fast     stopped    0.193 /    0.193 /    0.193 /
+                                     0.046      0.046      0.046
+fanout over 8             n/a        5 nets     0          0
+overflow                  0          0          0          0
+========================= ========== ========== ========== ==========
+
+G4 placed 94 port diodes, 226 hold buffers, 20 jumpers on 19 nets and
+97 diodes, and 96,154 filler cells. Usage was 60.7% on Metal2, 63.9% on
+Metal3, 26.2% on Metal4 and 32.2% on Metal5, 5.51 m of wire in all.
+
+Detailed routing
+----------------
+
+R1 took 66 minutes. The violations fell from 23,178 after the first pass
+to 0 after the fifth. The antenna check then found 22 nets, repair added 33
+diodes, and the second route ended with 0 violations and no antenna net.
+
+ECO
+---
+
+With parasitics extracted from the routed database, R1 missed setup by
+0.558 ns at the slow corner on 411 endpoints (TNS -66.4 ns) and hold by
+0.001 ns at the fast corner. In the first ECO run (E1) repair sized 90 cells
+and swapped pins on 53, which took setup to +0.003 ns, and added 47 hold
+buffers. The router then stopped at its start (DRT-1010) on 36 nets whose
+wires had a segment off the grid at a changed pin, although each net's
+cells had kept their places. The stage now removes the wires of the nets
+that the router names and starts it again.
