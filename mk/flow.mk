@@ -100,7 +100,7 @@ $(part_views): $(BUILD)/qru_part/abstract.done
 clock-report-part: $(BUILD)/qru_part/cts.done
 	env CLOCK_DB=$(BUILD)/qru_part/cts.odb $(OPENROAD) scripts/clock_report.tcl
 
-# clock tree, global route, detailed route, ECO and GDS, both levels
+# clock tree, global route, detailed route and GDS, both levels; the ECO stage apart
 define route_level
 $(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/cts.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call tree_settings,$(1)),\
@@ -117,12 +117,15 @@ $(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint
   $(OPENROAD) flow/scripts/route.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
+# The ECO is left out of the chain: in a new session the detailed router
+# misread the routed database (DRT-1010 on 36 nets, then 700,000 violations
+# that did not fall), so the final views come from the routed database.
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
   $(OPENROAD) flow/scripts/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
 
-$(eval $(call flow_stage,$(1),final,$(BUILD)/$(1)/eco.odb $(3) flow/scripts/final.tcl flow/scripts/gds.py \
+$(eval $(call flow_stage,$(1),final,$(BUILD)/$(1)/route.odb $(3) flow/scripts/final.tcl flow/scripts/gds.py \
   flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
   sh -c '$(OPENROAD) flow/scripts/final.tcl && \
     env GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$(BUILD)/$(1)/final.gds \

@@ -53,11 +53,35 @@ diodes, and the second route ended with 0 violations and no antenna net.
 ECO
 ---
 
-With parasitics extracted from the routed database, R1 missed setup by
-0.558 ns at the slow corner on 411 endpoints (TNS -66.4 ns) and hold by
-0.001 ns at the fast corner. In the first ECO run (E1) repair sized 90 cells
-and swapped pins on 53, which took setup to +0.003 ns, and added 47 hold
-buffers. The router then stopped at its start (DRT-1010) on 36 nets whose
-wires had a segment off the grid at a changed pin, although each net's
-cells had kept their places. The stage now removes the wires of the nets
-that the router names and starts it again.
+With parasitics extracted from the routed database by OpenROAD's own
+extraction, R1 missed setup by 0.558 ns at the slow corner on 411 endpoints
+(TNS -66.4 ns) and hold by 0.001 ns at the fast corner. The ECO stage
+(``make qru_part-eco``) repairs on those parasitics, removes the wires of the
+nets that changed and routes them again. Its repair was the same in every
+run: 90 cells sized up and 53 pin swaps took setup to +0.003 ns, and 47 hold
+buffers went in. Every run then failed in the detailed router, which reads
+the routed database in a new session:
+
+=========== ========================================== ====================================
+run         wires removed before routing               router
+=========== ========================================== ====================================
+E1          868 nets whose pins changed or moved       stopped at its start, DRT-1010 on 36
+                                                       nets (a segment off the grid)
+E2          as E1, and again for each net the router   DRT-1010 on 35 nets, then on more
+            named                                      nets; stopped by hand
+E3          as E2, and every net at a bank pin or a    ran, but 699,924 violations after
+            port (2,118 nets)                          the first pass and 697,187 after the
+                                                       second; stopped by hand
+=========== ========================================== ====================================
+
+The nets named in E1 and E2 each run from a bank pin or a port, and their
+wires in the database are orthogonal (net ``_064710_``, a tie to
+``u_q_odd.u_macro/A_BIST_BM[33]``, ends in a point with an extension and
+then a short jog). The router in a new session read them as diagonal. E3
+suggests that it also misreads the wires that it does not name, but this was
+not traced further.
+
+The ECO is therefore out of the chain, and the final database, GDS and
+views come from R1. The partition goes to sign-off with the routed slack
+above, a miss that the sign-off run measures and that stands in
+signoff/pending.

@@ -89,22 +89,23 @@ foreach net [$block getNets] {
     dict set touched_nets $name 1
   }
 }
-# cells that the route stage's antenna repair moved
-# Their nets' wires still end at the old pin places, which the router cannot
-# read back in a new session, so they are routed again too.
-set routed_from [odb::dbDatabase_create]
-odb::read_db $routed_from $out/grt.odb
-foreach inst [[[$routed_from getChip] getBlock] getInsts] {
-  set now [$block findInst [$inst getName]]
-  if {$now eq "NULL" || [$now getLocation] eq [$inst getLocation]} continue
-  foreach iterm [$now getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+# nets at macro pins and ports
+# A new session's router misreads the wire ends that it drew on the banks'
+# pins and on the ports (DRT-1010, a segment off the grid), so these nets
+# are routed again as well.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getBTerms]]} {
+    dict set touched_nets [$net getName] 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       dict set touched_nets [$net getName] 1
+      break
     }
   }
 }
-odb::dbDatabase_destroy $routed_from
 
 set destroyed 0
 foreach name [dict keys $touched_nets] {

@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 
 read_kit slow
-read_db $out/eco.odb
+read_db $out/route.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,64 @@
+Top clock tree and routing
+==========================
+
+The top was first taken through its clock tree and global routing in
+scratch folders, at 2 or 4 threads, with partition views written from the
+partition's clock-tree database (run C5). Those runs decided the floorplan
+and the settings. The recorded top run then used the committed stages and
+the views of the routed partition.
+
+Clock tree and legal placement
+------------------------------
+
+The tree builder balances the top's registers against the partitions'
+insertion delay from their Liberty views, so the top's registers land near
+3.9 ns, as the port budgets assume. On the 420 um spine of run T8 the
+stage failed twice in legal placement:
+
+* T9: hold repair with buffers added 3,469 cells, and 46 cells found no site
+  within the legaliser's default reach (DPL-0036). They lay in the strip
+  between the staging banks' pins and the south partitions, 73 um high.
+* T10: with delay cells freed for hold repair, 1,087 cells, still 11
+  cells without a site. A reach of 1,000 by 600 um legalised them but moved
+  cells so far that setup fell to -1.610 ns, so it was dropped.
+* Lower placement density (0.45) and two sites of padding a side both made
+  global placement diverge (overflow stuck near 0.93, wire length 7.2e7 um
+  against 1.5e6 um), so both were dropped.
+
+T11 raised the spine to 500 um (strip 152.6 um). The tree stage then placed
+every cell, with 1,199 hold cells. One bank's A_CLK either trailed its
+registers by 0.007 ns or led them by 0.335 ns, so the top chooses its feeder
+against 0.36 ns. Hold cells on nets shared with the staging inputs cost up
+to 0.125 ns of setup, which the ECO repairs.
+
+Global routing
+--------------
+
+T11 overflowed in global routing and had not cleared it after 37 extra
+rounds. The congestion report put the overflow in the strip under the banks
+and over the banks themselves, where the router counts no track. Cells
+placed in the 40 um gap between the banks reached the rest of the spine only
+across the banks, and every east-west bus of the top crosses the strip.
+
+=========================== ============= ============== ===================
+run                         spine (um)    trunk gap      overflow, first pass
+=========================== ============= ============== ===================
+T11                         500           cells          80,810 (not cleared)
+T12                         600           cells          18,780
+T13 (banks at spine ends)   500           n/a            not routed
+T14                         600           no cells       18,360
+T15                         600           no cells       1,872 (cleared)
+=========================== ============= ============== ===================
+
+T13 placed the banks at the two ends of the spine, which freed the centre
+but left setup at -0.380 ns after placement and one bank's A_CLK 0.556 ns
+ahead of its registers, so it was not carried on. T15 is T14 with Metal2 to
+Metal5 adjustments of 40%, 20%, 10% and 5% in place of the partition's 65%,
+50%, 15% and 15%. Its first pass overflowed by 1,872 edges and the extra
+rounds cleared it.
+
+T15 then ended with two pins at 1.52 ns against the 1.5 ns slew limit. With
+a 10% slew margin in repair (T16) one inverter still drove 800 um at 1.56
+ns after the last reroute. T17 repairs once more on the final routes and
+passed: setup -0.708 ns on global-route parasitics (an estimate, which read
+0.9 ns pessimistic in the partition), hold +0.173 ns slow and +0.048 ns fast.
