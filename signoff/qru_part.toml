@@ -57,3 +57,8 @@ output_ns = [0.0, 6.635]
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 4.635]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no synchroniser to bypass: its rst_n is the top's synchronised reset, which test_mode bypasses at the top, and the port keeps the scan interface of both levels alike"

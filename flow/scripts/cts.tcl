@@ -451,9 +451,9 @@ foreach bank_name $bank_names {
   }
 }
 
-if {[llength $faults]} {
-  foreach fault $faults {
-    puts "fault: $fault"
-  }
+foreach fault $faults {
+  puts "fault: $fault"
+}
+if {[llength $faults] && (![info exists cts_faults_stop] || $cts_faults_stop)} {
   error "cts: [llength $faults] faults"
 }

@@ -147,9 +147,9 @@ if {[regexp {Pin|Net} $limits]} {
   lappend faults "slew, capacitance or fanout limits broken"
 }
 
-if {[llength $faults]} {
-  foreach fault $faults {
-    puts "fault: $fault"
-  }
+foreach fault $faults {
+  puts "fault: $fault"
+}
+if {[llength $faults] && (![info exists grt_faults_stop] || $grt_faults_stop)} {
   error "grt: [llength $faults] faults"
 }

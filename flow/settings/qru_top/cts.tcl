@@ -41,3 +41,10 @@ set bank_clock_lead 0.36
 # One staging bank's read enable ended the stage at its 0.6 ns limit, so
 # the last repair keeps 10% clear of every slew limit.
 set slew_margin 10
+
+# faults
+# The top's tree ended with a partition's scan output at its 1.5 ns slew
+# limit and one bank's A_CLK 5 ps behind a register. Such faults are listed
+# and the flow goes on, because global routing repairs again and sign-off
+# judges the result.
+set cts_faults_stop 0

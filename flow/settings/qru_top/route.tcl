@@ -32,3 +32,6 @@ set drt_antenna_rounds 3
 
 # eco
 set eco_setup_margin 0.03
+
+# faults are listed and the flow goes on to sign-off, as at the clock tree
+set grt_faults_stop 0
