@@ -225,6 +225,19 @@ The survivors left change only what the interface description leaves free:
 The cycle figures of this list were printed by the workload run of the
 first run's mutant bench (before the tone bound was added).
 
+The partition's own sign-off run (S1, ``signoff run signoff/qru_part.toml``)
+draws its mutants from the partition's RTL and passed both draws. Its five
+survivors have not yet been given better tests and stand as misses of the
+testbench:
+
+* ``u_seq.lane_busy`` with one lane pipeline stage's valid stuck at 0
+  (``qru_seq.sv`` line 251, all-modules draw),
+* ``u_seq.gen_arrival`` with the rotation flag of the generator's last
+  stage stuck at 1 (line 223, all-modules draw),
+* ``u_seq.lane_pipe`` without its reset (line 411, all-modules draw),
+* ``u_seq.tag_sampled`` without its reset (line 494, control draw),
+* ``u_seq.load_r_issue`` stuck at 1 (line 590, control draw).
+
 Reading of the interface
 ------------------------
 

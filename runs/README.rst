@@ -152,6 +152,66 @@ clock tree and routing, and read n/a.
      - n/a
      - 2,094 hold buffers added
      - qru_part-cts.rst (runs C1 to C7)
+   * - G1
+     - qru_part global route on C5, with setup repair
+     - global route, stopped after 20 minutes in setup repair
+     - -0.959 (route estimate)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - qru_part-route.rst
+   * - G4
+     - qru_part global route on C5, hold only, b18bc50 to dc117b7
+     - global route
+     - -0.959 (route estimate)
+     - n/a
+     - +0.193 slow, +0.046 fast
+     - 0
+     - n/a
+     - 226 hold buffers, 191 diodes
+     - qru_part-route.rst (runs G1 to G4)
+   * - R1
+     - qru_part detailed route on G4
+     - detailed route, 66 minutes
+     - -0.558 (extracted, nominal RC)
+     - -66.4
+     - -0.001 fast
+     - n/a
+     - 0
+     - 0 antenna nets
+     - qru_part-route.rst
+   * - E1 to E3
+     - qru_part ECO on R1
+     - ECO repair, then the router failed (DRT-1010, then 700,000 violations)
+     - +0.003 after repair, not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - qru_part-route.rst
+   * - S1
+     - qru_part sign-off of R1, b26fbf1
+     - signoff run, whole (90 minutes)
+     - -0.805 (func slow, max RC)
+     - n/a
+     - +0.023 fast
+     - n/a
+     - 0
+     - 80,372, 56.8%
+     - qru_part-signoff.rst
+   * - T9 to T17
+     - qru_top in scratch folders on the views of C5
+     - clock tree and global route
+     - -0.708 (route estimate, T17)
+     - n/a
+     - +0.173 slow, +0.048 fast (T17)
+     - 80,810 (T11) to 0 (T15 on)
+     - n/a
+     - spine 420 to 600 um
+     - qru_top-route.rst
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -1,0 +1,86 @@
+Partition sign-off
+==================
+
+Run S1 is ``signoff run signoff/qru_part.toml -j 6`` on the routed partition
+(final database and GDS of run R1, commit b26fbf1, build folder ``build``).
+It took 90 minutes, most of it the DRC decks (5,420 s). The verdict was
+SIGNOFF FAIL: 24 checks passed, structure, slack, electrical and record
+failed, and size is open.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    OPEN  size         1 of 2 items passed, 27 s
+    FAIL  structure    5 of 6 items passed, 76 s
+    PASS  placement    3 of 3 items passed, 141 s
+    PASS  antenna      1 of 1 items passed, 163 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  crossings    2 of 2 items passed, 220 s
+    PASS  grid         7 of 7 items passed, 237 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  bench        13 of 13 items passed, 304 s
+    PASS  parasitics   3 of 3 items passed, 420 s
+    FAIL  electrical   10 of 19 items passed, 420 s
+    FAIL  slack        41 of 42 items passed, 423 s
+    PASS  corners      12 of 12 items passed, 424 s
+    PASS  exceptions   3 of 3 items passed, 688 s
+    PASS  constrained  19 of 19 items passed, 708 s
+    PASS  macros       7 of 7 items passed, 738 s
+    PASS  clocks       10 of 10 items passed, 747 s
+    PASS  sdc          22 of 22 items passed, 775 s
+    PASS  routing      6 of 6 items passed, 1410 s
+    PASS  lvs          10 of 10 items passed, 1602 s
+    PASS  gatesim      20 of 20 items passed, 1682 s
+    PASS  power        3 of 3 items passed, 1779 s
+    PASS  ir           2 of 2 items passed, 1972 s
+    PASS  rtl          7 of 7 items passed, 2173 s
+    PASS  mutants      2 of 2 items passed, 3045 s
+    PASS  drc          3 of 3 items passed, 5420 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+
+Results
+-------
+
+DRC (0 violations, density not checked by sign-off), LVS, routing, antennas, the grid, static IR drop, power,
+gate-level simulation, equivalence, crossings, coverage and mutants passed.
+
+================================== ==============================================
+figure                             S1
+================================== ==============================================
+setup, func, slow (max RC)         -0.805 ns, 186 of 11,707 endpoints
+hold, worst corner                 +0.023 ns (fast)
+clock latency, slow                2.065 ns, skew 0.332 ns, slew 66 ps
+static IR drop                     0.04% (0.48 mV), ideal supplies on the
+                                   TopMetal1 pins
+power, workload                    50.6 mW (clock 19.4 mW)
+placed cells, cell area            80,372, 1,120,055 um2
+standard cells over core less      56.8% (1,120,055 of 1,972,395 um2)
+banks
+wire length                        4.15 m, 576,240 vias
+================================== ==============================================
+
+The misses:
+
+* structure: ``test_mode`` is an unread input of the partition. It is now
+  listed under ``[[allow]]`` with its reason, so the next run passes here.
+* slack: setup is the routed database's. The ECO's repair, which reached
+  +0.003 ns on nominal parasitics, could not be routed (Partition routing,
+  section ECO). The slow corner's maximum RC (nominal capacitance times
+  1.12) costs about 0.25 ns more than the flow's nominal extraction
+  (-0.558 ns).
+* electrical: 147 pins over the 1.5 ns slew limit at slow with maximum RC
+  (worst 1.769 ns), the banks' A_DOUT pins loaded up to 86.85 fF against
+  their 64 fF limit, and 165 ports that meet logic without a buffer. The
+  flow puts no buffer on the ports, and repairs slew on nominal RC.
+* record: runs/signoff.csv has no row yet, because S1 ran without
+  ``--record``.
+* size: the synthesised size, open since the trial netlist.
+
+The IR drop is taken with the supplies ideal at every TopMetal1 pin, which
+is how the top feeds the partition, so it leaves out the top's own drop.
