@@ -22,6 +22,6 @@ set gate_scan_buffer sg13g2_buf_8
 # hold
 set hold_margin 0.05
 
-# setup after the tree may miss by this much, because the route stage
-# repairs it again on global-route parasitics and binds at zero there
+# setup after the tree may miss by this much, because it is judged after
+# routing on extracted parasitics
 set cts_setup_tolerance 0.1

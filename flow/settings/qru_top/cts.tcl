@@ -22,9 +22,9 @@ set gate_scan_buffer sg13g2_buf_8
 # hold
 set hold_margin 0.05
 
-# setup after the tree may miss by this much, because the ECO stage repairs
-# it on extracted parasitics. Hold cells that share a net with the staging
-# inputs cost those paths up to 0.125 ns here.
+# setup after the tree may miss by this much, because it is judged after
+# routing on extracted parasitics. Hold cells that share a net with the
+# staging inputs cost those paths up to 0.125 ns here.
 set cts_setup_tolerance 0.15
 
 # hold cells
