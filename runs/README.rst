@@ -202,6 +202,16 @@ clock tree and routing, and read n/a.
      - 0
      - 80,372, 56.8%
      - qru_part-signoff.rst
+   * - T18
+     - qru_top on the views of R1, 1ddc3fa (make flow-top)
+     - detailed route and GDS
+     - -0.996 (route estimate, before detailed routing)
+     - n/a
+     - +0.149 slow, +0.032 fast (route estimate)
+     - 0
+     - 0
+     - 23,541 placed, spine 600 um
+     - qru_top-route.rst
    * - T9 to T17
      - qru_top in scratch folders on the views of C5
      - clock tree and global route

@@ -62,3 +62,17 @@ a 10% slew margin in repair (T16) one inverter still drove 800 um at 1.56
 ns after the last reroute. T17 repairs once more on the final routes and
 passed: setup -0.708 ns on global-route parasitics (an estimate, which read
 0.9 ns pessimistic in the partition), hold +0.173 ns slow and +0.048 ns fast.
+
+Recorded run
+------------
+
+T18 is ``make flow-top`` in ``build`` at 8 threads on the views of the
+routed partition (R1). Its tree stage listed two faults and went on: a
+partition's ``scan_out[2]`` at its 1.5 ns slew limit, and one bank's
+A_CLK 5 ps behind a register. Global routing cleared its overflow in 9
+extra rounds, with setup at -0.996 ns on route estimates and hold +0.149 ns
+slow and +0.032 ns fast. The detailed route reached 0 violations, and three
+antenna rounds (42, 4 and 1 nets) left none. The final stage wrote the
+database, netlist and GDS with the partition's layout. The top's sign-off
+run, its scan shift and the own layout checks were not run on T18 in this
+session.

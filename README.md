@@ -9,14 +9,16 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
+![Routed top level](runs/qru_top-route.png)
+
 ![Routed partition](runs/qru_part-route.png)
 
 The design is **not signed off**. The partition runs from RTL through
 placement, clock tree, global and detailed routing to GDS with the
 project's flow (`make flow-part`), and through one whole `signoff run`
 (S1), whose misses stand in signoff/pending and below. The top runs
-through clock tree, global routing and a first detailed route; at this
-landing its antenna round, GDS and sign-off run were still running. The RTL
+through clock tree, global and detailed routing to its GDS (T18), and its
+sign-off run has not been made yet. The RTL
 is frozen at commit afb288f, the last change to `rtl/`.
 
 ## Targets and results
@@ -45,7 +47,8 @@ up and down for the slow and fast corners.
 | top placement (8 threads, 600 um spine) | | 23,541 cells, WNS -0.172 ns (placement estimate) | T18 (`make flow-top`) |
 | top clock tree and hold | 0 | hold +0.120 ns slow, +0.041 ns fast after 741 hold cells; setup -0.131 ns (placement estimate) | T18 |
 | top global route | no overflow | 0 after 9 extra rounds; setup -0.996 ns (route estimate) | T18 |
-| top detailed route, GDS and sign-off | clean, every check | first route 0 violations and 42 antenna nets; the antenna round was still routing at this landing | T18 |
+| top detailed route and GDS | clean | 0 router violations after three antenna rounds (42, 4 and 1 nets), GDS written with the partition's | T18 |
+| top sign-off | every check | not run in this session; the GDS came too late for a run of it | |
 | flat clock, trunk share, IR drop added, flat timing | 5.1 ns, 0.7 ns, 95%, 3% | not measured yet: they read the top's sign-off outputs | |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass on the final netlist | `make scan-shift-part` on the final netlist of R1 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
@@ -135,9 +138,8 @@ placement (about 11 minutes) and the mutants (about 8 minutes).
   was raised to 600 um for routing.
 - The own layout checks (flat timing, flat clock, utilization and channels,
   IR drop added) have run only on development inputs so far.
-- The top's detailed route was in its antenna round at this landing, so
-  its GDS, its sign-off run, the top's scan shift and the own layout checks
-  are still to come.
+- The top's sign-off run and the own layout checks on the final outputs
+  are still to come. The top's GDS and netlist are built (T18).
 
 ## RTL freeze
 
