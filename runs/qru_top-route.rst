@@ -73,6 +73,7 @@ A_CLK 5 ps behind a register. Global routing cleared its overflow in 9
 extra rounds, with setup at -0.996 ns on route estimates and hold +0.149 ns
 slow and +0.032 ns fast. The detailed route reached 0 violations, and three
 antenna rounds (42, 4 and 1 nets) left none. The final stage wrote the
-database, netlist and GDS with the partition's layout. The top's sign-off
-run, its scan shift and the own layout checks were not run on T18 in this
-session.
+database, netlist and GDS with the partition's layout. ``make scan-shift-top`` then
+passed on T18's netlist with the partition's: four core chains of 6,594 to
+6,599 flops and the ring chain of 78, in 450 s of shifting. The top's
+sign-off run and the own layout checks were not run on T18 in this session.

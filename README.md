@@ -50,7 +50,7 @@ up and down for the slow and fast corners.
 | top detailed route and GDS | clean | 0 router violations after three antenna rounds (42, 4 and 1 nets), GDS written with the partition's | T18 |
 | top sign-off | every check | not run in this session; the GDS came too late for a run of it | |
 | flat clock, trunk share, IR drop added, flat timing | 5.1 ns, 0.7 ns, 95%, 3% | not measured yet: they read the top's sign-off outputs | |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass on the final netlist | `make scan-shift-part` on the final netlist of R1 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass | `make scan-shift` on the final netlists of R1 and T18 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
