@@ -105,11 +105,13 @@ proc bank_registers {bank_name} {
 # taken off clk and hung after the tree on the subtree of its own registers.
 set bank_names {}
 set bank_registers {}
+set bank_clock_nets {}
 foreach inst [macro_instances] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
   lappend bank_names $name
   dict set bank_registers $name [bank_registers $name]
+  dict set bank_clock_nets $name [[$inst findITerm $bank_clock_pin] getNet]
   puts "bank $name: [llength [dict get $bank_registers $name]] capture and write registers"
   [$inst findITerm $bank_clock_pin] disconnect
 }
@@ -176,7 +178,28 @@ estimate_parasitics -placement
 # bank's registers some levels up. The highest level is taken at which
 # A_CLK still trails none of them and leads none by more than the limit,
 # because an early A_CLK eases the read path and the write-side hold.
-proc feeder_nets {register_names levels} {
+# A feeder must carry the bank's own clock through buffers alone. The top's
+# staging banks capture into registers behind clock gates, and a feeder
+# below a gate stopped the bank's clock whenever the gate was shut.
+proc buffered_from {net source} {
+  while {$net ne "NULL"} {
+    if {$net eq $source} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![$cell is_buffer]} {
+      return 0
+    }
+    set net [[clock_input_iterm [$driver getInst]] getNet]
+  }
+  return 0
+}
+
+proc feeder_nets {register_names levels source} {
   set block [ord::get_db_block]
   set counts [dict create]
   foreach name $register_names {
@@ -190,7 +213,7 @@ proc feeder_nets {register_names levels} {
       set input [clock_input_iterm [$driver getInst]]
       set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && [buffered_from $net $source]} {
       dict incr counts [$net getName]
     }
   }
@@ -208,11 +231,12 @@ proc net_loads {net} {
 }
 
 proc hang_bank_clock {bank_name levels} {
-  global bank_clock_buffer bank_clock_pin bank_registers max_fanout
+  global bank_clock_buffer bank_clock_pin bank_registers bank_clock_nets max_fanout
   set block [ord::get_db_block]
   set bank [$block findInst $bank_name]
   set feeder NULL
-  foreach {net_name count} [feeder_nets [dict get $bank_registers $bank_name] $levels] {
+  set source [dict get $bank_clock_nets $bank_name]
+  foreach {net_name count} [feeder_nets [dict get $bank_registers $bank_name] $levels $source] {
     set net [$block findNet $net_name]
     if {[net_loads $net] < $max_fanout} {
       set feeder $net
@@ -249,6 +273,7 @@ proc register_arrivals {register_names} {
 }
 
 set bank_levels [dict create]
+set bank_fed [dict create]
 foreach bank_name $bank_names {
   set arrivals [register_arrivals [dict get $bank_registers $bank_name]]
   dict set bank_spans $bank_name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
@@ -259,6 +284,7 @@ foreach levels {1 2 3 4} {
     set hung [hang_bank_clock $bank_name $levels]
     if {$hung ne ""} {
       dict set trials $bank_name $hung
+      dict set bank_fed $bank_name $levels
     }
   }
   estimate_parasitics -placement
@@ -277,10 +303,15 @@ foreach levels {1 2 3 4} {
 }
 foreach bank_name $bank_names {
   if {![dict exists $bank_levels $bank_name]} {
+    if {![dict exists $bank_fed $bank_name]} {
+      error "bank $bank_name: no net of its own clock feeds its registers"
+    }
     lappend faults "bank $bank_name: no feeder gives A_CLK within $bank_clock_lead ns ahead of its registers"
-    dict set bank_levels $bank_name 1
+    dict set bank_levels $bank_name [dict get $bank_fed $bank_name]
   }
-  hang_bank_clock $bank_name [dict get $bank_levels $bank_name]
+  if {[hang_bank_clock $bank_name [dict get $bank_levels $bank_name]] eq ""} {
+    error "bank $bank_name: no feeder at [dict get $bank_levels $bank_name] levels up"
+  }
 }
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
@@ -409,6 +440,9 @@ puts "hold repair: [expr {[llength [get_cells -quiet -hierarchical hold*]] - $ho
 set repair_options {}
 if {[info exists slew_margin]} {
   lappend repair_options -slew_margin $slew_margin
+}
+if {[info exists cap_margin]} {
+  lappend repair_options -cap_margin $cap_margin
 }
 repair_design {*}$repair_options
 

@@ -18,6 +18,9 @@ set repair_options {}
 if {[info exists slew_margin]} {
   lappend repair_options -slew_margin $slew_margin
 }
+if {[info exists cap_margin]} {
+  lappend repair_options -cap_margin $cap_margin
+}
 set placement_options {}
 if {[info exists placement_max_displacement]} {
   lappend placement_options -max_displacement $placement_max_displacement
@@ -73,10 +76,24 @@ global_route -start_incremental
 detailed_placement {*}$placement_options
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
-# hold only
-# Setup waits for extracted parasitics. Global-route estimates read the
-# partition's worst path 0.9 ns slower than the tree stage did, and setup
-# repair on them ran 20 minutes without finishing a pass.
+# setup on routed estimates
+# Global-route estimates read the partition's worst path 0.9 ns slower than
+# the tree stage did: placement's Steiner trees run straight through the
+# banks, and the routes go round them. Full repair on these estimates ran 20
+# minutes without finishing a pass. Where a level sets grt_setup_repair,
+# repair here only sizes cells and swaps pins, as the repair on extracted
+# parasitics did (90 cells sized and 53 swaps took -0.558 ns to +0.003 ns).
+estimate_parasitics -global_routing
+if {[info exists grt_setup_repair]} {
+  set repair_start [clock seconds]
+  repair_timing -setup -setup_margin $setup_margin {*}$grt_setup_repair
+  puts "setup repair on routed estimates: [expr {[clock seconds] - $repair_start}] s"
+  global_route -start_incremental
+  detailed_placement {*}$placement_options
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_setup.rpt
+}
+
+# hold
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental

@@ -65,4 +65,6 @@ foreach bank $stage_banks side {west east} {
 lassign [lindex $bank_boxes 0] west_x0 west_y0 west_x1
 lassign [lindex $bank_boxes 1] east_x0
 add_blockage $west_x1 $west_y0 $east_x0 $spine_y1
-cut_rows
+# rows stop a halo short of every macro, because a Metal1 rail along a
+# partition's edge reached half its width into the partition's obstruction
+cut_rows -halo_width_x $part_halo -halo_width_y $part_halo

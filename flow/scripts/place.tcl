@@ -37,6 +37,17 @@ if {[info exists tie_max_fanout]} {
   }
 }
 
+# buffers at the ports
+# Sign-off wants a buffer between each switching port and the logic, so
+# that the load that a port sees, and the drive that the next level sees,
+# do not follow the placement. Scan ports are stitched by now, so they get
+# theirs too.
+if {[info exists port_buffer]} {
+  set cells_before [llength [get_cells -hierarchical *]]
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  puts "port buffers: [expr {[llength [get_cells -hierarchical *]] - $cells_before}]"
+}
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

@@ -25,3 +25,7 @@ set hold_margin 0.05
 # setup after the tree may miss by this much, because it is judged after
 # routing on extracted parasitics
 set cts_setup_tolerance 0.1
+
+# electrical repair keeps clear of the limits as on the routes (route.tcl)
+set slew_margin 20
+set cap_margin 30

@@ -18,3 +18,7 @@ set setup_margin 0.05
 # fell back to a snapshot at 0.18. The smaller step converges.
 set place_max_phi_coef 1.02
 set place_timing_driven 1
+
+# one buffer at each port (sign-off's electrical check), strong enough for
+# the top's budget load of 20 fF and the wire beyond the pin
+set port_buffer sg13g2_buf_4

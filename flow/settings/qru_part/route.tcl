@@ -6,6 +6,18 @@ set route_congestion_iterations 50
 set clock_trunk_layers Metal4-Metal5
 # global-route parasitics read setup up to 0.9 ns worse than the tree stage
 set grt_setup_tolerance 1.0
+# setup repair on global-route parasitics: sizing and pin swaps only
+set grt_setup_repair {-sequence "sizeup,swap"}
+
+# electrical repair
+# Sign-off reads the slow corner with maximum RC, 12% over the flow's
+# nominal. Run S1 found 147 pins up to 1.769 ns against the 1.5 ns slew
+# limit, and bank outputs loaded up to 86.85 fF against their 64 fF, so
+# repair keeps 20% clear of the slew limit and 30% of the load limit, and
+# runs once more on the last routes.
+set slew_margin 20
+set cap_margin 30
+set final_electrical_repair 1
 
 # antennas
 set antenna_cell sg13g2_antennanp

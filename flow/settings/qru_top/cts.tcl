@@ -38,9 +38,12 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set bank_clock_lead 0.36
 
 # electrical repair
-# One staging bank's read enable ended the stage at its 0.6 ns limit, so
-# the last repair keeps 10% clear of every slew limit.
-set slew_margin 10
+# One staging bank's read enable ended the stage at its 0.6 ns limit, and
+# sign-off's maximum RC (12% over nominal) found 465 pins over the 1.5 ns
+# limit on the routed top, so repair keeps 20% clear of the slew and load
+# limits.
+set slew_margin 20
+set cap_margin 20
 
 # faults
 # The top's tree ended with a partition's scan output at its 1.5 ns slew

@@ -22,3 +22,6 @@ set scan_enable scan_en
 set sync_first_stage {*u_*sync*stage1*}
 set utilization_band {5 60}
 set setup_margin 0.05
+
+# one buffer at each port (sign-off's electrical check)
+set port_buffer sg13g2_buf_4

@@ -9,10 +9,19 @@ set clock_trunk_layers Metal4-Metal5
 # global-route parasitics read setup up to 0.9 ns worse than the tree stage
 set grt_setup_tolerance 1.0
 
+# setup repair on global-route parasitics: sizing and pin swaps only
+# Top nets go round the partitions, whose abstracts block Metal1 to Metal5,
+# while placement estimates draw them straight across. The routed top read
+# its worst path 2.2 ns late at sign-off, mostly buf_1 fanout buffers on
+# 0.2 pF.
+set grt_setup_repair {-sequence "sizeup,swap"}
+
 # electrical repair
 # A few nets ended global routing at 1.52 ns against the 1.5 ns slew limit,
-# so repair keeps 10% clear of it.
-set slew_margin 10
+# and sign-off's maximum RC found 465 pins over it, so repair keeps 20% clear
+# of the slew and load limits.
+set slew_margin 20
+set cap_margin 20
 set final_electrical_repair 1
 
 # antennas
