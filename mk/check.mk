@@ -9,13 +9,20 @@ PART_PLACED ?= $(BUILD)/qru_part/place.odb
 TOP_SYNTH ?= $(BUILD)/qru_top/synth.v
 
 CI_STEPS := function place-part early-part floorplan early-top
+CI_FLOW_STEPS := $(filter-out function,$(CI_STEPS))
+CI_FUNCTION_JOBS ?= 6
 
 .PHONY: ci lock early early-part early-top $(addprefix ci-,$(CI_STEPS))
 
 # every step runs, so one failure doesn't hide the next
+# The function checks read no layout, so they run beside the flow steps,
+# which keeps CI near its 20 minutes.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)/ci; \
+	$(MAKE) --no-print-directory ci-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(BUILD)/ci/function.log 2>&1 & \
+	function_job=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
 	    passed=$$((passed + 1)); echo "== $$step passed"; \
@@ -23,6 +30,14 @@ ci:
 	    failed=$$((failed + 1)); echo "== $$step failed"; \
 	  fi; \
 	done; \
+	echo "== function"; \
+	if wait $$function_job; then function_passed=1; else function_passed=0; fi; \
+	cat $(BUILD)/ci/function.log; \
+	if [ $$function_passed = 1 ]; then \
+	  passed=$$((passed + 1)); echo "== function passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "== function failed"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

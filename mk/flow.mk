@@ -85,7 +85,9 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.done
 endef
 
 $(eval $(call flow_level,qru_part,))
-$(eval $(call flow_level,qru_top,$(part_views)))
+# the top's chains are balanced against the partition's, read from its placement
+$(eval $(call flow_level,qru_top,$(part_views) $(BUILD)/qru_part/place_metrics.tcl))
+$(BUILD)/qru_part/place_metrics.tcl: $(BUILD)/qru_part/place.done
 
 # the views come from the routed partition; CI takes them from placement
 PART_VIEW_SOURCE ?= final
