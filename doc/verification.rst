@@ -105,13 +105,16 @@ backpressure   line 2 into the group 4, 1, 6                13568  2048    13568
 out_of_order   line 0 into the group 7, 3                   13568  2384    13568    29520    0x06
 load_in_join   line 5 into the group 6, 2                   13616  2048    13568    29232    0x01
 small          line 6 into the group 3                      13568  2048    13568    29184    0x00
+two_joins      lines 2 and then 7 into the group 4, 1, 6    13568  4096    27136    44800    0x00
 ============== ============================================ ====== ======= ======== ======== ======
 
 The starting factors of each group are made by the model's own joins from
 an empty state, with lines in the order listed, so Q rows are permuted
 against the positions and the order word is not the identity. Channel
 values have a diagonal of 0.4 to 0.6 (0.2 to 0.6 in chained) and crosstalk
-of 0.05 to 0.2 in magnitude, so no value saturates. Joining beats are sent tone by tone, the
+of 0.05 to 0.2 in magnitude, so no value saturates. The second join of
+two_joins, like each join of chained after the first, starts from the
+factors that the join before it leaves. Joining beats are sent tone by tone, the
 four row words and then the four column words, except in out_of_order.
 The workload's joining line has a diagonal of 0.15 to 0.6, which spreads
 the swap counts (tones with 0 to 7 swaps: 33, 30, 28, 15, 20, 13, 18, 99).

@@ -38,6 +38,9 @@ SPECIAL_TONES = ("zero", "zero_pivot", "tie", "weak", "large")
 
 CHAINED_LINES = [3, 6, 1, 7, 0, 4, 2, 5]
 
+TWO_JOINS_GROUP = [4, 1, 6]
+TWO_JOINS_LINES = [2, 7]
+
 
 class GenerationError(Exception):
     pass
@@ -458,6 +461,22 @@ def make_small():
     return case
 
 
+def make_two_joins():
+    rng = random.Random(7007)
+    case = Case("two_joins", "line 2 and then line 7 into the group 4, 1, 6")
+    channels = [channel(rng) for _ in range(model.TONES)]
+    case.load([build_state(h, TWO_JOINS_GROUP)[0] for h in channels])
+    group = list(TWO_JOINS_GROUP)
+    for line in TWO_JOINS_LINES:
+        case.start(len(group), line)
+        for tone, h in enumerate(channels):
+            case.join_beats(tone_beats(tone, *join_vectors(h, group, line)))
+        case.op(OP_WAIT)
+        group.append(line)
+    case.op(OP_END)
+    return case
+
+
 def check_unchanged(case):
     replay(case)
     got = [(tone, packet) for _, tone, packet in sorted(case.port.packets, key=lambda p: p[1])]
@@ -478,6 +497,7 @@ EXPECTED_ERRORS = {
     "out_of_order": model.ERROR_DUPLICATE | model.ERROR_BAD_INDEX,
     "load_in_join": model.ERROR_LOAD_IN_JOIN,
     "small": 0,
+    "two_joins": 0,
 }
 
 
@@ -505,6 +525,7 @@ def make_cases():
     cases.append(case)
 
     cases.append(make_small())
+    cases.append(make_two_joins())
 
     for case in cases:
         if case.port is None:
