@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=early_beat",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

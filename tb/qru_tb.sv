@@ -365,7 +365,8 @@ module qru_tb;
         if (join_ready !== 1'b0) report("join_ready not low during core reset");
       end else begin
         if ($isunknown({coef_valid, join_ready})) report("coef_valid or join_ready unknown");
-        if (core_edges < 2 && join_ready !== 1'b0)
+        // test mode bypasses the synchroniser, so the core leaves reset at once
+        if (core_edges < 2 && join_ready !== 1'b0 && !test_mode)
           report("join_ready high before the second clk edge after core reset");
       end
     end
@@ -702,12 +703,13 @@ module qru_tb;
     end
   endtask
 
-  task automatic run_stim();
+  task automatic run_stim(input int from = 0);
     int position;
     logic [95:0] record;
     logic [7:0] op;
     stim_join = -1;
-    position = 0;
+    for (position = 0; position < from; position++)
+      if (stim[position][95:88] == OP_START) stim_join++;
     source_time = -1.0;
     while (!core_abort) begin
       record = stim[position];
@@ -917,6 +919,104 @@ module qru_tb;
     clear_aborted = 1'b1;
   endtask
 
+  // test=short_reset
+
+  function automatic int start_record(input int number);
+    int position;
+    position = 0;
+    for (int seen = 0; position < STIM_DEPTH; position++) begin
+      if (stim[position][95:88] == OP_START) begin
+        if (seen == number) break;
+        seen++;
+      end
+    end
+    return position;
+  endfunction
+
+  // the pulse falls between two rising clk edges, which test mode lets reach the flops directly
+  task automatic short_pulse(input string when);
+    logic [7:0] status;
+    @(negedge clk);
+    $display("short core reset %s at %t", when, $realtime);
+    core_abort = 1'b1;
+    join_open = 1'b0;
+    rst_n = 1'b0;
+    #(1.5 * quarter_ns);
+    rst_n = 1'b1;
+    packet_open = 1'b0;
+
+    poll_idle("after a short core reset", status);
+    if (status !== STATUS_ABORTED) report($sformatf("STATUS 0x%02h after a short core reset in a join", status));
+    clear_aborted = 1'b1;
+  endtask
+
+  task automatic short_reset_early();
+    int delay;
+    delay = 70;
+    void'($value$plusargs("reset_cycles=%d", delay));
+    wait (first_beat_cycle >= 0);
+    while (cycle < first_beat_cycle + delay) @(negedge clk);
+    short_pulse($sformatf("%0d cycles after the first joining beat", cycle - first_beat_cycle));
+  endtask
+
+  function automatic bit first_tones_done();
+    for (int tone = 0; tone < 4; tone++)
+      if (!packet_done[check_join * TONES + tone]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the first tone of every partition must be out, so that its factors are final
+  task automatic short_reset_late();
+    int beats;
+    beats = 20;
+    void'($value$plusargs("reset_beat=%d", beats));
+    while (packets_done < 100 || !first_tones_done() || !packet_open || packet_beat < beats) @(negedge clk);
+    short_pulse($sformatf("after %0d packets, %0d beats into tone %0d", packets_done, packet_beat, packet_tone));
+  endtask
+
+  // only tones with all eight joining beats taken can have been touched
+  task automatic reload_started();
+    int reloaded;
+    int last;
+    logic [95:0] record;
+    logic [7:0] op;
+    logic [7:0] tone;
+    bit seen [TONES];
+    reloaded = 0;
+    last = start_record(0);
+    source_time = -1.0;
+    for (int position = 0; position < last; position++) begin
+      record = stim[position];
+      op = record[95:88];
+      tone = record[77:70];
+      if (!(op inside {8'h02, 8'h03}) || tone_beats[tone] < 8) continue;
+      send_beat(op[1:0], tone, record[69:64], record[63:0]);
+      if (!seen[tone]) reloaded++;
+      seen[tone] = 1'b1;
+    end
+    $display("reloaded %0d tones from the first loads", reloaded);
+  endtask
+
+  // tones whose packet was taken in full keep their factors, so only the others are reloaded
+  task automatic reload_unfinished(input int number);
+    int position;
+    int reloaded;
+    logic [95:0] record;
+    reloaded = 0;
+    source_time = -1.0;
+    for (int tone = 0; tone < TONES; tone++) begin
+      if (packet_done[number * TONES + tone]) continue;
+      position = expect_first[number * TONES + tone];
+      for (int beat = 0; beat < PACKET_BEATS; beat++) begin
+        record = expected[position + beat];
+        send_beat(record[77:76] == 2'd0 ? 2'd2 : 2'd3, 8'(tone),
+                  record[77:76] == 2'd2 ? 6'd32 : record[69:64], record[63:0]);
+      end
+      reloaded++;
+    end
+    $display("reloaded %0d tones from the packets of join %0d", reloaded, number);
+  endtask
+
   // test=ring_reset
 
   task automatic pulse_ring_reset();
@@ -976,6 +1076,7 @@ module qru_tb;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
       "workload", "chained", "backpressure", "out_of_order", "load_in_join": case_name = test_name;
+      "short_reset": case_name = "two_joins";
       default: case_name = "small";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -986,6 +1087,7 @@ module qru_tb;
     $display("test=%s case=%s seed=%0d clk period %0.3f ns", test_name, case_name, seed, period_ns);
     load_vectors();
 
+    test_mode = test_name == "short_reset";
     if (test_name == "first_access") first_access();
     else reset_both();
 
@@ -1006,6 +1108,23 @@ module qru_tb;
         core_abort = 1'b0;
         predicted_error = '0;
         run_stim();
+      end
+      "short_reset": begin
+        fork
+          run_stim();
+          short_reset_early();
+        join
+        core_abort = 1'b0;
+        predicted_error = '0;
+        reload_started();
+        fork
+          run_stim(start_record(0));
+          short_reset_late();
+        join
+        core_abort = 1'b0;
+        predicted_error = '0;
+        reload_unfinished(0);
+        run_stim(start_record(1));
       end
       "ring_reset": begin
         fork
