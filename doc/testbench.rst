@@ -15,7 +15,9 @@ Clocks and resets
 ``ring_clk`` has a period of 40 ns and starts 13.7 ns into the run, so its
 edges drift against the core clock. Both resets are asserted together at
 1 ns. The ring reset is released first and the core reset on the next
-falling ``clk`` edge. ``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
+falling ``clk`` edge. ``scan_en`` and ``scan_in`` stay at 0. ``test_mode``
+stays at 0 as well, except in short_reset, which holds it at 1 for the
+whole run so that both resets reach the flops without their synchronisers.
 
 Inputs change on falling edges. Outputs are sampled a quarter period after
 the falling edge, so a transfer is counted for the rising edge that
@@ -49,7 +51,8 @@ These checks run all the time:
 signal                                  check
 ======================================= =======================================================
 ``coef_valid``, ``join_ready``          low while ``rst_n`` is low, never unknown after reset
-``join_ready``                          low until the second ``clk`` edge after ``rst_n`` rises
+``join_ready``                          low until the second ``clk`` edge after ``rst_n`` rises,
+                                        outside test mode
 ``coef_*``                              known while ``coef_valid`` is high, held until taken
 ``ring_out``                            0x00 during ring reset and the two synchroniser cycles
 ``ring_out``                            ``ring_in`` one cycle later, except for the done bit of
@@ -89,6 +92,8 @@ run                             case           checks beyond the common ones
 ``+test=ring_reset``            small          ring reset in mid-join and while idle
 ``+test=early_beat``            small          joining beats sent as the CONTROL data symbol is taken
 ``+test=first_access``          small          first beat and first frame after each reset
+``+test=short_reset``           two_joins      core resets shorter than a clock cycle in test mode, reload
+                                               of the touched tones only, second join on the kept factors
 =============================== ============== ===========================================================
 
 In ``out_of_order`` the testbench adds two bad loads of its own for every
@@ -139,6 +144,27 @@ write arrives in the third cycle, the first after the reset is released.
 Its header must come back with the done bit and GROUP must read back the
 value written.
 
+**short_reset.** Each core reset is a pulse on ``rst_n`` that starts on a
+falling ``clk`` edge and ends 3.5 ns later, so no rising edge falls within
+it. With ``test_mode`` at 1 the pulse reaches the flops directly. After each
+pulse STATUS must settle to 0x02, and ABORTED is cleared before the next
+start.
+
+1. The first pulse comes 70 cycles after the first joining beat of join 0,
+   while the partitions read the factors of their first tones. Only the
+   tones whose eight joining beats had all been taken are reloaded, from
+   the case's own loads, because no other tone can have been touched. Join
+   0 is then started again from its start record.
+2. The second pulse comes 20 beats into the first packet after the 100th,
+   once the packets of tones 0 to 3 are out. Only the tones whose packet of
+   join 0 was not taken in full are reloaded, from the expected packets of
+   join 0, which carry every factor word that a load can write.
+3. Join 1 starts from these factors and every packet must match. About 100
+   tones are not reloaded, so their packets show that the banks kept the
+   factors of join 0 through the reset.
+
+``+reset_cycles=N`` and ``+reset_beat=N`` move the two pulses.
+
 Figures
 -------
 
@@ -158,31 +184,34 @@ one port or the other, so they are not held to these bounds.
 Results
 -------
 
-All ten runs pass with the RTL of commit afb288f and the testbench and
-vectors of commit f723ebe (``make bench``, one run after another on a shared
-machine). Times are wall-clock seconds of each simulation. Cycles are those
-printed by the run for its join, from the first joining beat taken to the
-last packet beat.
+All eleven runs pass with the RTL of commit afb288f and the testbench and
+vectors of commit fe2c46a (``make bench``, one run after another on a shared
+machine with a load average of about 19 on its 15 cores). Times are
+wall-clock seconds of each simulation. Cycles are those printed by the run
+for its join, from the first joining beat taken to the last packet beat.
 
 =============================== ======= ======= ================== ==============
 run                             result  time s  join cycles        tone cycles
 =============================== ======= ======= ================== ==============
-``+test=workload``              pass    2.2     24,001             683
-``+test=chained``               pass    9.0     13,884 to 22,433   233 to 635
-``+test=backpressure +seed=7``  pass    3.2     27,561             1,452
-``+test=out_of_order``          pass    2.1     15,971             351
-``+test=load_in_join``          pass    1.9     13,975             346
-``+test=ring``                  pass    1.9     13,936             285
-``+test=core_reset``            pass    3.0     13,936             285
-``+test=ring_reset``            pass    1.9     13,936             285
-``+test=early_beat``            pass    2.0     13,938             285
-``+test=first_access``          pass    1.8     13,935             285
+``+test=workload``              pass    3.0     24,001             683
+``+test=chained``               pass    10.6    13,884 to 22,433   233 to 635
+``+test=backpressure +seed=7``  pass    3.6     27,561             1,452
+``+test=out_of_order``          pass    2.2     15,971             351
+``+test=load_in_join``          pass    2.1     13,975             346
+``+test=ring``                  pass    1.8     13,936             285
+``+test=core_reset``            pass    3.3     13,936             285
+``+test=ring_reset``            pass    2.0     13,936             285
+``+test=early_beat``            pass    1.9     13,938             285
+``+test=first_access``          pass    2.0     13,935             285
+``+test=short_reset``           pass    3.1     14,842             464
 =============================== ======= ======= ================== ==============
 
 The chained run makes eight joins, from 13,884 cycles at n = 0 to 22,433
 at n = 7. The workload figures are 24,001 join cycles against the bound of
-47,000 and 683 tone cycles against 720. The ten runs take 29.0 s together
-in that ``make bench``.
+47,000 and 683 tone cycles against 720. The figures of short_reset are
+those of its join 1 (n = 4). The eleven runs take 35.6 s together in that
+``make bench``, and Verilator reports 31.7 s of processor time for them,
+against the 40 s that sign-off aims at for the whole bench.
 
 Mutants
 ~~~~~~~
@@ -226,17 +255,84 @@ The cycle figures of this list were printed by the workload run of the
 first run's mutant bench (before the tone bound was added).
 
 The partition's own sign-off run (S1, ``signoff run signoff/qru_part.toml``)
-draws its mutants from the partition's RTL and passed both draws. Its five
-survivors have not yet been given better tests and stand as misses of the
-testbench:
+draws its mutants from the partition's RTL and passed both draws, with five
+survivors in ``qru_seq.sv``. Each of them was applied by hand to a copy of
+the RTL outside the repository, the bench was built against that copy with
+the Verilator command of ``make bench-build``, and all eleven runs were
+played on it.
 
-* ``u_seq.lane_busy`` with one lane pipeline stage's valid stuck at 0
-  (``qru_seq.sv`` line 251, all-modules draw),
+=============================================== ========== ======= =================
+mutant                                          draw       line    short_reset
+=============================================== ========== ======= =================
+``u_seq.lane_pipe`` without its reset           all        411     fail (caught)
+``u_seq.tag_sampled`` without its reset         control    494     fail (caught)
+``u_seq.lane_busy``, one stage's valid at 0     all        251     pass
+``u_seq.gen_arrival``, rotation flag at 1       all        223     pass
+``u_seq.load_r_issue``, condition at 1          control    590     pass
+=============================================== ========== ======= =================
+
+The other ten runs pass on all five copies, and all eleven pass on the
+real RTL.
+
+Without its reset the lane's tag pipeline keeps the elements that were in
+flight at the second pulse. They are written after the pulse into the first
+tone of their partition, whose factors join 1 then reads:
+
+::
+
+    MISMATCH  269126.3 ns join 1 tone 3 beat 8: expected Q 8 last 0 data 052cffe000000000, seen Q 8 last 0 data 0805fcf2fcef0c52
+    17 mismatches in test=short_reset
+    BENCH FAIL
+
+Without the reset of ``tag_sampled`` a bank read sampled just before the
+first pulse arrives after it. The partition then counts one read fewer than
+it made and never finishes its first tone of the restarted join 0, so the
+run stops at the watchdog:
+
+::
+
+    MISMATCH  792535.3 ns watchdog: no transfer or ring frame for 60000 cycles
+    BENCH FAIL
+
+This mutant fails with ``+reset_cycles`` at 48, 56, 64, 70, 76, 84, 92 and
+100, and passes at 40, before the partitions read the factors of their
+first tones. The lane mutant fails with ``+reset_beat`` at 10, 20, 30 and
+40. short_reset also passes on the real RTL from all-ones and random starting values
+(``+verilator+rand+reset+1``, and ``+2`` with seeds 5 and 9), and both
+mutants fail from all-ones, the start that sign-off's mutant check uses.
+
+The other three survivors change no behaviour at the ports and stay misses
+of the testbench:
+
+* ``u_seq.lane_busy`` with the valid of lane pipeline stage 1 stuck at 0.
+  The flag only decides when the lane has drained, before a tone's
+  factors are written back. Every unit ends with the 16 Q elements of its
+  rotation, issued in consecutive cycles, so an element in that stage
+  always has the element before it in the next stage and the decision
+  comes out the same. A probe in a scratch copy of the RTL found no cycle in the
+  eleven runs with an element in that stage alone.
 * ``u_seq.gen_arrival`` with the rotation flag of the generator's last
-  stage stuck at 1 (line 223, all-modules draw),
-* ``u_seq.lane_pipe`` without its reset (line 411, all-modules draw),
-* ``u_seq.tag_sampled`` without its reset (line 494, control draw),
-* ``u_seq.load_r_issue`` stuck at 1 (line 590, control draw).
+  stage stuck at 1. A generator pass that carries no rotation then counts
+  as an arrival. Such a pass always runs one cycle ahead of a rotation, and
+  a rotation arrives while the lane still works on the elements of the one
+  before it (specification, section Rotation loop), so the early flag is
+  never used. The probe counted 64 to 1,160 of these early flags per
+  partition and run, none of them while the sequencer waited for a
+  rotation.
+* ``u_seq.load_r_issue`` with the first three terms of its condition (the
+  state, the unit count and the need for a load) stuck at 1. The R loader
+  then also reads rows that no unit needs, past the last unit and for the
+  units that reuse the rows kept from elimination. No packet changes in
+  any run, and the extra reads only take bank cycles from the packet
+  read-out. In chained, joins 1, 4 and 5 take 13,978, 15,144 and 17,310
+  cycles instead of 13,960, 15,006 and 16,641, and the worst tone of join 1
+  takes 319 cycles instead of 301. The workload stays at 24,001 and 683.
+  The specification bounds only the tone and join cycles (720 and 47,000),
+  and the mutant stays within both.
+
+The first two print the same join and tone cycles as the real RTL in all
+eleven runs. The partition's mutant check has not been run again with
+short_reset in the bench.
 
 Reading of the interface
 ------------------------
@@ -255,3 +351,7 @@ follows:
 * TONES may lag the coefficient port by up to 400 ns (ten ring cycles),
   which covers the "about six ring cycles" of the interface description
   and the frame's own three symbols.
+* In test mode a pulse on ``rst_n`` is a full core reset even when no
+  rising ``clk`` edge falls within it, because the flops take the pin
+  directly. The two ``clk`` edges that ``join_ready`` waits after reset
+  come from the synchroniser, so they are not checked in test mode.

@@ -88,7 +88,7 @@ the views and the ECO read. The project's sign-off is the installed
 | command | result |
 |---|---|
 | `make ci` | the test command: what CI runs (below) |
-| `make bench` | the ten bench runs on the RTL with Verilator |
+| `make bench` | the eleven bench runs on the RTL with Verilator |
 | `make cases`, `make model-test` | regenerate the vectors, test the model |
 | `make flow-part`, `make flow-top`, `make flow` | each level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing and the ECO to its GDS, and the partition's LEF and Liberty views from its final database |
 | `make flow-part-place` | the partition through placement, with its views from the placed database (what CI runs) |
@@ -132,8 +132,10 @@ placement (about 11 minutes) and the mutants (about 8 minutes).
   the chain. The flow puts no buffer on ports yet.
 - The partition's synthesised size is over the sign-off size bar.
 - runs/signoff.csv has no row yet (sign-off check record).
-- Five mutants of the partition's draw and four of the top's survive
-  (Top-level testbench, section Mutants).
+- Three of the five mutants that survived the partition's draw change no
+  specified port behaviour, and four of the top's survive (Top-level
+  testbench, section Mutants). The partition's mutant check has not been
+  run again since the run short_reset was added.
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 - The own layout checks (flat timing, flat clock, utilization and channels,
