@@ -211,7 +211,10 @@ at n = 7. The workload figures are 24,001 join cycles against the bound of
 47,000 and 683 tone cycles against 720. The figures of short_reset are
 those of its join 1 (n = 4). The eleven runs take 35.6 s together in that
 ``make bench``, and Verilator reports 31.7 s of processor time for them,
-against the 40 s that sign-off aims at for the whole bench.
+against the 40 s that sign-off aims at for the whole bench. Sign-off's own
+bench check on the partition (``signoff run signoff/qru_part.toml --only
+bench``) passes all eleven runs and 14 of 14 items, with 20.8 s of
+simulation time.
 
 Mutants
 ~~~~~~~
