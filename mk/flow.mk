@@ -16,12 +16,13 @@ tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
 
-.PHONY: flow flow-part flow-part-place flow-top flow-check flow-check-part flow-check-top flow-pictures FORCE
+.PHONY: flow flow-part flow-part-place flow-top flow-check flow-check-part flow-check-top flow-pictures flow-final-pictures FORCE
 flow: flow-part flow-top
 flow-part: $(BUILD)/qru_part/final.gds $(part_views)
 flow-part-place: $(BUILD)/qru_part/place.odb $(part_views)
 flow-top: $(BUILD)/qru_top/final.gds
 flow-pictures: $(BUILD)/qru_part/place.png $(BUILD)/qru_top/place.png
+flow-final-pictures: $(BUILD)/qru_part/final.png $(BUILD)/qru_top/final.png
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PICTURE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -30,6 +31,11 @@ $(BUILD)/qru_part/place.png: PICTURE_MACROS =
 $(BUILD)/qru_top/place.png: PICTURE_MACROS = $(BUILD)/qru_part/qru_part.lef
 $(BUILD)/%/place.png: $(BUILD)/%/place.done flow/scripts/picture.py
 	env PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_MACROS)" \
+	  timeout 600 klayout -zz -r flow/scripts/picture.py
+$(BUILD)/qru_part/final.png: PICTURE_MACROS =
+$(BUILD)/qru_top/final.png: PICTURE_MACROS = $(BUILD)/qru_part/qru_part.lef
+$(BUILD)/%/final.png: $(BUILD)/%/final.done flow/scripts/picture.py
+	env PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_MACROS)" \
 	  timeout 600 klayout -zz -r flow/scripts/picture.py
 flow-check: flow-check-part flow-check-top
 flow-check-part: flow-part-place
