@@ -1,10 +1,18 @@
 include = "signoff/qru_top.limits.toml"
 design = "designs/qru_top.json"
+# the top holds four partitions and reads 15 mm2 of layout: tools get three
+# times their stock time-outs
+patience = 3
 
 [files]
 synth = "build/qru_top/synth.v"
 odb = "build/qru_top/final.odb"
 gds = "build/qru_top/final.gds"
+
+[decks]
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells. The partition's own run checks them on its GDS.
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,0 +1,78 @@
+Top sign-off
+============
+
+Run TS1 is ``signoff run signoff/qru_top.toml -j 6 --record`` on the routed
+top of run T18 (commit 51f019f) with the partition views, GDS and sign-off
+report of runs R1 and S1. It took 42 minutes and wrote the first rows of
+runs/signoff.csv. The kit's extra rules were left out, as at a release of a
+block of over 10,000 cells, and the partition stood in the decks as a black
+box on the strength of its own run. The verdict was SIGNOFF FAIL: 21 checks
+passed, and gatesim, equiv, rtl, routing, power, ir, slack, electrical and
+levels failed.
+
+::
+
+    FAIL  gatesim      10 of 20 items passed, 931 s
+    FAIL  equiv        5 of 6 items passed, 356 s
+            fail macros: 2 of 960 macro inputs differ from the synthesised netlist: u_stage_row.u_macro/A_CLK, u_stage_col.u_macro/A_CLK
+    FAIL  slack        38 of 39 items passed, 344 s
+            fail setup/func/slow_1p08V_125C: -2.221 ns (at least 0), u_stage.u_input.out_data[76]_reg/Q to u_stage.u_flags.held_row[4]_reg/D; 257 of 9152 endpoints miss
+    FAIL  electrical   10 of 19 items passed, 342 s
+            fail slew/func/slow_1p08V_125C: 465 pins over; worst _16789_/B_N 2.548 ns (at most 1.5)
+            fail port_buffers: 76 ports meet logic with no buffer or pad between
+    FAIL  routing      5 of 6 items passed, 892 s
+            fail shorts: 1 shorts: VSS to the obstruction of u_part2 on Metal1 at 2401.032 1882.550 um
+    PASS  lvs          11 of 11 items passed, 2234 s
+    PASS  drc          3 of 3 items passed, 2329 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail qru_part: build/signoff/qru_part/report.json says FAIL
+
+Results
+-------
+
+================================== ==============================================
+figure                             TS1
+================================== ==============================================
+setup, func, slow (max RC)         -2.221 ns, 257 of 9,152 endpoints
+hold, worst corner                 +0.079 ns (fast)
+clock latency, slow                3.473 ns, skew 0.480 ns, slew 148 ps (typ)
+port register skew, clk, slow      0.137 ns
+placed cells, cell area            26,572, 567,015 um2
+wire length                        3.02 m, 233,805 vias
+DRC, LVS                           0, pass (partition and banks as black boxes)
+================================== ==============================================
+
+Causes
+------
+
+* gatesim, equiv, rtl: the clock-tree stage hung each staging bank's A_CLK
+  on the net of its capture registers, and those registers sit behind the
+  capture clock gates of ``u_distrib``. The banks were then clocked only
+  while a gate was open, and every gate-level run failed on the first data
+  beat. The stage now takes a feeder only where the net carries the bank's
+  own clock through buffers alone.
+* power, ir: both read the workload's activity from the gate-level run,
+  which failed.
+* slack: the worst path is a chain of buf_1 fanout buffers on 0.2 to
+  0.25 pF (1.1 to 1.2 ns each). Top nets go round the partitions, whose
+  abstracts block Metal1 to Metal5, while placement's estimates draw them
+  straight across, so repair saw light loads. Global routing repaired no
+  setup and read -0.996 ns.
+* electrical: repair worked on nominal RC with a 10% slew margin, and the
+  flow put no buffer at the ports.
+* routing: the Metal1 rail of the row below ``u_part2`` reached half its
+  width (0.11 um) into the partition's obstruction, because the rows were
+  cut at the macros' edges with no halo.
+* levels: the partition's run S1 failed.
+
+Fixes for the next top run (T19): feeders on the bank's own clock, a
+buffer at each port, setup repair by sizing and pin swaps on global-route
+parasitics, slew and load margins of 20%, and rows cut 2 um short of every
+macro.
+
+Own layout checks
+-----------------
+
+The flat timing, flat clock, utilization and IR-sum checks ran on the
+outputs of TS1 and S1. Their figures are in the README; they rest on the
+T18 netlist, whose staging-bank clocks are wrong as above.

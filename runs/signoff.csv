@@ -1,0 +1,15 @@
+name,figure,value
+qru_top,bench_join_cycles,24001
+qru_top,bench_tone_cycles,683
+qru_top,cell_area_um2,567015
+qru_top,core_area_um2,1.52442e+07
+qru_top,die_area_um2,1.53446e+07
+qru_top,excepted_endpoints,696
+qru_top,exceptions,12
+qru_top,hold_slack_ns,0.078615
+qru_top,max_delays_ns,9.435
+qru_top,period_ns,9.435
+qru_top,setup_slack_ns,-2.22101
+qru_top,synth_cells,20476
+qru_top,timed_endpoints,19028
+qru_top,wire_length_um,3.01874e+06
