@@ -85,3 +85,55 @@ The ECO is therefore out of the chain, and the final database, GDS and
 views come from R1. The partition goes to sign-off with the routed slack
 above, a miss that the sign-off run measures and that stands in
 signoff/pending.
+
+Second pass
+-----------
+
+Run S1 left setup at -0.805 ns, 147 pins over the slew limit, nine bank
+outputs over their 64 fF and 165 ports without a buffer. The second pass
+(runs F5, C6, G5 and R2, commit 2380b0c, build folder ``build``, 8
+threads) changes the flow, not the RTL:
+
+* a ``sg13g2_buf_4`` at each port after the chains are stitched (177
+  buffers, clock, reset and scan enable left to their own trees),
+* slew and load margins of 20% and 30% in every electrical repair after
+  the tree, because sign-off reads the slow corner with 12% more
+  capacitance than the flow's nominal wires,
+* setup repair on global-route parasitics by cell sizing and pin swaps
+  only, which took 891 s,
+* one more electrical repair on the last global routes.
+
+The worst path of S1 ran through ``sg13g2_buf_1`` fanout buffers on 0.1 to
+0.14 pF and an ``o21ai_1`` on 78 fF (1.03 ns). Placement's Steiner
+estimates cross the banks, and the routes go round them, so the tree stage
+had seen these nets light::
+
+       0* | ... |   -0.958 |     -177.7 |     -215.8 |    981 | u_lane.cx_q\[30\]_reg/D
+    final | ... |   -0.575 |      -54.7 |      -17.3 |    106 | u_rotgen.gauss_sum_2\[32\]_reg/D
+    [INFO RSZ-0051] Resized 1717 instances: 1717 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0043] Swapped pins on 1329 instances.
+
+=================================== ============ ============
+figure                              R1 (G4)      R2 (G5)
+=================================== ============ ============
+placed cells, utilization           80,372,      76,648,
+                                    56.8%        53.1% (F5)
+setup after the tree (slow)         -0.029       -0.006
+setup at global route (slow)        -0.959       -0.671
+hold at global route, slow / fast   0.193 /      0.095 /
+                                    0.046        0.045
+global-route overflow               0            0
+detailed route                      66 min, 0    75 min, 0
+                                    violations   violations
+antenna nets after the first route  22           22, then 0
+=================================== ============ ============
+
+The worst endpoints left at global route are scan-enable pins
+(``u_seq.rotation_c[*]_reg/SCE``), which the flow times against the flow
+mode's input delay and sign-off holds by case analysis. The route ran on a
+loaded machine, so its time is not comparable with R1's.
+
+The clock-tree script was changed after C6 (bank feeders, Top level
+routing, section Second pass). The partition's feeders sit on an ungated
+tree and are chosen as before, so R2 was routed from C6 and G5 without a
+rerun of either stage (``make -o``).

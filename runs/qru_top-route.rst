@@ -75,5 +75,48 @@ slow and +0.032 ns fast. The detailed route reached 0 violations, and three
 antenna rounds (42, 4 and 1 nets) left none. The final stage wrote the
 database, netlist and GDS with the partition's layout. ``make scan-shift-top`` then
 passed on T18's netlist with the partition's: four core chains of 6,594 to
-6,599 flops and the ring chain of 78, in 450 s of shifting. The top's
-sign-off run and the own layout checks were not run on T18 in this session.
+6,599 flops and the ring chain of 78, in 450 s of shifting. Its sign-off
+run is TS1 (Top sign-off).
+
+Second pass
+-----------
+
+TS1 failed gate-level simulation, setup (-2.221 ns), slew (465 pins),
+port buffers (76 ports) and routing (one rail short). T19 is the same
+target in its own build folder at 8 threads, with the flow of commit
+2380b0c and the views of R1 (``make qru_top-final -o
+build/qru_part/abstract.done -o build/qru_part/final.done``), because the
+partition's second pass was still running. Its changes:
+
+* each staging bank's A_CLK feeder must carry the bank's own clock through
+  buffers alone. In T18 both banks hung on gated capture clocks of
+  ``u_distrib``, which stopped them whenever the gate was shut,
+* a ``sg13g2_buf_4`` at each port (195),
+* slew and load margins of 20% in every repair after placement,
+* setup repair by sizing and pin swaps on global-route parasitics,
+* rows cut 2 um short of every macro, so that no Metal1 rail reaches into a
+  partition's obstruction.
+
+=================================== ============ ============
+figure                              T18          T19
+=================================== ============ ============
+placed cells                        23,541       23,718
+setup after placement               -0.172       +0.121
+setup after the tree                -0.131       -0.145
+hold cells after the tree           741          670
+setup at global route, before and   -0.996       -0.613,
+after repair                        (no repair)  -0.121
+hold at global route, slow / fast   0.149 /      0.115 /
+                                    0.032        0.046
+global-route overflow               0            0
+=================================== ============ ============
+
+Setup repair on route estimates took 17 s and sized 26 cells
+(-0.613 to +0.054 ns); hold repair and diodes then left -0.121 ns. The tree
+stage listed three kinds of faults and went on. The banks' feeders on
+their own clock lead the capture registers by 0.385 to 0.653 ns, over the
+0.36 ns that the stage aims for, because the registers sit behind the
+capture gates. Hold at the fast corner ended the tree stage at -0.042 ns,
+which global routing repaired. ``u_part3/scan_out[2]`` stays at its 1.5 ns
+slew limit, since R1 drives that port from the chain's last flop without a
+buffer.
