@@ -334,8 +334,16 @@ of the testbench:
   and the mutant stays within both.
 
 The first two print the same join and tone cycles as the real RTL in all
-eleven runs. The partition's mutant check has not been run again with
-short_reset in the bench.
+eleven runs.
+
+The partition's second sign-off run (S2) drew the same five mutants with
+short_reset in the bench, and all five survived again. The tool's own
+mutated build of each lost reset passes short_reset when replayed
+(``mutants/bench0/test=short_reset.sh +signoff_mutant=30`` and ``98``,
+from random starting values as in the check), so the hand-made copies above
+do not behave as the tool's mutants do, and the cause was not found. The
+two reset survivors therefore stay misses of the testbench, with the
+other three.
 
 Reading of the interface
 ------------------------
