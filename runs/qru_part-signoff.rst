@@ -84,3 +84,55 @@ The misses:
 
 The IR drop is taken with the supplies ideal at every TopMetal1 pin, which
 is how the top feeds the partition, so it leaves out the top's own drop.
+
+Second run
+----------
+
+Run S2 is ``signoff run signoff/qru_part.toml -j 6 --record`` on the
+second pass (R2, flow of commit 2380b0c, build folder ``build``) at commit 5f62d89, with the bench's
+eleven runs. It took 97 minutes, most of it the DRC decks with the kit's
+extra rules (5,827 s), and wrote the partition's rows of
+runs/signoff.csv. Every check passed except size, slack and electrical,
+which stand in signoff/pending, and record, which failed only because the
+pending row for the missing record was still listed. That row is now
+removed, so the same inputs give SIGNOFF OPEN.
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 623 s
+            fail slew/func/slow_1p08V_125C: 52 pins over; worst _116689_/A2 1.716 ns (at most 1.5)
+    OPEN  slack        41 of 42 items passed, 627 s
+            fail setup/func/slow_1p08V_125C: -0.51515 ns (at least 0), u_seq.size[1]_reg/Q to u_seq.bank_write_data[197]_reg/D; 33 of 11707 endpoints miss, by 4.344 ns in all
+    PASS  drc          3 of 3 items passed, 5827 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row qru_part:record: remove the row
+
+================================== ================== ==================
+figure                             S1 (R1)            S2 (R2)
+================================== ================== ==================
+setup, func, slow (max RC)         -0.805 ns, 186     -0.515 ns, 33
+                                   endpoints          endpoints
+hold, worst corner                 +0.023 ns          +0.012 ns
+slew over 1.5 ns (slow, max RC)    147 pins, worst    52 pins, worst
+                                   1.769 ns           1.716 ns
+bank output loads over 64 fF       9                  0
+ports without a buffer             165                0
+clock latency, skew (slow)         2.065, 0.332 ns    2.050, 0.335 ns
+placed cells, cell area            80,372,            80,567,
+                                   1,120,055 um2      1,131,580 um2
+standard cells over core less      56.8%              57.4%
+banks
+power, workload                    50.6 mW            50.7 mW
+static IR drop                     0.04%              0.04%
+mutants caught, all and control    90%, 90%           90%, 90%
+================================== ================== ==================
+
+The worst path now runs from ``u_seq.size[1]_reg`` through two
+``sg13g2_buf_1`` fanout buffers on 0.15 to 0.17 pF (0.95 and 1.08 ns),
+then through ``a221oi_1``, ``a21oi_1`` and ``o21ai_1`` cells on 47 to 61 fF,
+which have no larger size in the kit. Sizing alone cannot repair them,
+and the buf_1 buffers came from electrical repair at placement, where their
+loads were estimated lighter. The slew misses are flop outputs and gates
+1 to 14% over the limit on long wires; repair kept 20% clear of the limit
+on nominal wires, and the detailed routes and the 12% of maximum RC took
+that up.
