@@ -202,6 +202,36 @@ clock tree and routing, and read n/a.
      - 0
      - 80,372, 56.8%
      - qru_part-signoff.rst
+   * - F5, C6, G5
+     - qru_part second pass, 2380b0c (port buffers, margins, setup repair by sizing at global route)
+     - placement, clock tree, global route
+     - +0.060 (F5), -0.006 (C6), -0.671 (G5, route estimate)
+     - n/a
+     - +0.095 slow, +0.045 fast (G5)
+     - 0
+     - n/a
+     - 76,648 placed, 53.1% (F5)
+     - qru_part-route.rst, section Second pass
+   * - R2
+     - qru_part detailed route on G5
+     - detailed route and GDS, 75 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 22 antenna nets, then 0
+     - qru_part-route.rst, section Second pass
+   * - S2
+     - qru_part sign-off of R2, 5f62d89
+     - signoff run, whole (97 minutes), recorded
+     - -0.515 (func slow, max RC)
+     - -4.344
+     - +0.012 fast
+     - n/a
+     - 0
+     - 80,567, 57.4%
+     - qru_part-signoff.rst, section Second run
    * - T18
      - qru_top on the views of R1, 1ddc3fa (make flow-top)
      - detailed route and GDS
@@ -212,6 +242,26 @@ clock tree and routing, and read n/a.
      - 0
      - 23,541 placed, spine 600 um
      - qru_top-route.rst
+   * - TS1
+     - qru_top sign-off of T18, 51f019f
+     - signoff run, whole (42 minutes, extra rules left out), recorded
+     - -2.221 (func slow, max RC)
+     - -205.9
+     - +0.079 fast
+     - n/a
+     - 0
+     - 26,572 placed
+     - qru_top-signoff.rst
+   * - T19
+     - qru_top second pass on the views of R1, 2380b0c
+     - detailed route (see Top level routing, section Second pass)
+     - +0.121 (placement), -0.121 (route estimate)
+     - n/a
+     - +0.115 slow, +0.046 fast (route estimate)
+     - 0
+     - n/a
+     - 23,718 placed
+     - qru_top-route.rst, section Second pass
    * - T9 to T17
      - qru_top in scratch folders on the views of C5
      - clock tree and global route

@@ -15,11 +15,13 @@ single-port 1024x64 SRAMs.
 
 The design is **not signed off**. The partition runs from RTL through
 placement, clock tree, global and detailed routing to GDS with the
-project's flow (`make flow-part`), and through one whole `signoff run`
-(S1), whose misses stand in signoff/pending and below. The top runs
-through clock tree, global and detailed routing to its GDS (T18), and its
-sign-off run has not been made yet. The RTL
-is frozen at commit afb288f, the last change to `rtl/`.
+project's flow (`make flow-part`, second pass R2), and through a whole
+`signoff run` (S2) whose only misses are setup (-0.515 ns), 52 slew pins
+and the synthesised size, all in signoff/pending. The top runs to its GDS
+(`make flow-top`, T18) and through a whole `signoff run` (TS1), which
+failed on a clock-tree fault that the flow has since fixed (staging banks
+hung on gated clocks), on setup, slew, port buffers and one rail short.
+The RTL is frozen at commit afb288f, the last change to `rtl/`.
 
 ## Targets and results
 
@@ -30,17 +32,17 @@ up and down for the slow and fast corners.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S1 the same |
+| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S2 and TS1 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | -0.805 ns at func slow, 186 of 11,707 endpoints (miss, signoff/pending) | S1 |
-| partition hold slack | 0 | +0.023 ns (fast) | S1 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | 147 pins over 1.5 ns, bank outputs up to 86.85 fF of 64 fF, 165 ports unbuffered (miss, signoff/pending) | S1 |
-| partition DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS and antennas pass | S1 |
-| partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.065 ns mean latency, 0.332 ns skew, 66 ps slew (slow) | S1 |
-| partition utilization (standard cells over core less banks) | 52% aim | 56.8% routed (53.0% at placement) | S1, F4r |
-| partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S1 |
-| partition power, workload | | 50.6 mW | S1 |
-| synthesised cells, partition | at most 57,000 (1.5 x 38,000) | 60,307 without buffers and ties (miss, signoff/pending) | S1 |
+| partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S2 |
+| partition hold slack | 0 | +0.012 ns (fast) | S2 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | 52 pins over 1.5 ns at slow with maximum RC, worst 1.716 ns (miss, signoff/pending); loads and port buffers pass | S2 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | 0 DRC violations, LVS, antennas and routing pass | S2 |
+| partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S2 |
+| partition utilization (standard cells over core less banks) | 52% aim | 57.4% routed (53.1% at placement) | S2, F5 |
+| partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S2 |
+| partition power, workload | | 50.7 mW | S2 |
+| synthesised cells, partition | at most 57,000 (1.5 x 38,000) | 60,307 without buffers and ties (miss, signoff/pending) | S2 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
@@ -48,8 +50,11 @@ up and down for the slow and fast corners.
 | top clock tree and hold | 0 | hold +0.120 ns slow, +0.041 ns fast after 741 hold cells; setup -0.131 ns (placement estimate) | T18 |
 | top global route | no overflow | 0 after 9 extra rounds; setup -0.996 ns (route estimate) | T18 |
 | top detailed route and GDS | clean | 0 router violations after three antenna rounds (42, 4 and 1 nets), GDS written with the partition's | T18 |
-| top sign-off | every check | not run in this session; the GDS came too late for a run of it | |
-| flat clock, trunk share, IR drop added, flat timing | 5.1 ns, 0.7 ns, 95%, 3% | not measured yet: they read the top's sign-off outputs | |
+| top sign-off | every check | FAIL: gate-level simulation (staging banks on gated clocks), setup -2.221 ns at func slow (257 endpoints), 465 slew pins, 76 ports unbuffered, one Metal1 rail short into `u_part2`; DRC (extra rules left out) and LVS pass, hold +0.079 ns | TS1 on T18 |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -2.383 ns (slow func), hold -0.099 ns (fast, top register into `u_part3`), 16 tie outputs without parasitics (FAIL) | `make own-layout` on TS1 and S1 |
+| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.75 to 4.35 ns, 0.359 ns, 92.95 to 96.32% (FAIL for u_part2 and u_part3) | same |
+| partition utilization and channels | 60% bar, 30 um | 56.8%, 29.76 um (pass) | same |
+| IR drop of both levels added | 3% | not measured: the top's IR check did not run in TS1 (ERROR) | same |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass | `make scan-shift` on the final netlists of R1 and T18 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
 
@@ -109,6 +114,7 @@ reruns when the content of its inputs changes. `THREADS` sets the thread count
 passed:
 
 1. `signoff run signoff/qru_top.toml --only lock,design,bench,coverage,mutants`,
+   beside the steps below, since it reads no layout,
 2. the partition flow through placement and its timing views, which fails on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply,
@@ -119,29 +125,33 @@ passed:
 Step 1 also runs coverage (99.8% of lines and 98.6% of branches,
 `signoff run signoff/qru_top.toml --only coverage`) and the mutants (26 of 30
 and 16 of 20 caught, see Top-level testbench, section Mutants).
-A CI run took 21 minutes in a fresh clone with an empty HOME (commit
-aa44acb), just over the 20-minute aim, mostly the partition's timing-driven
-placement (about 11 minutes) and the mutants (about 8 minutes).
+A CI run took 19 minutes in a fresh clone with an empty HOME (commit
+028e8ad, 5 of 5 steps passed), with the function checks beside the
+partition's placement (12 minutes on a loaded machine).
 
 ## Open items
 
-- Partition setup (-0.805 ns) and electrical limits (slew, bank output
-  load, port buffers), from sign-off run S1. The ECO stage repairs setup on
-  extracted parasitics, but its detailed router misread the routed database
-  in a new session (runs E1 to E3, Partition routing), so it is kept out of
-  the chain. The flow puts no buffer on ports yet.
+- Partition setup, -0.515 ns on 33 endpoints (S2). The paths left run
+  through buf_1 fanout buffers from placement and through single-size
+  cells (a221oi_1, a21oi_1, o21ai_1) on long wires, which setup repair by
+  sizing at global route cannot mend. The ECO stage, which repairs on
+  extracted parasitics, stays out of the chain because its detailed router
+  misread the routed database in a new session (runs E1 to E3).
+- Partition slew, 52 pins up to 1.716 ns at slow with maximum RC (S2).
 - The partition's synthesised size is over the sign-off size bar.
-- runs/signoff.csv has no row yet (sign-off check record).
-- Three of the five mutants that survived the partition's draw change no
-  specified port behaviour, and four of the top's survive (Top-level
-  testbench, section Mutants). The partition's mutant check has not been
-  run again since the run short_reset was added.
+- The top's second pass (T19: feeders on the banks' own clock, port
+  buffers, setup repair at global route, rows cut short of the macros) has
+  run to detailed routing on the views of R1 and has no sign-off run yet.
+  The top's sign-off TS1 is on T18, whose staging banks are clocked from
+  gated clocks.
+- Flat timing misses hold by 0.099 ns from a top register into `u_part3`,
+  which the partition's timing view does not show at the top, and the
+  trunk share of `u_part2` and `u_part3` is 92.95% against 95%.
+- Five mutants of the partition's draw survive, three of them with no
+  specified port behaviour, and eight of the top's (Top-level testbench,
+  section Mutants).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
-- The own layout checks (flat timing, flat clock, utilization and channels,
-  IR drop added) have run only on development inputs so far.
-- The top's sign-off run and the own layout checks on the final outputs
-  are still to come. The top's GDS and netlist are built (T18).
 
 ## RTL freeze
 
