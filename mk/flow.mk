@@ -28,12 +28,12 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PICTURE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 $(BUILD)/qru_part/place.png: PICTURE_MACROS =
-$(BUILD)/qru_top/place.png: PICTURE_MACROS = $(BUILD)/qru_part/qru_part.lef
+$(BUILD)/qru_top/place.png: PICTURE_MACROS = $(abspath $(BUILD)/qru_part/qru_part.lef)
 $(BUILD)/%/place.png: $(BUILD)/%/place.done flow/scripts/picture.py
 	env PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_MACROS)" \
 	  timeout 600 klayout -zz -r flow/scripts/picture.py
 $(BUILD)/qru_part/final.png: PICTURE_MACROS =
-$(BUILD)/qru_top/final.png: PICTURE_MACROS = $(BUILD)/qru_part/qru_part.lef
+$(BUILD)/qru_top/final.png: PICTURE_MACROS = $(abspath $(BUILD)/qru_part/qru_part.lef)
 $(BUILD)/%/final.png: $(BUILD)/%/final.done flow/scripts/picture.py
 	env PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_MACROS)" \
 	  timeout 600 klayout -zz -r flow/scripts/picture.py
