@@ -137,3 +137,27 @@ The clock-tree script was changed after C6 (bank feeders, Top level
 routing, section Second pass). The partition's feeders sit on an ungated
 tree and are chosen as before, so R2 was routed from C6 and G5 without a
 rerun of either stage (``make -o``).
+
+Trial G6
+--------
+
+G6 tried the next steps on the paths that S2 left (branch commit on top of
+e2c537d, build folder of its own): buf_1 kept out of every repair but hold
+repair, a full setup pass with buffering after the sizing pass at global
+route, and a 35% slew margin. Placement (F6) ended at +0.068 ns with 76,255
+cells (53.8%), and the tree stage at +0.066 ns setup, 0.07 ns better than
+C6. The tree stage then stopped on hold, which it had repaired to +0.050 ns
+with 1,811 buffers: the electrical repair after it, with the larger margin,
+sized up 29 cells and put 86 buffers in, and left hold at -0.105 ns slow
+and -0.050 ns fast::
+
+    final |       1 |    1811 |            0 |    +0.6% |   0.050 |   0.000 | line[0]_reg/D
+    [INFO RSZ-0032] Inserted 1811 hold buffers.
+    final |     +0.1% |      29 |      86 |            72 |         0
+    fault: hold at slow: -0.105 ns
+    fault: hold at fast: -0.050 ns
+
+The trial was not carried on, and its settings are not in the flow. Hold
+repair must follow the last electrical repair in the tree stage before the
+larger margin can be used. The full setup pass at global route was not
+reached.
