@@ -232,6 +232,16 @@ clock tree and routing, and read n/a.
      - 0
      - 80,567, 57.4%
      - qru_part-signoff.rst, section Second run
+   * - F6, C7 (G6)
+     - qru_part trial on e2c537d: no buf_1 in repair, 35% slew margin
+     - clock tree, stopped on hold
+     - +0.068 (F6), +0.066 (C7)
+     - n/a
+     - -0.105 slow, -0.050 fast (C7)
+     - n/a
+     - n/a
+     - 76,255 placed, 53.8% (F6)
+     - qru_part-route.rst, section Trial G6
    * - T18
      - qru_top on the views of R1, 1ddc3fa (make flow-top)
      - detailed route and GDS
