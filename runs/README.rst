@@ -242,6 +242,26 @@ clock tree and routing, and read n/a.
      - n/a
      - 76,255 placed, 53.8% (F6)
      - qru_part-route.rst, section Trial G6
+   * - C8, G7
+     - qru_part trial G6 with electrical repair ahead of hold in the tree stage
+     - global route
+     - +0.066 (C8), -0.571 (G7, route estimate)
+     - n/a
+     - +0.011 slow, +0.010 fast (G7)
+     - 0
+     - n/a
+     - n/a
+     - qru_part-route.rst, section Trial G7
+   * - TS2
+     - qru_top sign-off of T19, 604b721
+     - signoff run, whole (45 minutes, extra rules left out), recorded
+     - -1.778 (func slow, max RC)
+     - -45.25
+     - +0.048 fast
+     - n/a
+     - 0
+     - 26,717 placed
+     - qru_top-signoff.rst, section Second run
    * - T18
      - qru_top on the views of R1, 1ddc3fa (make flow-top)
      - detailed route and GDS
@@ -264,7 +284,7 @@ clock tree and routing, and read n/a.
      - qru_top-signoff.rst
    * - T19
      - qru_top second pass on the views of R1, 2380b0c
-     - detailed route (see Top level routing, section Second pass)
+     - detailed route and GDS, 3 hours 10 minutes
      - +0.121 (placement), -0.121 (route estimate)
      - n/a
      - +0.115 slow, +0.046 fast (route estimate)

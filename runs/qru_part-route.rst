@@ -161,3 +161,23 @@ The trial was not carried on, and its settings are not in the flow. Hold
 repair must follow the last electrical repair in the tree stage before the
 larger margin can be used. The full setup pass at global route was not
 reached.
+
+Trial G7
+--------
+
+G7 is G6 with the tree stage's last electrical repair moved ahead of hold
+repair (branch commit after G6). The tree stage then ended with setup at
++0.066 ns and hold at +0.101 ns slow and +0.038 ns fast after 1,814 hold
+buffers. At global route the sizing pass (951 s) and the full pass with
+buffering (691 s) ran as follows::
+
+       0* | ... |   -0.959 |     -129.5 |     -103.2 |    394 | u_rotgen.x_4\[62\]_reg/D
+    final | ... |   -0.665 |      -45.1 |      -19.7 |     92 | u_rotgen.s_q_high_8\[32\]_reg/D
+    final | ... |   -0.464 |      -13.5 |       -3.5 |     24 | u_rotgen.s_q_high_8\[32\]_reg/D
+    slow corner: setup WNS -0.571 ns, hold WNS 0.011 ns
+
+After hold repair and diodes the worst path read -0.571 ns on route
+estimates, on ``u_rotgen.s_q_high_8[32]``, against -0.671 ns in G5, whose
+worst endpoints were scan enables. The paths left are the generator's
+adders, which repair does not shorten. G7 was not routed, and its settings
+are not in the flow.

@@ -94,8 +94,8 @@ partition's second pass was still running. Its changes:
 * a ``sg13g2_buf_4`` at each port (195),
 * slew and load margins of 20% in every repair after placement,
 * setup repair by sizing and pin swaps on global-route parasitics,
-* rows cut 2 um short of every macro, so that no Metal1 rail reaches into a
-  partition's obstruction.
+* rows cut 2 um short of every macro, meant to keep every Metal1 rail out
+  of a partition's obstruction (it did not, see below).
 
 =================================== ============ ============
 figure                              T18          T19
@@ -120,3 +120,14 @@ capture gates. Hold at the fast corner ended the tree stage at -0.042 ns,
 which global routing repaired. ``u_part3/scan_out[2]`` stays at its 1.5 ns
 slew limit, since R1 drives that port from the chain's last flop without a
 buffer.
+
+T19 routed to 0 violations after two antenna rounds (45 nets, then 3, then
+none) in 3 hours 10 minutes on a loaded machine, and its GDS was written.
+Its sign-off run is TS2 (Top sign-off, section Second run). The rail short
+of TS1 came back at the same point: the top row of the trunk gap
+(``ROW_495_3``, 1878.66 to 1882.44 um) starts at x = 2400.96 um, at the
+west staging bank's halo, which lies 3.36 um inside ``u_part2``'s x range,
+and ``cut_rows`` did not cut it against the partition above. Its VSS rail
+(1882.22 to 1882.66 um) reaches 0.22 um into the partition. The trunk gap
+takes no cells, so its rows can go; that needs a new top floorplan and
+route.

@@ -76,3 +76,52 @@ Own layout checks
 The flat timing, flat clock, utilization and IR-sum checks ran on the
 outputs of TS1 and S1. Their figures are in the README; they rest on the
 T18 netlist, whose staging-bank clocks are wrong as above.
+
+Second run
+----------
+
+Run TS2 is ``signoff run signoff/qru_top.toml -j 8 --record`` on the top's
+second pass (T19, on the views, GDS and sign-off report of R1 and S1),
+from the repository at commit 604b721 with the bench's eleven runs. It took
+about 45 minutes and replaced the top's rows of runs/signoff.csv. 26 checks
+passed, among them gate-level simulation (22 of 22), equivalence, power,
+IR, DRC and LVS. Routing, slack, electrical and levels failed.
+
+::
+
+    FAIL  electrical   15 of 19 items passed, 356 s
+            fail slew/func/slow_1p08V_125C: 249 pins over; worst _17034_/A1 2.141 ns (at most 1.5)
+    FAIL  slack        38 of 39 items passed, 363 s
+            fail setup/func/slow_1p08V_125C: -1.7784 ns (at least 0), u_stage.u_input.out_data[76]_reg/Q to u_stage.u_flags.held_row[5]_reg/D; 102 of 9152 endpoints miss, by 45.25 ns in all
+    FAIL  routing      5 of 6 items passed, 1064 s
+            fail shorts: 1 shorts: VSS to the obstruction of u_part2 on Metal1 at 2401.032 1882.550 um
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail qru_part: build/signoff/qru_part/report.json says FAIL
+
+================================== ================== ==================
+figure                             TS1 (T18)          TS2 (T19)
+================================== ================== ==================
+gate-level simulation              10 of 20 items     22 of 22 items
+setup, func, slow (max RC)         -2.221 ns, 257     -1.778 ns, 102
+                                   endpoints          endpoints
+hold, worst corner                 +0.079 ns          +0.048 ns
+slew over 1.5 ns (slow, max RC)    465 pins, worst    249 pins, worst
+                                   2.548 ns           2.141 ns
+ports without a buffer             76                 0
+clock latency, skew (slow)         3.473, 0.480 ns    3.478, 0.543 ns
+power, workload (all levels)       not run            232.2 mW
+static IR drop                     not run            0.11%
+placed cells, cell area            26,572,            26,717,
+                                   567,015 um2        569,983 um2
+================================== ================== ==================
+
+The worst path keeps its shape: ``u_stage.u_input.out_data[76]`` drives a
+tree of ``sg13g2_buf_1`` fanout buffers, two of them on 0.26 and 0.19 pF
+(1.35 and 1.43 ns), then a ``nor2_1`` and an ``o21ai_1`` on 0.10 and
+0.11 pF. Setup repair by sizing at global route saw the path met
+(+0.054 ns on route estimates), and the slew margin of 20% on nominal wires
+did not cover the detailed routes in the spine at maximum RC. The buffers
+come from electrical repair at placement, so keeping buf_1 out of repair at
+both levels (as trial G6 did for the partition) is the next step, with hold
+repair moved after the last electrical repair (trial G7). The short is the
+trunk gap's top row (Top level routing, section Second pass).

@@ -17,10 +17,11 @@ The design is **not signed off**. The partition runs from RTL through
 placement, clock tree, global and detailed routing to GDS with the
 project's flow (`make flow-part`, second pass R2), and through a whole
 `signoff run` (S2) whose only misses are setup (-0.515 ns), 52 slew pins
-and the synthesised size, all in signoff/pending. The top runs to its GDS
-(`make flow-top`, T18) and through a whole `signoff run` (TS1), which
-failed on a clock-tree fault that the flow has since fixed (staging banks
-hung on gated clocks), on setup, slew, port buffers and one rail short.
+and the synthesised size, all in signoff/pending. The top's second pass runs
+to its GDS (T19, on the partition views of the first pass R1) and through a
+whole `signoff run` (TS2): gate-level simulation, equivalence, power, IR,
+DRC and LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at
+a partition's corner and the partition's own verdict fail.
 The RTL is frozen at commit afb288f, the last change to `rtl/`.
 
 ## Targets and results
@@ -32,7 +33,7 @@ up and down for the slow and fast corners.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S2 and TS1 the same |
+| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S2 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
 | partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S2 |
 | partition hold slack | 0 | +0.012 ns (fast) | S2 |
@@ -46,15 +47,21 @@ up and down for the slow and fast corners.
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
-| top placement (8 threads, 600 um spine) | | 23,541 cells, WNS -0.172 ns (placement estimate) | T18 (`make flow-top`) |
-| top clock tree and hold | 0 | hold +0.120 ns slow, +0.041 ns fast after 741 hold cells; setup -0.131 ns (placement estimate) | T18 |
-| top global route | no overflow | 0 after 9 extra rounds; setup -0.996 ns (route estimate) | T18 |
-| top detailed route and GDS | clean | 0 router violations after three antenna rounds (42, 4 and 1 nets), GDS written with the partition's | T18 |
-| top sign-off | every check | FAIL: gate-level simulation (staging banks on gated clocks), setup -2.221 ns at func slow (257 endpoints), 465 slew pins, 76 ports unbuffered, one Metal1 rail short into `u_part2`; DRC (extra rules left out) and LVS pass, hold +0.079 ns | TS1 on T18 |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -2.383 ns (slow func), hold -0.099 ns (fast, top register into `u_part3`), 16 tie outputs without parasitics (FAIL) | `make own-layout` on TS1 and S1 |
-| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.75 to 4.35 ns, 0.359 ns, 92.95 to 96.32% (FAIL for u_part2 and u_part3) | same |
+| top placement (8 threads, 600 um spine) | | 23,718 cells with 195 port buffers, WNS +0.121 ns (placement estimate) | T19 |
+| top clock tree and hold | 0 | 670 hold cells; staging banks' A_CLK 0.39 to 0.65 ns ahead of their gated capture registers | T19 |
+| top global route | no overflow | 0; setup -0.121 ns, hold +0.115 / +0.046 ns (route estimate) | T19 |
+| top detailed route and GDS | clean | 0 router violations after antenna rounds of 45, 3 and 0 nets, GDS written with the partition's | T19 |
+| top setup slack, every mode and corner | 0 | -1.778 ns at func slow, 102 of 9,152 endpoints (miss, signoff/pending); -2.221 ns in TS1 | TS2 on T19 |
+| top hold slack | 0 | +0.048 ns (fast) | TS2 |
+| top slew, capacitance, port buffers | Liberty and SDC limits | 249 pins over 1.5 ns, worst 2.141 ns (miss); loads and port buffers pass | TS2 |
+| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; one VSS Metal1 short into `u_part2`'s obstruction (miss) | TS2 |
+| top gate-level simulation, equivalence | pass | pass (22 of 22 runs); TS1 on T18 failed both on staging banks clocked from gated clocks | TS2 |
+| power, workload, all levels | | 232.2 mW (each partition 50.6 mW) | TS2 |
+| top static IR drop | | 0.11% | TS2 |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -1.908 ns (slow func), hold -0.092 ns (fast, top register into `u_part3`), 16 partition tie outputs without parasitics (FAIL) | `make own-layout` on TS2 and S1 (T19 with R1) |
+| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
 | partition utilization and channels | 60% bar, 30 um | 56.8%, 29.76 um (pass) | same |
-| IR drop of both levels added | 3% | not measured: the top's IR check did not run in TS1 (ERROR) | same |
+| IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass | `make scan-shift` on the final netlists of R1 and T18 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
 
@@ -139,17 +146,23 @@ partition's placement (12 minutes on a loaded machine).
   misread the routed database in a new session (runs E1 to E3).
 - Partition slew, 52 pins up to 1.716 ns at slow with maximum RC (S2).
 - The partition's synthesised size is over the sign-off size bar.
-- The top's second pass (T19: feeders on the banks' own clock, port
-  buffers, setup repair at global route, rows cut short of the macros) has
-  run to detailed routing on the views of R1 and has no sign-off run yet.
-  The top's sign-off TS1 is on T18, whose staging banks are clocked from
-  gated clocks.
-- Flat timing misses hold by 0.099 ns from a top register into `u_part3`,
-  which the partition's timing view does not show at the top, and the
-  trunk share of `u_part2` and `u_part3` is 92.95% against 95%.
-- Five mutants of the partition's draw survive, three of them with no
-  specified port behaviour, and eight of the top's (Top-level testbench,
-  section Mutants).
+- Top setup, -1.778 ns on 102 endpoints, and 249 slew pins (TS2 on T19).
+  The worst paths run through buf_1 fanout buffers from placement on 0.2 to
+  0.26 pF in the spine. Keeping buf_1 out of repair at both levels, with
+  hold repair after the last electrical repair, is the next step (trials G6
+  and G7 on the partition).
+- One VSS rail short at `u_part2`'s corner: the trunk gap's top row is left
+  under the partition (TS1 and TS2).
+- T19 was built on the partition views of R1, since R2 was still routing.
+  `make flow` now builds the top on R2's views, which has not been run.
+- Flat timing misses hold by 0.092 ns from a top register into `u_part3`,
+  which the partition's timing view does not show at the top (TS2 reads
+  +0.048 ns), and the trunk share of `u_part2` and `u_part3` is 93.00%
+  against 95%.
+- Five mutants of the partition's draw survive (S2), although the run
+  short_reset catches hand-made copies of the two lost resets among them,
+  and eight of the top's (TS2). Both checks pass their bars (Top-level
+  testbench, section Mutants).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 
