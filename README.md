@@ -132,9 +132,9 @@ passed:
 Step 1 also runs coverage (99.8% of lines and 98.6% of branches,
 `signoff run signoff/qru_top.toml --only coverage`) and the mutants (26 of 30
 and 16 of 20 caught, see Top-level testbench, section Mutants).
-A CI run took 19 minutes in a fresh clone with an empty HOME (commit
-028e8ad, 5 of 5 steps passed), with the function checks beside the
-partition's placement (12 minutes on a loaded machine).
+A CI run took 17 minutes in a fresh clone with an empty HOME (commit
+39346b9, 5 of 5 steps passed), with the function checks beside the
+partition's placement.
 
 ## Open items
 
