@@ -85,7 +85,7 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.done
 
 $(eval $(call flow_stage,$(1),place,$(BUILD)/$(1)/pdn.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/scan.tcl flow/scripts/chains_$(1).tcl \
-  flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)),\
+  flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)) flow/settings/$(1)/route.tcl,\
   $(OPENROAD) flow/scripts/place.tcl))
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.done
 endef

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 38000
+# twice the planned size of 60,000 synthesised cells with six lane
+# multipliers (Specification, section Size)
+cells = 120000
 
 [timing]
 max_slew_ns = 1.5
@@ -23,3 +25,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze: 2400 x 1280 um
+[[goal]]
+figure = "die_area_um2"
+max = 3072000

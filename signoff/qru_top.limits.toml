@@ -67,3 +67,8 @@ max = 47000
 [[goal]]
 figure = "bench_tone_cycles"
 max = 720
+
+# outline fixed at RTL freeze: 4838.40 x 3171.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 15344600

@@ -5,8 +5,8 @@ source $::env(FLOW_SETTINGS)/$level/cts.tcl
 read_kit_corners {slow fast}
 read_db $out/place.odb
 read_constraints_checked slow
-set_layer_estimates
-set_dont_use $dont_use
+set_layer_estimates {slow fast}
+set_repair_dont_use
 set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
@@ -425,18 +425,7 @@ if {[llength $chain_buffers]} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
 
-# hold
-# Where a level sets hold_cells, delay cells are freed for hold repair alone.
-# One of them stands for several buffers in a crowded region.
-set holds_before [llength [get_cells -quiet -hierarchical hold*]]
-if {[info exists hold_cells]} {
-  unset_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
-}
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-if {[info exists hold_cells]} {
-  set_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
-}
-puts "hold repair: [expr {[llength [get_cells -quiet -hierarchical hold*]] - $holds_before}] hold buffers"
+# hold and electrical repair
 set repair_options {}
 if {[info exists slew_margin]} {
   lappend repair_options -slew_margin $slew_margin
@@ -444,7 +433,15 @@ if {[info exists slew_margin]} {
 if {[info exists cap_margin]} {
   lappend repair_options -cap_margin $cap_margin
 }
-repair_design {*}$repair_options
+if {[hold_last]} {
+  repair_design {*}$repair_options
+}
+set holds_before [llength [get_cells -quiet -hierarchical hold*]]
+repair_hold
+puts "hold repair: [expr {[llength [get_cells -quiet -hierarchical hold*]] - $holds_before}] hold buffers"
+if {![hold_last]} {
+  repair_design {*}$repair_options
+}
 
 detailed_placement {*}$placement_options
 optimize_mirroring

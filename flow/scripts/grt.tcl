@@ -8,8 +8,8 @@ read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints_checked slow
 set_propagated_clock [all_clocks]
-set_layer_estimates
-set_dont_use $dont_use
+set_layer_estimates {slow fast}
+set_repair_dont_use
 set_max_fanout $max_fanout [current_design]
 
 set block [ord::get_db_block]
@@ -94,11 +94,17 @@ if {[info exists grt_setup_repair]} {
 }
 
 # hold
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-global_route -start_incremental
-detailed_placement {*}$placement_options
-global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+proc repair_hold_routed {} {
+  global out placement_options
+  estimate_parasitics -global_routing
+  repair_hold
+  global_route -start_incremental
+  detailed_placement {*}$placement_options
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+}
+if {![hold_last]} {
+  repair_hold_routed
+}
 
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -132,6 +138,9 @@ if {[info exists final_electrical_repair] && $final_electrical_repair} {
   global_route -start_incremental
   detailed_placement {*}$placement_options
   global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+}
+if {[hold_last]} {
+  repair_hold_routed
 }
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt

@@ -68,3 +68,27 @@ add_blockage $west_x1 $west_y0 $east_x0 $spine_y1
 # rows stop a halo short of every macro, because a Metal1 rail along a
 # partition's edge reached half its width into the partition's obstruction
 cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
+
+# rows in the trunk gap and beside the partitions
+# cut_rows leaves the gap's top row under the corner of the north-west
+# partition, whose Metal1 rail then shorts into the partition's obstruction.
+# The gap takes no cells, so its rows go, and so does any row left within a
+# halo of a partition.
+set keepouts [list [list $west_x1 $west_y0 $east_x0 $spine_y1]]
+foreach {name place} $part_places {
+  lassign [box_um [[$block findInst $name] getBBox]] x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - $part_halo}] [expr {$y0 - $part_halo}] [expr {$x1 + $part_halo}] [expr {$y1 + $part_halo}]]
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$row_x0 < $x1 && $row_x1 > $x0 && $row_y0 < $y1 && $row_y1 > $y0} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "rows removed in the trunk gap and beside partitions: $removed_rows"

@@ -5,7 +5,7 @@ read_kit slow
 read_db $out/pdn.odb
 read_constraints_checked slow
 set_layer_estimates
-set_dont_use $dont_use
+set_repair_dont_use
 set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
@@ -91,6 +91,32 @@ if {[llength $chain_buffers]} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
 detailed_placement
+
+# repair on global routes
+# At the top, placement estimates draw nets straight across the partitions,
+# whose abstracts block Metal1 to Metal5, so a spine net's real load shows
+# only once it is routed round them. Such a level repairs on global-route
+# parasitics before the clock tree.
+if {[info exists place_route_repair] && $place_route_repair} {
+  source $::env(FLOW_SETTINGS)/$level/route.tcl
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $out/place_congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  set repair_options {}
+  foreach {name option} {slew_margin -slew_margin cap_margin -cap_margin} {
+    if {[info exists $name]} {
+      lappend repair_options $option [set $name]
+    }
+  }
+  repair_design {*}$repair_options
+  repair_timing -setup -setup_margin $setup_margin
+  report_worst_slack -max
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

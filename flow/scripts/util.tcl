@@ -35,13 +35,62 @@ proc read_constraints {corner} {
   read_sdc $sdc_file
 }
 
-proc set_layer_estimates {} {
-  global wire_rc
-  foreach {layer resistance capacitance} $wire_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# wire estimates
+# A level that sets scale_estimates scales each corner's estimates as
+# sign-off scales its extraction. A session with one corner loaded is the
+# slow one.
+proc set_layer_estimates {{corners {}}} {
+  global wire_rc scale_estimates signoff_rc_scale
+  if {[llength $corners] == 0} {
+    set scenes {{} slow}
+  } else {
+    set scenes [concat {*}[lmap corner $corners {list [list -corner $corner] $corner}]]
   }
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  foreach {corner_option corner} $scenes {
+    set scale 1.0
+    if {[info exists scale_estimates] && $scale_estimates} {
+      set scale [dict get $signoff_rc_scale $corner]
+    }
+    foreach {layer resistance capacitance} $wire_rc {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+        -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+    }
+    set_wire_rc -signal -layers {Metal2 Metal3} {*}$corner_option
+    set_wire_rc -clock -layers {Metal4 Metal5} {*}$corner_option
+  }
+}
+
+# cells kept out of repair
+# A level's repair_dont_use adds cells that repair must never pick, because
+# a buf_1 left on a routed spine net read over a nanosecond at sign-off.
+proc set_repair_dont_use {} {
+  global dont_use repair_dont_use
+  set_dont_use $dont_use
+  if {[info exists repair_dont_use]} {
+    set_dont_use $repair_dont_use
+  }
+}
+
+# hold repair
+# Where a level sets hold_cells, delay cells are freed for hold repair alone.
+# One of them stands for several buffers in a crowded region.
+proc repair_hold {} {
+  global hold_cells hold_margin setup_margin
+  if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  if {[info exists hold_cells]} {
+    set_dont_use [get_lib_cells -quiet [lmap cell $hold_cells {string cat */ $cell}]]
+  }
+}
+
+# hold after electrical repair
+# Electrical repair after hold repair can undo the hold buffers, so a level
+# that sets hold_last repairs hold once the last electrical repair is done.
+proc hold_last {} {
+  global hold_last
+  expr {[info exists hold_last] && $hold_last}
 }
 
 proc snap {value grid} {

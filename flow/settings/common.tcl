@@ -50,3 +50,8 @@ set ring_clock_period 40.0
 # driver and load (fF) that abc sizes and buffers against
 set abc_driver sg13g2_buf_1
 set abc_load 6.0
+
+# sign-off's wire model
+# Sign-off extracts at the kit's nominal rules and times the slow corner at
+# 1.12 times that RC and the fast corner at 0.88 times.
+set signoff_rc_scale {slow 1.12 typ 1.0 fast 0.88}

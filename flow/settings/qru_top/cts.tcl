@@ -51,3 +51,6 @@ set cap_margin 20
 # and the flow goes on, because global routing repairs again and sign-off
 # judges the result.
 set cts_faults_stop 0
+
+# hold after the last electrical repair
+set hold_last 1

@@ -1,10 +1,13 @@
-# estimated wires: sheet resistance at minimum width, capacitance from the
-# extraction rules with half the neighbours at minimum spacing
+# estimated wires at the nominal rules
+# Resistance is the sheet resistance at minimum width. The capacitance is
+# fitted to the extraction: on 300 long nets of the routed partition the
+# extracted wire capacitance was 0.928 times the placement estimate at
+# 1.7e-4 pF/um (Constraints, section Wire model).
 set wire_rc {
-  Metal2 4.9e-4 1.7e-4
-  Metal3 4.9e-4 1.7e-4
-  Metal4 4.9e-4 1.7e-4
-  Metal5 4.9e-4 1.7e-4
+  Metal2 4.9e-4 1.58e-4
+  Metal3 4.9e-4 1.58e-4
+  Metal4 4.9e-4 1.58e-4
+  Metal5 4.9e-4 1.58e-4
 }
 set place_density 0.60
 # The cells fill a spine about a tenth of the core. With the stock penalty
@@ -25,3 +28,14 @@ set setup_margin 0.05
 
 # one buffer at each port (sign-off's electrical check)
 set port_buffer sg13g2_buf_4
+
+# repair cells
+# Run TS2's worst path went through buf_1 fanout buffers on 0.19 to 0.26 pF
+# of spine wire (1.35 ns a stage), so repair keeps to buf_2 and inv_2 up.
+set repair_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+
+# repair on global routes before the tree
+set place_route_repair 1
+
+# estimates at sign-off's RC for each corner
+set scale_estimates 1

@@ -9,12 +9,13 @@ set clock_trunk_layers Metal4-Metal5
 # global-route parasitics read setup up to 0.9 ns worse than the tree stage
 set grt_setup_tolerance 1.0
 
-# setup repair on global-route parasitics: sizing and pin swaps only
+# setup repair on global-route parasitics
 # Top nets go round the partitions, whose abstracts block Metal1 to Metal5,
 # while placement estimates draw them straight across. The routed top read
-# its worst path 2.2 ns late at sign-off, mostly buf_1 fanout buffers on
-# 0.2 pF.
-set grt_setup_repair {-sequence "sizeup,swap"}
+# its worst path 1.8 ns late at sign-off (run TS2), mostly buf_1 fanout
+# buffers on 0.2 pF. At the top a full repair takes minutes, so it may
+# buffer as well as size.
+set grt_setup_repair {}
 
 # electrical repair
 # A few nets ended global routing at 1.52 ns against the 1.5 ns slew limit,
@@ -27,7 +28,10 @@ set final_electrical_repair 1
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 10
+# Run T19 left 45 nets over the antenna ratio after detailed routing, and
+# their two rounds of repair took 86 minutes of routing, so global routing
+# keeps 30% clear of the ratio.
+set antenna_margin 30
 set port_diodes 1
 # At the top a buf_8 here loaded its driver past the slew limit.
 set diode_split_buffer sg13g2_buf_4
