@@ -39,8 +39,9 @@ if {[llength [all_clocks]]} {
 # clock trunk rule
 # Every clock net above the leaf buffers gets twice the minimum width and
 # spacing on Metal4 and Metal5. Leaf nets keep the default rule. Call after
-# the tree is built, at each level.
-proc assign_clock_trunk_rule {{rule_name clock_trunk}} {
+# the tree is built, at each level. A hardened partition named in
+# pass_masters carries its own tree, so a net into its clock pin is trunk.
+proc assign_clock_trunk_rule {{rule_name clock_trunk} {pass_masters {}}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
 
@@ -67,6 +68,7 @@ proc assign_clock_trunk_rule {{rule_name clock_trunk}} {
             incr loads
             set master [[$iterm getInst] getMaster]
             if {[$master findMTerm GCLK] ne "NULL"} continue
+            if {[$master getName] in $pass_masters} continue
             set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
             if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} continue
             incr sinks

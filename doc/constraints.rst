@@ -66,6 +66,46 @@ The values are read from the technology LEF at run time. The flow calls
 is a leaf net when any of its loads is neither a buffer, an inverter nor a
 clock gate.
 
+Wire model
+~~~~~~~~~~
+
+Sign-off extracts the final layout with the kit's nominal rules and times
+the slow corner at 1.12 times that resistance and capacitance and the fast
+corner at 0.88 times. The flow follows it in two places.
+
+* Wire estimates at placement, the clock tree and global route use a
+  nominal resistance of 4.9e-4 kohm/um on Metal2 to Metal5 (sheet resistance
+  at minimum width) and a capacitance fitted to the extraction, scaled by
+  corner as sign-off scales. On 300 routed nets of the partition (run R2,
+  each over 300 um) the extracted wire capacitance was 3.284 pF, 0.928
+  times the 3.541 pF that placement estimates gave at 1.7e-4 pF/um, so the
+  nominal figure is 1.58e-4 pF/um. The top uses this model from run T20 on
+  (``scale_estimates``). The partition's R2 was built with 1.7e-4 pF/um at
+  every corner, about 4% under sign-off's slow capacitance.
+* The partition's timing views are written from an extraction scaled with
+  ``adjust_rc`` to the view's corner.
+
+The slew and load margins in repair (20% at the top, 20% and 30% in the
+partition) then cover what the estimate cannot see: detours of the detailed
+router and the coupling that the extraction adds. On R2 the estimate ran
+7% over the extraction on long nets, and run TS2 found the top's worst
+slew 43% over the limit on nets driven by buf_1, which the top no longer
+uses in repair. The margins stay at 20% until a run on this model shows
+how much of them is used.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+``write_timing_model`` leaves set_timing_derate out, so a view written
+plainly gives the top the partition's own clock and data paths at nominal
+delay while sign-off and flat timing derate them. The abstract stage
+therefore times every input twice, derated and nominal, and adds the
+difference between the two slacks to that input's setup and hold
+constraint in the view. On R2's fast view the hold constraints grew by
+0.091 to 0.10 ns and the setup constraints by up to 0.168 ns (``scan_en``).
+Clock-to-output arcs need no change, because the top derates them as cell
+arcs.
+
 Port budgets
 ------------
 

@@ -49,6 +49,14 @@ repair buffers and tie cells included, which is 53.0% (run F4). The outline
 was chosen for 52% from the 1.02 mm2 that the first placement measured (run
 P0), keeping the aspect ratio under 2:1 and a top level near 1.6:1.
 
+The placed utilization must stay within 3.5 points of the 52% plan. The
+placer's target density is 60%, and the clock tree, hold cells and the
+repairs after placement added 4.3 points in run R2 (53.1% placed, 57.4%
+routed). A placement above 55.5% would therefore leave the routed block
+denser than the placer's target. The same 3.5 points below the plan would
+waste about a fifteenth of the standard-cell area. ``make own-layout``
+judges the placed figure and reports the routed one beside it.
+
 Every partition pin lies on the north edge, on Metal4, in the window less
 10 um at each end (798.8 to 1600.9 um). Supply pins are the TopMetal1 straps.
 

@@ -113,17 +113,18 @@ clock-flat: $(OWN)/clock_flat/part_trunk.tsv $(OWN)/clock_flat/top_trunk.tsv $(O
 	  status=$$?; cat $(OWN)/clock_flat/summary.txt; exit $$status
 
 # partition utilization and channels at the top
-# The partition's outline was sized for 52% (floorplan document, section
-# Partition). The bar is the upper end of the partition's placement band
-# unless UTIL_MAX is given.
+# The partition's outline was sized for 52% placed, within 3.5 points
+# (floorplan document, section Partition). The routed figure is reported
+# beside it.
+PART_PLACE_ODB ?= $(BUILD)/qru_part/place.odb
 UTIL_PLAN ?= 52
-UTIL_MAX ?=
-UTIL_SETTINGS ?= flow/settings/qru_part/place.tcl
+UTIL_TOLERANCE ?= 3.5
 CHANNEL_MAX ?= 30
 CHANNEL_REGION_MIN ?= 60
 
+# $(1) figure, $(2) database, $(3) log, $(4) 1 to judge utilization
 floorplan_figure = mkdir -p $(dir $(3)) && env FLOORPLAN_FIGURE=$(1) FLOORPLAN_ODB=$(2) UTIL_PLAN=$(UTIL_PLAN) \
-  UTIL_MAX=$(UTIL_MAX) UTIL_SETTINGS=$(UTIL_SETTINGS) CHANNEL_PART_MASTER=qru_part CHANNEL_MAX=$(CHANNEL_MAX) \
+  UTIL_TOLERANCE=$(UTIL_TOLERANCE) UTIL_JUDGE=$(4) CHANNEL_PART_MASTER=qru_part CHANNEL_MAX=$(CHANNEL_MAX) \
   CHANNEL_REGION_MIN=$(CHANNEL_REGION_MIN) \
   $(LAYOUT_RUN) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/floorplan_figures.tcl > $(3) 2>&1; status=$$?; \
   grep -v $(openroad_banner) $(3); exit $$status
@@ -131,8 +132,9 @@ openroad_banner = '^\[INFO\|^OpenROAD \|^Features\|^This program\|^Components'
 
 util-channels:
 	@status=0; \
-	( $(call floorplan_figure,utilization,$(PART_ODB),$(OWN)/floorplan/utilization.log) ) || status=1; \
-	( $(call floorplan_figure,channels,$(TOP_ODB),$(OWN)/floorplan/channels.log) ) || status=1; \
+	( $(call floorplan_figure,utilization,$(PART_PLACE_ODB),$(OWN)/floorplan/utilization.log,1) ) || status=1; \
+	( $(call floorplan_figure,utilization,$(PART_ODB),$(OWN)/floorplan/utilization_routed.log,0) ) || status=1; \
+	( $(call floorplan_figure,channels,$(TOP_ODB),$(OWN)/floorplan/channels.log,0) ) || status=1; \
 	exit $$status
 
 # supply drop of both levels
@@ -180,10 +182,10 @@ clock-flat-bad: $(OWN)/clock_flat/top_trunk.tsv $(OWN)/flat_timing/arrivals_slow
 # bars tightened below the measured figures
 util-bad:
 	@mkdir -p $(bad_floorplan)
-	@$(MAKE) --no-print-directory -f $(OWN_LAYOUT_MK) util-channels OWN=$(LAYOUT_BAD) UTIL_MAX=50 CHANNEL_MAX=25 \
+	@$(MAKE) --no-print-directory -f $(OWN_LAYOUT_MK) util-channels OWN=$(LAYOUT_BAD) UTIL_PLAN=45 CHANNEL_MAX=25 \
 	  > $(LAYOUT_BAD)/floorplan.txt 2>&1; status=$$?; mv $(LAYOUT_BAD)/floorplan.txt $(bad_floorplan)/summary.txt; \
 	  cat $(bad_floorplan)/summary.txt; test $$status -ne 0 \
-	  && grep -q '^FAIL utilization .* over 50' $(bad_floorplan)/summary.txt \
+	  && grep -q '^FAIL utilization .* from the plan of 45.0%' $(bad_floorplan)/summary.txt \
 	  && grep -q '^FAIL channel between u_part0 and u_part1 is .* over 25 um' $(bad_floorplan)/summary.txt \
 	  && echo "util-bad: failed as expected"
 

@@ -380,7 +380,7 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 
 # trunk rule
-if {[assign_clock_trunk_rule] == 0} {
+if {[assign_clock_trunk_rule clock_trunk $hard_macros] == 0} {
   lappend faults "trunk rule on no net"
 }
 

@@ -78,8 +78,8 @@ while {[llength $queue]} {
     dict set parent [$next getName] [$net getName]
     lappend queue $next
   }
-  # flat: a partition pin leads to buffers. level: as assign_clock_trunk_rule,
-  # which counts a partition pin as a sink
+  # flat: a partition pin leads to buffers. level: buffers, inverters and
+  # clock gates alone, the nets that every level's rule must cover
   dict set nets [$net getName] [list $net [expr {$loads > 0 && $sinks == 0}] \
     [expr {$loads > 0 && $sinks == 0 && $partitions == 0}]]
 }

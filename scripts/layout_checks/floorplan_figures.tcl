@@ -29,24 +29,12 @@ proc area_um2 {master} {
 }
 
 if {$figure eq "utilization"} {
-  # bar
-  # A bar given on the command line wins. Otherwise the upper end of the
-  # placement band in the partition's own settings is the bar.
+  # plan
+  # A placed database is judged against the plan within the tolerance. A
+  # routed one is only reported beside it.
   set plan [setting UTIL_PLAN]
-  if {[info exists ::env(UTIL_MAX)] && $::env(UTIL_MAX) ne ""} {
-    set bar $::env(UTIL_MAX)
-    set bar_source "UTIL_MAX"
-  } else {
-    set settings [setting UTIL_SETTINGS]
-    set reader [interp create -safe]
-    interp invokehidden $reader source $settings
-    if {![$reader eval {info exists utilization_band}]} {
-      error "floorplan figures: $settings sets no utilization_band"
-    }
-    set bar [lindex [$reader eval {set utilization_band}] 1]
-    interp delete $reader
-    set bar_source "utilization_band in $settings"
-  }
+  set tolerance [setting UTIL_TOLERANCE]
+  set judged [setting UTIL_JUDGE]
 
   # areas
   # Filler and decap are left out of the cell area. Antenna diodes, tie
@@ -79,9 +67,12 @@ if {$figure eq "utilization"} {
   puts [format "%-28s %14d" "standard cells" $cells]
   puts [format "%-28s %14d" "filler and decap left out" $left_out]
   puts [format "%-28s %14.2f" "utilization %" $utilization]
-  puts [format "plan %.1f%% (%+.2f points), bar %.1f%% from %s" $plan [expr {$utilization - $plan}] $bar $bar_source]
-  if {$utilization > $bar} {
-    lappend faults [format "utilization %.2f%% over %.1f%%" $utilization $bar]
+  set offset [expr {$utilization - $plan}]
+  puts [format "plan %.1f%%, %+.2f points, tolerance %.1f points, %s" $plan $offset $tolerance \
+    [expr {$judged ? "judged" : "reported only"}]]
+  if {$judged && abs($offset) > $tolerance} {
+    lappend faults [format "utilization %.2f%% is %+.2f points from the plan of %.1f%%, over %.1f" \
+      $utilization $offset $plan $tolerance]
   }
 } elseif {$figure eq "channels"} {
   set part_master [setting CHANNEL_PART_MASTER]
