@@ -92,3 +92,40 @@ foreach row [$block getRows] {
   }
 }
 puts "rows removed in the trunk gap and beside partitions: $removed_rows"
+
+# no routes round the partitions
+# Global routing led spine nets out of the crowded spine, round the south
+# partitions along the die edge and back up the channel, and electrical
+# repair then strung repeaters along those detours (run T20a, 0.67 ns for
+# one such net). The strips between each partition and the die edge get a
+# routing obstruction on every signal layer. The channels stay open, since
+# the south ports reach the spine through them.
+set die [box_um [$block getDieArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+set strips 0
+foreach {name place} $part_places {
+  lassign [box_um [[$block findInst $name] getBBox]] x0 y0 x1 y1
+  lassign $place side row
+  set outer [list]
+  if {$side eq "west"} {
+    lappend outer [list $die_x0 $y0 $x0 $y1]
+  } else {
+    lappend outer [list $x1 $y0 $die_x1 $y1]
+  }
+  if {$row eq "south"} {
+    lappend outer [list $x0 $die_y0 $x1 $y0]
+  } else {
+    lappend outer [list $x0 $y1 $x1 $die_y1]
+  }
+  foreach box $outer {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 - $bx0 <= 0 || $by1 - $by0 <= 0} continue
+    foreach layer_name $signal_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+        [ord::microns_to_dbu $bx0] [ord::microns_to_dbu $by0] [ord::microns_to_dbu $bx1] [ord::microns_to_dbu $by1]
+    }
+    incr strips
+  }
+}
+puts "routing obstructions between partitions and the die edge: $strips strips"
+
