@@ -60,6 +60,27 @@ if {$port_diodes} {
   detailed_placement {*}$placement_options
 }
 
+# trunk nets that global routing cannot fit
+# Global routing put one trunk net, which ran along a staging bank's pin
+# edge, into cells without capacity and never moved it (run T20, 198 extra
+# iterations and GRT-0116). Where a level sets grt_trunk_trial, a trial
+# route finds each net that is alone in such a cell, and it loses the rule.
+if {[info exists grt_trunk_trial] && $grt_trunk_trial} {
+  global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $out/grt_trial.rpt
+  set channel [open $out/grt_trial.rpt]
+  set report [read $channel]
+  close $channel
+  set unfit {}
+  foreach {match name} [regexp -all -inline {srcs: net:(\S+)\n\tcomment: capacity:0 } $report] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $name ni $unfit} {
+      $net setNonDefaultRule NULL
+      lappend unfit $name
+    }
+  }
+  puts "trunk rule taken off [llength $unfit] nets that global routing cannot fit: $unfit"
+}
+
 # first route
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out/grt_congestion.rpt -verbose
