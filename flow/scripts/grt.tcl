@@ -79,6 +79,9 @@ if {[info exists grt_trunk_trial] && $grt_trunk_trial} {
     }
   }
   puts "trunk rule taken off [llength $unfit] nets that global routing cannot fit: $unfit"
+
+  # Left in place, the trial's routes kept the real route from converging.
+  grt::clear_route_guides
 }
 
 # first route
