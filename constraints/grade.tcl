@@ -36,12 +36,36 @@ if {[llength [all_clocks]]} {
     set_max_transition -clock_path 0.8 [all_clocks]
 }
 
+# half perimeter of a net's pins, um
+proc clock_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # clock trunk rule
 # Every clock net above the leaf buffers gets twice the minimum width and
 # spacing on Metal4 and Metal5. Leaf nets keep the default rule. Call after
 # the tree is built, at each level. A hardened partition named in
 # pass_masters carries its own tree, so a net into its clock pin is trunk.
-proc assign_clock_trunk_rule {{rule_name clock_trunk} {pass_masters {}}} {
+# A net whose pins span less than min_span um keeps the default rule.
+proc assign_clock_trunk_rule {{rule_name clock_trunk} {pass_masters {}} {min_span 0}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
 
@@ -60,6 +84,7 @@ proc assign_clock_trunk_rule {{rule_name clock_trunk} {pass_masters {}}} {
 
     set trunk 0
     set leaf 0
+    set short 0
     foreach net [sta::find_all_clk_nets] {
         set loads 0
         set sinks 0
@@ -77,9 +102,13 @@ proc assign_clock_trunk_rule {{rule_name clock_trunk} {pass_masters {}}} {
             incr leaf
             continue
         }
+        if {$min_span > 0 && [clock_net_span $net] < $min_span} {
+            incr short
+            continue
+        }
         $net setNonDefaultRule $rule
         incr trunk
     }
-    puts "clock trunk rule $rule_name on $trunk nets, $leaf leaf nets on the default rule"
+    puts "clock trunk rule $rule_name on $trunk nets, $leaf leaf nets and $short short nets on the default rule"
     return $trunk
 }

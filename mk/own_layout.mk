@@ -89,12 +89,16 @@ flat-timing:
 # clock per partition instance
 TRUNK_RULE ?= clock_trunk
 TRUNK_SHARE ?= 95
+# the top's flow leaves trunk nets under 150 um on the default rule
+TRUNK_MIN_SPAN_part ?= 0
+TRUNK_MIN_SPAN_top ?= 150
 INSERTION_MAX ?= 5.1
 SKEW_MAX ?= 0.7
 
 # $(1) level, $(2) database, $(3) result
 trunk_lengths = mkdir -p $(dir $(3)) && env TRUNK_LEVEL=$(1) TRUNK_ODB=$(2) TRUNK_LIBS="$(corner_libs_slow)" \
-  TRUNK_PORT=clk TRUNK_PART_MASTER=qru_part TRUNK_RULE=$(TRUNK_RULE) TRUNK_RESULT=$(3) \
+  TRUNK_PORT=clk TRUNK_PART_MASTER=qru_part TRUNK_RULE=$(TRUNK_RULE) TRUNK_MIN_SPAN=$(TRUNK_MIN_SPAN_$(1)) \
+  TRUNK_RESULT=$(3) \
   $(LAYOUT_RUN) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/clock_trunk.tcl > $(basename $(3)).log 2>&1 \
   || { tail -5 $(basename $(3)).log; false; }
 

@@ -380,7 +380,11 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 
 # trunk rule
-if {[assign_clock_trunk_rule clock_trunk $hard_macros] == 0} {
+set trunk_min_span 0
+if {[info exists trunk_min_length]} {
+  set trunk_min_span $trunk_min_length
+}
+if {[assign_clock_trunk_rule clock_trunk $hard_macros $trunk_min_span] == 0} {
   lappend faults "trunk rule on no net"
 }
 

@@ -153,13 +153,41 @@ dict for {inst_name net_name} $reached {
   }
 }
 
+# nets shorter than the level's TRUNK_MIN_SPAN keep the default rule, as the
+# flow assigns it
+set min_span 0.0
+if {[info exists ::env(TRUNK_MIN_SPAN)] && $::env(TRUNK_MIN_SPAN) ne ""} {
+  set min_span $::env(TRUNK_MIN_SPAN)
+}
+proc span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set rows {}
 set unrouted {}
 set off_rule {}
 set counts [dict create flat 0 level 0]
 dict for {net_name entry} $nets {
   lassign $entry net flat_trunk level_trunk
-  if {$level_trunk} {
+  if {$level_trunk && [span_um $net] >= $min_span} {
     dict incr counts level
     set net_rule [$net getNonDefaultRule]
     if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name} {

@@ -54,3 +54,10 @@ set cts_faults_stop 0
 
 # hold after the last electrical repair
 set hold_last 1
+
+# trunk rule on nets of 150 um and more
+# The strip under the staging banks holds the tree of the 256 flag clock
+# gates. Global routing could not fit the rule's double tracks on its short
+# nets there and gave up after 198 extra iterations (run T20). On a net
+# under 150 um the rule saves little resistance.
+set trunk_min_length 150
