@@ -131,3 +131,53 @@ and ``cut_rows`` did not cut it against the partition above. Its VSS rail
 (1882.22 to 1882.66 um) reaches 0.22 um into the partition. The trunk gap
 takes no cells, so its rows can go; that needs a new top floorplan and
 route.
+
+Third pass
+----------
+
+The third pass builds the top on the views of R2, written again from R2's
+final database by the abstract stage of commit dd759fb: each view's input
+checks carry the difference between derated and nominal slack (0.09 to
+0.17 ns on the fast view, up to 0.67 ns on the slow one) and its
+extraction is scaled to the corner as sign-off scales it (Constraints,
+section Partition views). The flow changes at the top are:
+
+* rows of the trunk gap, and any row within a halo of a partition, are
+  deleted by query after ``cut_rows`` (91 rows), which removes the rail
+  short of TS1 and TS2,
+* repair never picks ``sg13g2_buf_1`` or ``sg13g2_inv_1``,
+* placement ends with a global route and a repair on its parasitics, and
+  global routing repairs setup in a full pass,
+* hold is repaired after the last electrical repair at the tree stage and
+  at global route,
+* global routing keeps 30% clear of the antenna ratio,
+* wire estimates use the fitted nominal capacitance, scaled by corner,
+* the trunk rule also covers a clock net into a partition.
+
+Trial T20a ran these changes, without the view and trunk changes, to
+global route. Placement's global route read -0.53 ns and its repair
++0.09 ns. Global route ended at -1.737 ns on two kinds of path: a
+reset net from the reset mux to the partitions and a ``u_distrib``
+pointer path. Both ran through repeaters that electrical repair had
+strung along global routes which left the spine, ran round the south
+partitions along the die edge and came back up the channel:
+
+::
+
+    wire9952  sg13g2_buf_16  2675.0 1417.5
+    wire9951  sg13g2_buf_16  2406.7  733.3
+    wire9950  sg13g2_buf_16  2406.7    7.6
+    wire9949  sg13g2_buf_16   783.8 1292.8
+    wire9948  sg13g2_buf_16     4.3 1292.8
+
+The strips between each partition and the die edge therefore get a
+routing obstruction on every signal layer (commit b3d5569). With them, run
+T20 stopped in global routing (GRT-0116 after 198 extra iterations). The
+congestion report named one trunk net along the west staging bank's pin
+edge, ``clknet_0_u_distrib.row_capture_clk``, in twenty cells without
+capacity. A trial route now finds such nets and takes the rule off them,
+and the trial's routes are cleared before the real route (without
+clearing, 147 extra iterations). The real route then still gave up on the
+short nets of the flag gates' tree under the banks, so the trunk rule now
+covers only clock nets that span 150 um or more.
+
