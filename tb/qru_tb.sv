@@ -303,7 +303,7 @@ module qru_tb;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) ring_alive <= 0;
-    else if (ring_alive < 3) ring_alive <= ring_alive + 1;
+    else if (ring_alive < 3) ring_alive <= test_mode ? 3 : ring_alive + 1;
   end
 
   initial begin
@@ -965,6 +965,45 @@ module qru_tb;
     return 1'b1;
   endfunction
 
+  // a restart of the train sends the beats of the first two tones of every
+  // partition only, so that few tones need a reload after its pulse
+  task automatic play_first_tones();
+    int position;
+    logic [95:0] record;
+    stim_join = -1;
+    source_time = -1.0;
+    position = start_record(0);
+    start_join(stim[position][69:67], stim[position][66:64]);
+    for (position = position + 1; stim[position][95:88] <= 8'h03 && !core_abort; position++) begin
+      record = stim[position];
+      if (record[77:70] < 8'd8) send_beat(record[89:88], record[77:70], record[69:64], record[63:0]);
+    end
+    wait (core_abort);
+  endtask
+
+  // the train repeats the early pulse a few cycles later each time, and a
+  // restart that must bring out the first packet of every partition follows
+  // each pulse, so a bank read that a pulse left in flight shows as a hang
+  task automatic short_reset_train(input int pulse);
+    int start;
+    int step;
+    start = 40;
+    step = 4;
+    void'($value$plusargs("train_start=%d", start));
+    void'($value$plusargs("train_step=%d", step));
+    wait (join_open && start_written);
+    wait (first_beat_cycle >= 0);
+    while (cycle < first_beat_cycle + start + step * pulse) @(negedge clk);
+    short_pulse($sformatf("%0d of the train, %0d cycles after the first joining beat", pulse,
+                          cycle - first_beat_cycle));
+  endtask
+
+  task automatic short_reset_first_packets();
+    wait (join_open && start_written);
+    while (!first_tones_done()) @(negedge clk);
+    short_pulse("once the first packet of every partition is out");
+  endtask
+
   // the first tone of every partition must be out, so that its factors are final
   task automatic short_reset_late();
     int beats;
@@ -1015,6 +1054,36 @@ module qru_tb;
       reloaded++;
     end
     $display("reloaded %0d tones from the packets of join %0d", reloaded, number);
+  endtask
+
+  // a ring pulse in test mode holds no ring edge, so the node runs again from
+  // the next edge while the core keeps its handshake levels from before the pulse
+  task automatic short_ring_pulses();
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [7:0] value;
+    int pulses;
+    pulses = 8;
+    void'($value$plusargs("ring_pulses=%d", pulses));
+    wait (join_open && start_written);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      while (packets_done < 20 + 24 * pulse) @(negedge clk);
+      while (ring_lock) @(negedge ring_clk);
+      ring_lock = 1'b1;
+      @(negedge ring_clk);
+      $display("short ring reset %0d after %0d packets at %t", pulse, packets_done, $realtime);
+      #2.0;
+      ring_rst_n = 1'b0;
+      #5.0;
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_frame(1'b0, NODE, ADDR_STATUS, FILLER, 1'b1, header_back, address_back, value);
+      if (value !== STATUS_BUSY)
+        report($sformatf("STATUS 0x%02h after short ring reset %0d in a join", value, pulse));
+      ring_lock = 1'b0;
+      ring_expect(ADDR_GROUP, 8'h00, "GROUP after a short ring reset");
+      ring_expect(ADDR_STATUS, STATUS_BUSY, "STATUS after a short ring reset");
+    end
   endtask
 
   // test=ring_reset
@@ -1110,6 +1179,9 @@ module qru_tb;
         run_stim();
       end
       "short_reset": begin
+        int train;
+        train = 8;
+        void'($value$plusargs("train=%d", train));
         fork
           run_stim();
           short_reset_early();
@@ -1117,6 +1189,22 @@ module qru_tb;
         core_abort = 1'b0;
         predicted_error = '0;
         reload_started();
+        for (int pulse = 0; pulse < train; pulse++) begin
+          fork
+            play_first_tones();
+            short_reset_first_packets();
+          join
+          core_abort = 1'b0;
+          predicted_error = '0;
+          reload_started();
+          fork
+            play_first_tones();
+            short_reset_train(pulse);
+          join
+          core_abort = 1'b0;
+          predicted_error = '0;
+          reload_started();
+        end
         fork
           run_stim(start_record(0));
           short_reset_late();
@@ -1124,7 +1212,10 @@ module qru_tb;
         core_abort = 1'b0;
         predicted_error = '0;
         reload_unfinished(0);
-        run_stim(start_record(1));
+        fork
+          run_stim(start_record(1));
+          short_ring_pulses();
+        join
       end
       "ring_reset": begin
         fork
