@@ -55,6 +55,7 @@ signal                                  check
                                         outside test mode
 ``coef_*``                              known while ``coef_valid`` is high, held until taken
 ``ring_out``                            0x00 during ring reset and the two synchroniser cycles
+                                        (none in test mode)
 ``ring_out``                            ``ring_in`` one cycle later, except for the done bit of
                                         node 1 headers and the data symbol of node 1 reads
 ======================================= =======================================================
@@ -93,7 +94,8 @@ run                             case           checks beyond the common ones
 ``+test=early_beat``            small          joining beats sent as the CONTROL data symbol is taken
 ``+test=first_access``          small          first beat and first frame after each reset
 ``+test=short_reset``           two_joins      core resets shorter than a clock cycle in test mode, reload
-                                               of the touched tones only, second join on the kept factors
+                                               of the touched tones only, second join on the kept factors,
+                                               ring resets shorter than a ring cycle during that join
 =============================== ============== ===========================================================
 
 In ``out_of_order`` the testbench adds two bad loads of its own for every
@@ -153,17 +155,34 @@ start.
 1. The first pulse comes 70 cycles after the first joining beat of join 0,
    while the partitions read the factors of their first tones. Only the
    tones whose eight joining beats had all been taken are reloaded, from
-   the case's own loads, because no other tone can have been touched. Join
-   0 is then started again from its start record.
-2. The second pulse comes 20 beats into the first packet after the 100th,
-   once the packets of tones 0 to 3 are out. Only the tones whose packet of
-   join 0 was not taken in full are reloaded, from the expected packets of
-   join 0, which carry every factor word that a load can write.
-3. Join 1 starts from these factors and every packet must match. About 100
+   the case's own loads, because no other tone can have been touched.
+2. A train of eight pairs of restarts follows. Each restart of join 0 sends
+   the joining beats of tones 0 to 7 only, the first two tones of every
+   partition. The first restart of a pair must bring out the packets of
+   tones 0 to 3 before it is cut by a pulse, so a partition that the pulse
+   before left waiting hangs the run. The second is cut early, 40 cycles
+   after its first joining beat in the first pair and 4 cycles later in
+   each pair after it, up to 68. The tones are reloaded after each pulse
+   as in step 1.
+3. Join 0 is then started again from its start record. The last pulse comes
+   20 beats into the first packet after the 100th, once the packets of
+   tones 0 to 3 are out. Only the tones whose packet of join 0 was not
+   taken in full are reloaded, from the expected packets of join 0, which
+   carry every factor word that a load can write.
+4. Join 1 starts from these factors and every packet must match. About 100
    tones are not reloaded, so their packets show that the banks kept the
    factors of join 0 through the reset.
+5. During join 1 the ring reset is pulsed eight times, after 20 packets and
+   then every 24 packets. Each pulse lasts 5 ns and starts 2 ns after a
+   falling ``ring_clk`` edge, so the node runs again from the next rising
+   edge while the core keeps the handshake levels of before the pulse. A
+   STATUS read whose header comes on the second rising edge after the pulse
+   must return 0x01, and then GROUP must read 0x00 and STATUS 0x01 again.
 
-``+reset_cycles=N`` and ``+reset_beat=N`` move the two pulses.
+``+reset_cycles=N`` and ``+reset_beat=N`` move the first and the last core
+pulse. ``+train=N``, ``+train_start=N`` and ``+train_step=N`` set the number
+of pairs, the first early pulse and the step, and ``+ring_pulses=N`` the
+number of ring pulses.
 
 Figures
 -------
@@ -185,36 +204,39 @@ Results
 -------
 
 All eleven runs pass with the RTL of commit afb288f and the testbench and
-vectors of commit fe2c46a (``make bench``, one run after another on a shared
-machine with a load average of about 19 on its 15 cores). Times are
-wall-clock seconds of each simulation. Cycles are those printed by the run
-for its join, from the first joining beat taken to the last packet beat.
+vectors of commit e798491 (``make bench`` with ``BENCH_JOBS=1``, one run
+after another on one core of a shared machine with a load average of about
+3 on its 15 cores). Times are wall-clock seconds of each simulation. Cycles
+are those printed by the run for its join, from the first joining beat
+taken to the last packet beat.
 
 =============================== ======= ======= ================== ==============
 run                             result  time s  join cycles        tone cycles
 =============================== ======= ======= ================== ==============
-``+test=workload``              pass    3.0     24,001             683
-``+test=chained``               pass    10.6    13,884 to 22,433   233 to 635
-``+test=backpressure +seed=7``  pass    3.6     27,561             1,452
-``+test=out_of_order``          pass    2.2     15,971             351
-``+test=load_in_join``          pass    2.1     13,975             346
-``+test=ring``                  pass    1.8     13,936             285
-``+test=core_reset``            pass    3.3     13,936             285
-``+test=ring_reset``            pass    2.0     13,936             285
-``+test=early_beat``            pass    1.9     13,938             285
-``+test=first_access``          pass    2.0     13,935             285
-``+test=short_reset``           pass    3.1     14,842             464
+``+test=workload``              pass    2.4     24,001             683
+``+test=chained``               pass    10.4    13,884 to 22,433   233 to 635
+``+test=backpressure +seed=7``  pass    2.1     27,561             1,452
+``+test=out_of_order``          pass    2.6     15,971             351
+``+test=load_in_join``          pass    2.5     13,975             346
+``+test=ring``                  pass    2.4     13,936             285
+``+test=core_reset``            pass    3.9     13,936             285
+``+test=ring_reset``            pass    2.5     13,936             285
+``+test=early_beat``            pass    1.7     13,938             285
+``+test=first_access``          pass    1.2     13,935             285
+``+test=short_reset``           pass    2.3     14,850             464
 =============================== ======= ======= ================== ==============
 
 The chained run makes eight joins, from 13,884 cycles at n = 0 to 22,433
 at n = 7. The workload figures are 24,001 join cycles against the bound of
 47,000 and 683 tone cycles against 720. The figures of short_reset are
-those of its join 1 (n = 4). The eleven runs take 35.6 s together in that
-``make bench``, and Verilator reports 31.7 s of processor time for them,
+those of its join 1 (n = 4), which starts at another phase of the ring
+clock than before the train was added (14,842 cycles with commit fe2c46a).
+The eleven runs take 35.4 s together in that ``make bench``, and Verilator
+reports 33.5 s of processor time for them (31.7 s with commit fe2c46a),
 against the 40 s that sign-off aims at for the whole bench. Sign-off's own
 bench check on the partition (``signoff run signoff/qru_part.toml --only
-bench``) passes all eleven runs and 14 of 14 items, with 20.8 s of
-simulation time.
+bench``) passed all eleven runs and 14 of 14 items with the testbench of
+commit fe2c46a, with 20.8 s of simulation time, and has not been run again.
 
 Mutants
 ~~~~~~~
@@ -239,111 +261,176 @@ valid beat is then dropped. A normalisation exponent that loses bit 5
 prefetch window (partition 1) is caught by the tone bound in workload,
 where its worst tone takes 729 cycles.
 
-The survivors left change only what the interface description leaves free:
+The eight survivors of ``mut2`` were drawn again by the top's sign-off run
+TS2 (``signoff run signoff/qru_top.toml`` on T19), which caught 26 of 30 in
+the all-modules draw and 16 of 20 in the control draw. They are listed
+below with the partition's.
 
-* the order word read again while it is awaited (partition 2), and a
-  generator enable held on (partition 3), which change no port,
-* one result FIFO entry fewer (partition 3), which lengthens the worst
-  workload tone from 683 to 695 cycles, still within 720,
-* a Q load counter that settles early or late (partition 1), which moves
-  the workload join from 24,254 to 25,071 cycles,
-* an R prefetch condition dropped (partition 3), at 674 tone cycles,
-* one stale status round fewer discarded after a ring reset. A stale answer
-  there is at most one handshake round old, which lies within the lag that
-  the interface description allows for status,
-* a Q write-back word count and a joining-word decode in partition 0
-  (control draw), which no run has yet shown at the ports.
+**Partition.** The partition's sign-off runs S1 and S2 (``signoff run
+signoff/qru_part.toml``) draw their mutants from the partition's RTL. S2
+caught 27 of 30 in the all-modules draw and 18 of 20 in the control draw,
+and left five survivors in ``qru_seq.sv``, two of them lost resets. After
+S1 each survivor was applied by hand to a copy of the RTL and played with
+the bench of ``make bench-build``. The copies without the reset of
+``u_seq.lane_pipe`` and of ``u_seq.tag_sampled`` failed short_reset, while
+sign-off's own mutated build of the same two passed it.
 
-The cycle figures of this list were printed by the workload run of the
-first run's mutant bench (before the tone bound was added).
+**Form of a lost reset.** Sign-off reads the RTL with Yosys, which keeps a
+flip-flop cell for every field of every stage of a packed structure array
+(``$driver$u_seq.lane_pipe[3].index`` and so on in ``mutants/rtl.json``).
+A lost reset takes the reset from one of these cells only. In
+``mutants/mutated.v`` mutant 30 ORs ``rst_n`` with its select bit on one
+3-bit flip-flop, the index of lane stage 3 (``lane_pipe[3].index``, the
+result tag's index), and mutant 98 on one bit, the valid of
+``tag_sampled[3]`` (bank 3, ``u_r_odd``, which holds the odd R rows and the
+order word). The hand-made copies took the reset from the whole register,
+with every stage's valid and all four banks. The other conditions of the
+replay play no part. The mutated ``qru_part`` stands for all four
+instances, ``+signoff_mutant=N`` selects the mutant, and every mutant run
+starts from all ones (``+verilator+rand+reset+1`` on a build with
+``--x-initial unique``) with ``+verilator+seed+1``, not from random values.
 
-The partition's own sign-off run (S1, ``signoff run signoff/qru_part.toml``)
-draws its mutants from the partition's RTL and passed both draws, with five
-survivors in ``qru_seq.sv``. Each of them was applied by hand to a copy of
-the RTL outside the repository, the bench was built against that copy with
-the Verilator command of ``make bench-build``, and all eleven runs were
-played on it.
+Without its reset ``lane_pipe[3].index`` keeps its value through a pulse,
+but the valid of the same stage is cleared. Every reader of the index
+(store address and mask, the writes of projected, carried and fetched
+elements, the generator's pivot value) is qualified by that valid, and the
+flip-flop has no enable, so the next ``clk`` edge loads it from stage 2,
+which was reset. A kept index is therefore never used. Mutant 30 changes
+no port and no test can catch it. Its replay passes all eleven runs, and
+short_reset with every ``+reset_cycles`` from 20 to 120 (101 runs with the
+testbench of commit fe2c46a).
 
-=============================================== ========== ======= =================
-mutant                                          draw       line    short_reset
-=============================================== ========== ======= =================
-``u_seq.lane_pipe`` without its reset           all        411     fail (caught)
-``u_seq.tag_sampled`` without its reset         control    494     fail (caught)
-``u_seq.lane_busy``, one stage's valid at 0     all        251     pass
-``u_seq.gen_arrival``, rotation flag at 1       all        223     pass
-``u_seq.load_r_issue``, condition at 1          control    590     pass
-=============================================== ========== ======= =================
-
-The other ten runs pass on all five copies, and all eleven pass on the
-real RTL.
-
-Without its reset the lane's tag pipeline keeps the elements that were in
-flight at the second pulse. They are written after the pulse into the first
-tone of their partition, whose factors join 1 then reads:
+With ``tag_sampled[3].valid`` alone kept, a bank 3 read sampled on the last
+rising edge before a pulse travels on through the tag pipeline after it,
+with the reset destination and word, so it arrives as an R load word. The
+R loader's count of pending reads then goes from 0 to 7, never returns to
+0, and the partition waits in its next tone until the watchdog ends the
+run. The window is one cycle for each read of bank 3, where the hand-made
+copy kept a read of any bank, and the first pulse at 70 cycles misses it.
+With the testbench of commit fe2c46a the replay of mutant 98 fails
+short_reset at ``+reset_cycles`` of 44, 53, 56 to 59, 65 to 68, 76 to 80 and
+88 to 91, and passes at the other 92 values from 20 to 130. Most failures
+come in runs of four cycles, the four words of an R row, so the train of
+short_reset places a pulse every four cycles from 40 to 68, and the restart
+after each pulse must finish the first tone of every partition. The replay
+now stops at the watchdog after the train's pulse at 52 cycles:
 
 ::
 
-    MISMATCH  269126.3 ns join 1 tone 3 beat 8: expected Q 8 last 0 data 052cffe000000000, seen Q 8 last 0 data 0805fcf2fcef0c52
-    17 mismatches in test=short_reset
+    short core reset 3 of the train, 52 cycles after the first joining beat at  179689.6 ns
+    MISMATCH  754795.3 ns watchdog: no transfer or ring frame for 60000 cycles
     BENCH FAIL
 
-Without the reset of ``tag_sampled`` a bank read sampled just before the
-first pulse arrives after it. The partition then counts one read fewer than
-it made and never finishes its first tone of the restarted join 0, so the
-run stops at the watchdog:
+**Top mutant 21.** The ring discards one handshake round after its reset
+instead of two. After a reset long enough for the synchroniser, the core
+has answered the request level of reset before the ring runs again, so the
+second round carries a fresh answer, and the mutant only takes the status
+one round earlier. A ring pulse in test mode that holds no ring edge leaves
+the core's acknowledge at its level of before the pulse. When that level is
+1, the second round ends on it at the third ring edge, before ``core_up`` is
+set again, and BUSY is written as 0 while the join runs. Step 5 of
+short_reset reads STATUS in that cycle:
 
 ::
 
-    MISMATCH  792535.3 ns watchdog: no transfer or ring frame for 60000 cycles
-    BENCH FAIL
+    MISMATCH  394213.7 ns STATUS 0x00 after short ring reset 1 in a join
+    MISMATCH  446013.7 ns STATUS 0x00 after short ring reset 5 in a join
+    MISMATCH  458773.7 ns STATUS 0x00 after short ring reset 6 in a join
 
-This mutant fails with ``+reset_cycles`` at 48, 56, 64, 70, 76, 84, 92 and
-100, and passes at 40, before the partitions read the factors of their
-first tones. The lane mutant fails with ``+reset_beat`` at 10, 20, 30 and
-40. short_reset also passes on the real RTL from all-ones and random starting values
-(``+verilator+rand+reset+1``, and ``+2`` with seeds 5 and 9), and both
-mutants fail from all-ones, the start that sign-off's mutant check uses.
+**Survivors.** Each survivor was replayed with sign-off's own mutated build.
+The bench was built again against the testbench of commit e798491 with the
+commands of ``mutants/bench0/build.log.cmd`` and ``compile.log.cmd`` (with
+one make job), and every run was played with the arguments of
+``mutants/runs/N.log.cmd`` (``+verilator+seed+1 +verilator+rand+reset+1``,
+the run's plusargs, ``+period_ns=9.435 +signoff_mutant=N``). With mutant 150
+(none) all eleven runs pass at both levels.
 
-The other three survivors change no behaviour at the ports and stay misses
-of the testbench:
+============ ======== ============================================================ ==========================
+mutant       draw     change                                                       result
+============ ======== ============================================================ ==========================
+part 30      all      ``u_seq.lane_pipe[3].index`` without reset                   miss, equivalent
+part 98      control  ``u_seq.tag_sampled[3].valid`` without reset                 caught by short_reset
+part 10      all      ``u_seq.lane_busy`` ignores the valid of lane stage 1        miss, equivalent
+part 21      all      ``u_seq.gen_arrival`` with the rotation flag at 1            miss, equivalent
+part 111     control  ``u_seq.load_r_issue`` with its first three terms at 1       miss, timing only
+top 16       all      ``u_part2.u_seq.order_requested`` never set                  miss, same figures
+top 21       all      ``u_ring.discard`` counts one round                          caught by short_reset
+top 26       all      ``u_part3.u_seq.packet_credit`` with sum bit 1 at 1          miss, timing only
+top 27       all      ``u_part1.u_seq.load_q_pending``, bank 0 arrival inverted    miss, timing only
+top 91       control  ``u_part3.u_seq.gen_enable`` at 1                            miss, equivalent
+top 94       control  ``u_part3.u_seq.load_r_ready`` without ``unit + 2 == ...``   miss, timing only
+top 97       control  ``u_part0.u_seq.tail_q_word[1]`` inverted while DRAIN waits  miss, equivalent
+top 100      control  ``u_part0.u_seq.join_word`` at 1 in ``take_join``            miss, equivalent
+============ ======== ============================================================ ==========================
 
-* ``u_seq.lane_busy`` with the valid of lane pipeline stage 1 stuck at 0.
-  The flag only decides when the lane has drained, before a tone's
-  factors are written back. Every unit ends with the 16 Q elements of its
-  rotation, issued in consecutive cycles, so an element in that stage
-  always has the element before it in the next stage and the decision
-  comes out the same. A probe in a scratch copy of the RTL found no cycle in the
-  eleven runs with an element in that stage alone.
-* ``u_seq.gen_arrival`` with the rotation flag of the generator's last
-  stage stuck at 1. A generator pass that carries no rotation then counts
-  as an arrival. Such a pass always runs one cycle ahead of a rotation, and
-  a rotation arrives while the lane still works on the elements of the one
+With these replays the partition's draw stands at 27 of 30 and 19 of 20,
+and the top's at 27 of 30 and 16 of 20. The misses pass all eleven runs.
+The mutants marked equivalent, and top 16, print the same join and tone
+cycles as the real RTL in every run.
+The timing mutants stay within the bounds of 720 and 47,000 cycles in the
+runs that are held to them:
+
+============ =============== ============== ====================== ==============
+mutant       workload join   workload tone  chained joins          chained tone
+============ =============== ============== ====================== ==============
+none         24,001          683            13,884 to 22,433       233 to 635
+part 111     24,001          683            13,887 to 22,434       236 to 635
+top 26       24,023          695            14,652 to 22,436       245 to 647
+top 27       25,019          683            13,884 to 22,431       233 to 635
+top 94       27,957          674            13,884 to 25,837       233 to 630
+============ =============== ============== ====================== ==============
+
+The misses rest on these arguments:
+
+* **part 30.** See above.
+* **part 10.** The flag only decides when the lane has drained, before a
+  tone's factors are written back. Every unit ends with the 16 Q elements
+  of its rotation, issued in consecutive cycles, and the drain starts only
+  after a unit has ended, so an element in stage 1 always has the element
+  before it in stage 2.
+* **part 21.** A generator pass that carries no rotation then counts as an
+  arrival. Such a pass always runs one cycle ahead of a rotation, and a
+  rotation arrives while the lane still works on the elements of the one
   before it (specification, section Rotation loop), so the early flag is
-  never used. The probe counted 64 to 1,160 of these early flags per
-  partition and run, none of them while the sequencer waited for a
-  rotation.
-* ``u_seq.load_r_issue`` with the first three terms of its condition (the
-  state, the unit count and the need for a load) stuck at 1. The R loader
-  then also reads rows that no unit needs, past the last unit and for the
-  units that reuse the rows kept from elimination. No packet changes in
-  any run, and the extra reads only take bank cycles from the packet
-  read-out. In chained, joins 1, 4 and 5 take 13,978, 15,144 and 17,310
-  cycles instead of 13,960, 15,006 and 16,641, and the worst tone of join 1
-  takes 319 cycles instead of 301. The workload stays at 24,001 and 683.
-  The specification bounds only the tone and join cycles (720 and 47,000),
-  and the mutant stays within both.
+  never used.
+* **part 111.** The R loader also reads rows that no unit needs, past the
+  last unit and for the units that reuse the rows kept from elimination.
+  No packet changes in any run, and the extra reads only take bank cycles.
+  In chained, join 5 takes 17,310 cycles instead of 16,641.
+* **top 16.** Partition 2 requests the order word in every cycle of the
+  state ORDER, so two or three reads go out instead of one. The later
+  arrivals load the same word again before any order move can change it,
+  and the extra reads only take bank 3 from the packet read-out.
+* **top 26.** Partition 3 keeps at most four packet words in flight and in
+  its FIFO instead of five, which slows the read-out only.
+* **top 27.** Partition 1 counts down its pending Q reads in every cycle
+  without an arrival at bank 0, so the Q loader moves on to the next unit
+  earlier or later than its reads arrive. No run shows a wrong packet,
+  only other cycle counts, but no argument has been made that a word is
+  never read before it arrives.
+* **top 94.** Partition 3 starts the R prefetch of a unit later.
+* **top 91.** The generator of partition 3 is clocked in every cycle. Its
+  inputs are held from the launch of a rotation to the unit start that uses
+  it and are written again only after that start, so its stages compute the
+  same values whenever they are read.
+* **top 97.** The bit is inverted only in the DRAIN state's hold path, and
+  the count is set to 0 when the drain ends. It is read only in TAIL, which
+  is entered from DRAIN alone.
+* **top 100.** The top raises ``cfg_active`` only when no load word is left
+  in the top and its registered copy of every partition's idle flag is set,
+  and it drops every load taken during a join. The sequencer takes the last
+  load word handed to a partition on the next edge, because in the IDLE
+  state nothing else claims the banks, and the partition's own copy of
+  ``cfg_active`` rises two edges later at the earliest. A load word
+  therefore never meets ``active`` high in partition 0, which is the only
+  time ``take_join`` reads the decode.
 
-The first two print the same join and tone cycles as the real RTL in all
-eleven runs.
-
-The partition's second sign-off run (S2) drew the same five mutants with
-short_reset in the bench, and all five survived again. The tool's own
-mutated build of each lost reset passes short_reset when replayed
-(``mutants/bench0/test=short_reset.sh +signoff_mutant=30`` and ``98``,
-from random starting values as in the check), so the hand-made copies above
-do not behave as the tool's mutants do, and the cause was not found. The
-two reset survivors therefore stay misses of the testbench, with the
-other three.
+The timing mutants change only how long a tone or a join takes, which the
+specification bounds and no more, so no test of the specification can catch
+them while they stay within 720 and 47,000 cycles. Part 21 was also checked
+after S1 with a probe in a scratch copy of the RTL, which counted 64 to
+1,160 early flags per partition and run, none of them while the sequencer
+waited for a rotation.
 
 Reading of the interface
 ------------------------
@@ -366,3 +453,7 @@ follows:
   rising ``clk`` edge falls within it, because the flops take the pin
   directly. The two ``clk`` edges that ``join_ready`` waits after reset
   come from the synchroniser, so they are not checked in test mode.
+* In test mode a pulse on ``ring_rst_n`` is a full ring reset in the same
+  way, and the node runs again from the next ``ring_clk`` edge. While a join
+  runs, BUSY must read 1 in every frame after the pulse, because the core
+  has been busy through it.
