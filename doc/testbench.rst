@@ -206,7 +206,7 @@ Results
 All eleven runs pass with the RTL of commit afb288f and the testbench and
 vectors of commit e798491 (``make bench`` with ``BENCH_JOBS=1``, one run
 after another on one core of a shared machine with a load average of about
-3 on its 15 cores). Times are wall-clock seconds of each simulation. Cycles
+5 on its 15 cores). Times are wall-clock seconds of each simulation. Cycles
 are those printed by the run for its join, from the first joining beat
 taken to the last packet beat.
 
@@ -237,6 +237,12 @@ against the 40 s that sign-off aims at for the whole bench. Sign-off's own
 bench check on the partition (``signoff run signoff/qru_part.toml --only
 bench``) passed all eleven runs and 14 of 14 items with the testbench of
 commit fe2c46a, with 20.8 s of simulation time, and has not been run again.
+short_reset of commit e798491 also passes on the netlists of sign-off's
+gate-level check of both levels (``gatesim/synth`` and ``gatesim/final`` of
+S2 and TS2, built again against this testbench with the commands of their
+``build.log.cmd``), from all ones and from random starts with seeds 1 to 3.
+On the partition's netlists a run takes 8.6 to 9.7 s of processor time,
+where the old run took 9.7 to 11.0 s of wall-clock time in S2.
 
 Mutants
 ~~~~~~~
@@ -312,8 +318,12 @@ short_reset at ``+reset_cycles`` of 44, 53, 56 to 59, 65 to 68, 76 to 80 and
 88 to 91, and passes at the other 92 values from 20 to 130. Most failures
 come in runs of four cycles, the four words of an R row, so the train of
 short_reset places a pulse every four cycles from 40 to 68, and the restart
-after each pulse must finish the first tone of every partition. The replay
-now stops at the watchdog after the train's pulse at 52 cycles:
+after each pulse must finish the first tone of every partition. With a
+train of one pair (``+train=1``) the replay fails for ``+train_start`` of
+44, 53, 56 to 59 and 65 to 68, and passes for the other 18 values from 40
+to 68, so three of the eight pulses of the full train land on a read by
+themselves. The full train stops at the watchdog already after its fourth
+pulse, at 52 cycles, although a single pair at 52 passes:
 
 ::
 
@@ -395,8 +405,11 @@ The misses rest on these arguments:
   never used.
 * **part 111.** The R loader also reads rows that no unit needs, past the
   last unit and for the units that reuse the rows kept from elimination.
-  No packet changes in any run, and the extra reads only take bank cycles.
-  In chained, join 5 takes 17,310 cycles instead of 16,641.
+  No packet changes in any run, and in chained join 5 takes 17,310 cycles
+  instead of 16,641. A read of a kept row can arrive after the lane has
+  written that row in place, so no argument shows that the extra reads
+  never change a factor. Chained covers every group size from 0 to 7 and
+  shows none.
 * **top 16.** Partition 2 requests the order word in every cycle of the
   state ORDER, so two or three reads go out instead of one. The later
   arrivals load the same word again before any order move can change it,
@@ -405,9 +418,12 @@ The misses rest on these arguments:
   its FIFO instead of five, which slows the read-out only.
 * **top 27.** Partition 1 counts down its pending Q reads in every cycle
   without an arrival at bank 0, so the Q loader moves on to the next unit
-  earlier or later than its reads arrive. No run shows a wrong packet,
-  only other cycle counts, but no argument has been made that a word is
-  never read before it arrives.
+  earlier or later than its reads arrive. It still waits until the unit's
+  four words have been requested, so a unit can start two cycles after its
+  last request at the earliest. A word is written into the working
+  registers on the fourth edge after its request, and the unit reads word
+  w no earlier than its element 2w (projection) or 4w (Q part), so every
+  word is in place before it is read.
 * **top 94.** Partition 3 starts the R prefetch of a unit later.
 * **top 91.** The generator of partition 3 is clocked in every cycle. Its
   inputs are held from the launch of a rotation to the unit start that uses
