@@ -411,9 +411,9 @@ The misses rest on these arguments:
   never change a factor. Chained covers every group size from 0 to 7 and
   shows none.
 * **top 16.** Partition 2 requests the order word in every cycle of the
-  state ORDER, so two or three reads go out instead of one. The later
-  arrivals load the same word again before any order move can change it,
-  and the extra reads only take bank 3 from the packet read-out.
+  state ORDER, so it reads the word again until the first read arrives. The
+  later arrivals load the same word again before any order move can change
+  it, and the extra reads only take bank 3 from the packet read-out.
 * **top 26.** Partition 3 keeps at most four packet words in flight and in
   its FIFO instead of five, which slows the read-out only.
 * **top 27.** Partition 1 counts down its pending Q reads in every cycle
