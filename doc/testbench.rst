@@ -281,8 +281,9 @@ the bench of ``make bench-build``. The copies without the reset of
 ``u_seq.lane_pipe`` and of ``u_seq.tag_sampled`` failed short_reset, while
 sign-off's own mutated build of the same two passed it.
 
-**Form of a lost reset.** Sign-off reads the RTL with Yosys, which keeps a
-flip-flop cell for every field of every stage of a packed structure array
+**Form of a lost reset.** Sign-off reads the RTL with Yosys and its slang
+frontend, which make a flip-flop cell for every field of every stage of a
+packed structure array
 (``$driver$u_seq.lane_pipe[3].index`` and so on in ``mutants/rtl.json``).
 A lost reset takes the reset from one of these cells only. In
 ``mutants/mutated.v`` mutant 30 ORs ``rst_n`` with its select bit on one
