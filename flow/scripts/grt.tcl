@@ -126,9 +126,9 @@ proc repair_hold_routed {} {
   detailed_placement {*}$placement_options
   global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 }
-if {![hold_last]} {
-  repair_hold_routed
-}
+# Hold comes before antennas here, as the incremental route after a late
+# hold repair gave up on congestion at the top (GRT-0232 in run T20).
+repair_hold_routed
 
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -162,9 +162,6 @@ if {[info exists final_electrical_repair] && $final_electrical_repair} {
   global_route -start_incremental
   detailed_placement {*}$placement_options
   global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
-}
-if {[hold_last]} {
-  repair_hold_routed
 }
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt

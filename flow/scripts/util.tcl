@@ -87,7 +87,8 @@ proc repair_hold {} {
 
 # hold after electrical repair
 # Electrical repair after hold repair can undo the hold buffers, so a level
-# that sets hold_last repairs hold once the last electrical repair is done.
+# that sets hold_last repairs hold at the tree stage once the last
+# electrical repair is done.
 proc hold_last {} {
   global hold_last
   expr {[info exists hold_last] && $hold_last}
