@@ -12,3 +12,4 @@ include mk/check.mk
 include mk/signoff.mk
 include mk/own_sim.mk
 include mk/own_layout.mk
+include mk/handoff.mk

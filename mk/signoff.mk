@@ -1,7 +1,7 @@
 # sign-off of both levels from a clean checkout, then the project's own checks
 .PHONY: signoff signoff-part signoff-top own-checks
 
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top own-checks handoff
 
 signoff-part: flow-part
 	$(SIGNOFF) run signoff/qru_part.toml -j $(SIGNOFF_JOBS)
