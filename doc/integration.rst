@@ -306,6 +306,7 @@ file                                contents
 ``timing/``                         sign-off's setup, hold, slew and capacitance reports at
                                     slow and fast in both modes, and ``summary.txt``
 ``clock_flat.txt``                  clock per partition instance (top only)
+``spef_scale.txt``                  each extraction's capacitance against the typical one
 ``provenance.txt``                  hashes of the inputs against the runs that made them
 ``MANIFEST.txt``                    every file with its SHA-256, commit and command
 =================================== =====================================================
@@ -326,9 +327,11 @@ self-contained and name their reference registers in the final netlist.
 The target stops on any missing input, listing every one, and
 ``make handoff-bad`` checks that it does. It also stops when a hash does
 not match the run that should have made the file, for example a top GDS
-merged with another partition GDS than the one handed off. With
+merged with another partition GDS than the one handed off, or partition
+views written by another abstract stage than the committed one, and when
+an extraction is not scaled by 1.12 and 0.88 against the typical one. With
 ``ACCEPT_MISMATCH=1`` such a set is handed off, and the mismatches are
-listed in ``provenance.txt``.
+listed in ``provenance.txt`` and ``spef_scale.txt``.
 
 Open items
 ----------
@@ -345,6 +348,9 @@ flat hold of -0.092 ns from a top register into ``u_part3``, which  open        
 the partition's timing view does not show
 trunk share of 93.00% against 95% for ``u_part2`` and ``u_part3``   open         T19 with R1
 top built on the partition views and GDS of R1, not R2              open         T19
+partition views written before the abstract stage scaled RC by      open         R2
+corner and derated the input checks, so the slow and fast SPEF
+hold nominal RC
 the chip's share of the supply drop up to the TopMetal2 pins        not set
 top timing across the partition boundary, and the top's views,      estimate     TS2
 rest on the partition's timing view, not its netlist

@@ -22,6 +22,8 @@ HANDOFF_TIMED = slow fast
 handoff_corner_slow = slow_1p08V_125C
 handoff_corner_typ = typ_1p20V_25C
 handoff_corner_fast = fast_1p32V_m40C
+# sign-off's RC against the nominal extraction, slow, typ and fast
+HANDOFF_RC_SCALE = 1.12 1.0 0.88
 HANDOFF_REPORTS = setup hold max_slew max_capacitance
 SRAM_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
 RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -139,12 +141,34 @@ $(top_out)/qru_top_%.lib $(top_out)/qru_top_%.spef: $(top_build)/final.odb $(par
 	@$(call made,$(top_out)/qru_top_$*.spef,openroad $(HANDOFF_SCRIPTS)/views.tcl (CORNER=$*) on $<)
 handoff_files += $(foreach corner,$(HANDOFF_CORNERS),$(top_out)/qru_top_$(corner).lib $(top_out)/qru_top_$(corner).spef)
 
+# per-corner scale of each level's extractions, read back from the files
+# $(1) level
+define spef_scale
+$(HANDOFF)/$(1)/spef_scale.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+    $(HANDOFF_SCRIPTS)/spef_scale.py
+	@python3 $(HANDOFF_SCRIPTS)/spef_scale.py --level $(1) --spef $$(filter %.spef,$$^) --scale $(HANDOFF_RC_SCALE) \
+	  $(if $(filter 1,$(ACCEPT_MISMATCH)),--accept) > $$@.new; status=$$$$?; cat $$@.new; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@.new; exit $$$$status; fi; mv $$@.new $$@
+	@$$(call made,$$@,python3 $(HANDOFF_SCRIPTS)/spef_scale.py$(if $(filter 1,$(ACCEPT_MISMATCH)), --accept) on $(1)_*.spef)
+handoff_files += $(HANDOFF)/$(1)/spef_scale.txt
+endef
+$(eval $(call spef_scale,qru_part))
+$(eval $(call spef_scale,qru_top))
+
 # constraints
-# sign-off's effective SDC of each mode and corner, and the committed SDC,
-# which takes its mode from SIGNOFF_MODE
+# sign-off's effective SDC of each mode and corner, with its loads in pF,
+# and the committed SDC, which takes its mode from SIGNOFF_MODE
+# $(1) file handed off, $(2) effective SDC
+define effective
+$(1): $(2) $(HANDOFF_SCRIPTS)/effective_sdc.py
+	@mkdir -p $$(@D)
+	@python3 $(HANDOFF_SCRIPTS)/effective_sdc.py $$< $$@
+	@$$(call made,$$@,python3 $(HANDOFF_SCRIPTS)/effective_sdc.py $$<)
+handoff_files += $(1)
+endef
 $(foreach level,qru_part qru_top,\
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call copied,$(HANDOFF)/$(level)/sdc/$(mode)_$(corner).sdc,$(call timing_dir,$(level),$(mode),$(corner))/effective.sdc)))) \
+    $(eval $(call effective,$(HANDOFF)/$(level)/sdc/$(mode)_$(corner).sdc,$(call timing_dir,$(level),$(mode),$(corner))/effective.sdc)))) \
   $(eval $(call copied,$(HANDOFF)/$(level)/sdc/$(level).sdc,constraints/$(level).sdc)) \
   $(eval $(call copied,$(HANDOFF)/$(level)/sdc/grade.tcl,constraints/grade.tcl)))
 

@@ -71,6 +71,18 @@ def main():
          [part / "final.gds"] + [part / name for name in part_views]),
     ]
 
+    # the views must come from the abstract stage as committed, because its
+    # method (derated checks, RC per corner) changed between runs
+    stage_inputs = []
+    for line in (part / "abstract.inputs").read_text().splitlines() if (part / "abstract.inputs").is_file() else []:
+        fields = line.split()
+        if len(fields) == 2 and not Path(fields[1]).parts[-2:-1] == ("qru_part",):
+            stage_inputs.append(Path(fields[1]))
+    if not stage_inputs:
+        raise CannotRun(f"no repository inputs in {part / 'abstract.inputs'}")
+    claims.append(("partition views written by the committed abstract stage", part / "abstract.inputs",
+                   stage_inputs))
+
     mismatches = 0
     for what, record, files in claims:
         digests_recorded = recorded(record, what)
