@@ -318,6 +318,29 @@ derates, which ``write_timing_model`` leaves out (Timing constraints,
 section Partition views). The views are written in the flow mode, with
 ``scan_en`` and ``test_mode`` free, so they hold the arcs of both modes.
 
+The hand-off set reproduces sign-off when it is read back in OpenSTA. The
+table gives the worst func slack from each level's netlist, SPEF and
+effective SDC, with the partition's timing view inside the top:
+
+=========================================== ============ ============ ==========
+session                                     setup, slow  hold, fast   run
+=========================================== ============ ============ ==========
+partition, sign-off's cell libraries        -0.522 ns    +0.007 ns    R2
+partition, sign-off itself                  -0.515 ns    +0.012 ns    S2
+partition, the kit's cell libraries         -0.696 ns    -0.002 ns    R2
+top, sign-off's cell libraries              -1.787 ns    +0.058 ns    T19 on R2
+top, sign-off itself                        -1.778 ns    +0.048 ns    TS2 on R1
+top, the kit's cell libraries               -1.917 ns    +0.027 ns    T19 on R2
+=========================================== ============ ============ ==========
+
+Sign-off times the standard cells and SRAMs with the copies of the kit's
+Liberty files in the OpenROAD flow scripts' platform folder (cell library
+revision 0.1.3), while the flow and the timing views use the kit's own
+files (revision 0.1.4). The difference costs the partition 0.17 ns of setup
+at slow. Sign-off also scales only the capacitance of its extraction, and
+the views and SPEFs scale resistance as well, which costs 7 ps on the
+partition's worst path.
+
 The committed SDC reads its mode from ``SIGNOFF_MODE`` (``func`` or
 ``shift``, or the flow mode when unset) and its derates from
 ``SIGNOFF_CORNER`` or ``SIGNOFF_ROLE``. It sources the sign-off helper
@@ -357,6 +380,8 @@ rest on the partition's timing view, not its netlist
 power and current at the typical corner only, from zero-delay       estimate     TS2, S2
 activity
 chip routes on TopMetal2 between the straps                         not checked
+views made with the kit's cell Liberty files, sign-off with the     open         R2, T19
+flow scripts' copies
 the top SDC puts a driving cell on the clock ports, which the view  open
 script strips, and should honour ``writing_views`` as the
 partition SDC does
