@@ -135,7 +135,7 @@ $(top_out)/qru_top_%.lib $(top_out)/qru_top_%.spef: $(top_build)/final.odb $(par
 	@echo "qru_top views, $*"
 	@$(view_session) CORNER=$* taskset -c $(HANDOFF_CPUS) openroad -no_init -exit $(HANDOFF_SCRIPTS)/views.tcl \
 	  > $(HANDOFF_LOG)/qru_top_views_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOG)/qru_top_views_$*.log; rm -f $(top_out)/qru_top_$*.lib; exit 1; }
+	  || { tail -20 $(HANDOFF_LOG)/qru_top_views_$*.log; rm -f $(top_out)/qru_top_$*.lib $(top_out)/qru_top_$*.spef; exit 1; }
 	@grep -E '^(clock port|derated checks)' $(HANDOFF_LOG)/qru_top_views_$*.log
 	@$(call made,$(top_out)/qru_top_$*.lib,openroad $(HANDOFF_SCRIPTS)/views.tcl (CORNER=$*) on $<)
 	@$(call made,$(top_out)/qru_top_$*.spef,openroad $(HANDOFF_SCRIPTS)/views.tcl (CORNER=$*) on $<)

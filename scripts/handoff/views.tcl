@@ -7,7 +7,9 @@ set views $::env(HANDOFF_VIEWS)
 read_kit_liberty $corner
 read_db $::env(HANDOFF_ODB)
 
-# parasitics as sign-off scales them
+# parasitics scaled by corner, as in the partition's views
+# They are read before the SDC, because at_mean_arrival picks its reference
+# register from the arrivals that the timer sees.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set scale [dict get $signoff_rc_scale $corner]
@@ -19,9 +21,7 @@ read_spef $views/${level}_$corner.spef
 # qru_top.sdc puts its driving cell on every input, clocks included, and
 # ignores writing_views, so each of its set_driving_cell calls is narrowed
 # to the data inputs here. A driven clock port would add the cell's delay
-# to every clock-to-output arc and input check of the view. The parasitics
-# are read first, because at_mean_arrival picks its reference register from
-# the arrivals the timer sees.
+# to every clock-to-output arc and input check of the view.
 set ::writing_views 1
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
@@ -38,6 +38,7 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
+# no slew at a clock port, so no driving cell
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port_slew [get_property $source slew_max]
