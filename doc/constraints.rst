@@ -70,8 +70,11 @@ Wire model
 ~~~~~~~~~~
 
 Sign-off extracts the final layout with the kit's nominal rules and times
-the slow corner at 1.12 times that resistance and capacitance and the fast
-corner at 0.88 times. The flow follows it in two places.
+the slow corner at 1.12 times that capacitance and the fast corner at 0.88
+times. Its SPEF files of S2 carry the same resistance at every corner. The
+flow follows it in two places, and scales the resistance too, which reads
+R2's worst path 7 ps slower than sign-off's model does (hand-off check on
+R2). The resistance will follow sign-off's model in the next pass.
 
 * Wire estimates at placement, the clock tree and global route use a
   nominal resistance of 4.9e-4 kohm/um on Metal2 to Metal5 (sheet resistance
@@ -92,6 +95,12 @@ router and the coupling that the extraction adds. On R2 the estimate ran
 slew 43% over the limit on nets driven by buf_1, which the top no longer
 uses in repair. The margins stay at 20% until a run on this model shows
 how much of them is used.
+
+Sign-off reads the cell and SRAM Liberty files of the flow scripts'
+platform (cell revision 0.1.3), while the flow and the views read the
+kit's own files (0.1.4). Timed with the kit's files, R2's worst path reads
+-0.696 ns against sign-off's -0.515 ns, so the flow's timing is the more
+pessimistic of the two (hand-off check on R2).
 
 Partition views
 ~~~~~~~~~~~~~~~
