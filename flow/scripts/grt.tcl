@@ -84,6 +84,24 @@ if {[info exists grt_trunk_trial] && $grt_trunk_trial} {
   grt::clear_route_guides
 }
 
+# incremental routes
+# At the top the incremental route after hold repair gave up on a little
+# congestion (GRT-0232 in run T20), which the detailed router can clear. A
+# level that sets grt_incremental_congestion lets those routes end with
+# overflow, and the overflow is listed as a fault.
+set incremental_options {}
+if {[info exists grt_incremental_congestion] && $grt_incremental_congestion} {
+  set incremental_options {-allow_congestion}
+}
+proc end_incremental {report} {
+  global incremental_options faults
+  utl::teeStringBegin
+  global_route -end_incremental {*}$incremental_options -congestion_report_file $report
+  if {[string match "*GRT-0115*" [utl::teeStringEnd]]} {
+    lappend faults "global-route overflow left, see [file tail $report]"
+  }
+}
+
 # first route
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out/grt_congestion.rpt -verbose
@@ -98,7 +116,7 @@ foreach corner {slow fast} {
 repair_design {*}$repair_options
 global_route -start_incremental
 detailed_placement {*}$placement_options
-global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
+end_incremental $out/grt_congestion_design.rpt
 
 # setup on routed estimates
 # Global-route estimates read the partition's worst path 0.9 ns slower than
@@ -114,7 +132,7 @@ if {[info exists grt_setup_repair]} {
   puts "setup repair on routed estimates: [expr {[clock seconds] - $repair_start}] s"
   global_route -start_incremental
   detailed_placement {*}$placement_options
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_setup.rpt
+  end_incremental $out/grt_congestion_setup.rpt
 }
 
 # hold
@@ -124,7 +142,7 @@ proc repair_hold_routed {} {
   repair_hold
   global_route -start_incremental
   detailed_placement {*}$placement_options
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+  end_incremental $out/grt_congestion_timing.rpt
 }
 # Hold comes before antennas here, as the incremental route after a late
 # hold repair gave up on congestion at the top (GRT-0232 in run T20).
@@ -150,7 +168,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 detailed_placement {*}$placement_options
-global_route -end_incremental -congestion_report_file $out/grt_congestion_diodes.rpt
+end_incremental $out/grt_congestion_diodes.rpt
 
 # electrical repair on the final routes
 # Where a level asks for it, repair runs once more, because the last reroute
@@ -161,7 +179,7 @@ if {[info exists final_electrical_repair] && $final_electrical_repair} {
   repair_design {*}$repair_options
   global_route -start_incremental
   detailed_placement {*}$placement_options
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_final.rpt
+  end_incremental $out/grt_congestion_final.rpt
 }
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt

@@ -7,6 +7,7 @@ set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.05}
 set route_congestion_iterations 50
 set clock_trunk_layers Metal4-Metal5
 set grt_trunk_trial 1
+set grt_incremental_congestion 1
 # global-route parasitics read setup up to 0.9 ns worse than the tree stage
 set grt_setup_tolerance 1.0
 
