@@ -181,3 +181,35 @@ estimates, on ``u_rotgen.s_q_high_8[32]``, against -0.671 ns in G5, whose
 worst endpoints were scan enables. The paths left are the generator's
 adders, which repair does not shorten. G7 was not routed, and its settings
 are not in the flow.
+
+Trial R3
+--------
+
+R3 (branch ``part-r3``, build folder ``build-r3``, 8 threads on four
+cores) applied the top's repair changes to the partition: no buf_1 or
+inv_1 in repair, a global route and repair at the end of placement, hold
+repair after the last electrical repair of the tree stage with buf_1 freed
+for it, sizing and then a full setup pass at global route, and the fitted
+and scaled wire model. It was stopped at global route.
+
+=================================== ============ ============
+figure                              G7           R3
+=================================== ============ ============
+placement, after global-route       n/a          -1.03, -0.82
+estimate and repair
+tree stage, setup / hold buffers    +0.066       -0.143 / 1,924
+global route before repair          n/a          -1.059
+after sizing and swaps              -0.665       -1.052
+after the full pass                 -0.464       -0.986
+=================================== ============ ============
+
+Every pass ended on the same generator path,
+``u_rotgen.s_i_low_8[31]_reg/D``, an adder chain that repair cannot
+shorten. The tree stage first stopped on its 0.1 ns setup tolerance, which
+the branch raised to 0.2 ns, since hold repair now comes last. Global
+route then stopped twice on ``EST-0104`` (inconsistent parasitics state)
+in the electrical repair after antenna repair, the first time also
+because the top's run killed it by name. The cause was not traced. The
+flow changes stay on the branch, and the generator's adder path is the
+next partition change (Run S2's and R3's reports name it).
+
