@@ -181,3 +181,23 @@ clearing, 147 extra iterations). The real route then still gave up on the
 short nets of the flag gates' tree under the banks, so the trunk rule now
 covers only clock nets that span 150 um or more.
 
+With the span rule the route converged (18 extra iterations, one net taken
+off the rule by the trial), and repair at global route read -0.830 ns
+before and -0.681 ns after its setup pass, both on ``u_part*/scan_en``.
+That path exists only in the flow's own mode, where scan_en switches at
+the func period: sign-off holds it at 0 in func mode and shifts at 40 ns.
+Its view constraint grew by 0.670 ns, the widest change of the slow view,
+since scan_en fans out to every flop of the partition. The incremental
+route after hold repair then stopped on GRT-0232 (congestion too high),
+both with hold after the last electrical repair and with hold before the
+antennas. Letting the incremental routes end with overflow (commit
+fdaa50f) carried the run past hold repair, but antenna repair then found
+247 nets over the ratio with 30% margin and stopped on GRT-0232 inside its
+own reroute. The top's global routing has no room left in the spine once
+the strips along the die edge are closed, and T20 was not routed.
+
+Two variants were started from the same commit to judge at global route:
+T20A keeps the obstructions and gives the router 10 to 15 points more of
+each layer (adjustments of 30%, 10%, 5% and 0% on Metal2 to Metal5), and
+T20B removes the obstructions.
+
