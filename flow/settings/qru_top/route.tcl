@@ -2,8 +2,11 @@
 # Every east-west bus of the top crosses the strip under the staging banks,
 # and the router counts no track over them. With the partition's settings
 # the strip overflowed by 18,360 edges before the extra iterations, with
-# these by 1,872.
-set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.05}
+# 40%, 20%, 10% and 5% by 1,872. Once the strips along the die edge were
+# closed to routing, those adjustments left no room for hold and antenna
+# repair (GRT-0232, run T20), and these converged in 4 extra iterations
+# (run T20A).
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.0}
 set route_congestion_iterations 50
 set clock_trunk_layers Metal4-Metal5
 set grt_trunk_trial 1
