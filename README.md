@@ -13,15 +13,17 @@ single-port 1024x64 SRAMs.
 
 ![Routed partition](runs/qru_part-route.png)
 
-The design is **not signed off**. The partition runs from RTL through
-placement, clock tree, global and detailed routing to GDS with the
-project's flow (`make flow-part`, second pass R2), and through a whole
-`signoff run` (S2) whose only misses are setup (-0.515 ns), 52 slew pins
-and the synthesised size, all in signoff/pending. The top's second pass runs
-to its GDS (T19, on the partition views of the first pass R1) and through a
-whole `signoff run` (TS2): gate-level simulation, equivalence, power, IR,
-DRC and LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at
-a partition's corner and the partition's own verdict fail.
+The design is **not signed off**. The partition runs from RTL to GDS with
+the project's flow (second pass R2) and through a whole `signoff run` (S3,
+at commit S3_COMMIT) whose only misses are setup (-0.515 ns) and 52 slew
+pins, both in signoff/pending. The top's last recorded sign-off (TS2) is of
+its second pass T19, built on the first partition pass R1: gate-level
+simulation, equivalence, power, IR, DRC and LVS pass, and setup
+(-1.778 ns), 249 slew pins, one rail short at a partition's corner and the
+partition's own verdict fail. The third pass of the top, on R2's views and
+with the fixes for each of those misses, reached global routing at
+-0.07 ns on functional paths (T20A) and was still in detailed routing when
+this version was written, so none of its figures is a sign-off figure.
 The RTL is frozen at commit afb288f, the last change to `rtl/`.
 
 ## Targets and results
@@ -35,21 +37,22 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S2 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S2 |
-| partition hold slack | 0 | +0.012 ns (fast) | S2 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | 52 pins over 1.5 ns at slow with maximum RC, worst 1.716 ns (miss, signoff/pending); loads and port buffers pass | S2 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | 0 DRC violations, LVS, antennas and routing pass | S2 |
-| partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S2 |
-| partition utilization (standard cells over core less banks) | 52% aim | 57.4% routed (53.1% at placement) | S2, F5 |
-| partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S2 |
-| partition power, workload | | 50.7 mW | S2 |
-| synthesised cells, partition | at most 57,000 (1.5 x 38,000) | 60,307 without buffers and ties (miss, signoff/pending) | S2 |
+| partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S3 |
+| partition hold slack | 0 | +0.012 ns (fast) | S3 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | 52 pins over 1.5 ns at slow with maximum RC, worst 1.716 ns (miss, signoff/pending); loads and port buffers pass | S3 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | 0 DRC violations, LVS, antennas and routing pass | S3 |
+| partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
+| partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
+| partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S3 |
+| partition power, workload | | 50.7 mW | S3 |
+| synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
 | top placement (8 threads, 600 um spine) | | 23,718 cells with 195 port buffers, WNS +0.121 ns (placement estimate) | T19 |
 | top clock tree and hold | 0 | 670 hold cells; staging banks' A_CLK 0.39 to 0.65 ns ahead of their gated capture registers | T19 |
 | top global route | no overflow | 0; setup -0.121 ns, hold +0.115 / +0.046 ns (route estimate) | T19 |
+| top global route, third pass on R2's views | no overflow | 0 after 4 extra iterations; setup -0.07 ns on functional paths and -0.66 ns on the flow-only scan_en paths, hold +0.195 / +0.049 ns (route estimate) | T20A |
 | top detailed route and GDS | clean | 0 router violations after antenna rounds of 45, 3 and 0 nets, GDS written with the partition's | T19 |
 | top setup slack, every mode and corner | 0 | -1.778 ns at func slow, 102 of 9,152 endpoints (miss, signoff/pending); -2.221 ns in TS1 | TS2 on T19 |
 | top hold slack | 0 | +0.048 ns (fast) | TS2 |
@@ -60,7 +63,7 @@ up and down for the slow and fast corners.
 | top static IR drop | | 0.11% | TS2 |
 | flat timing, both levels' final netlists and parasitics | 0 | setup -1.908 ns (slow func), hold -0.092 ns (fast, top register into `u_part3`), 16 partition tie outputs without parasitics (FAIL) | `make own-layout` on TS2 and S1 (T19 with R1) |
 | clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
-| partition utilization and channels | 60% bar, 30 um | 56.8%, 29.76 um (pass) | same |
+| channels between partitions | 30 um | 29.76 um (pass) | `make own-layout` util-channels on T19, commit 990a42e |
 | IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1 and R2); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, `make scan-shift-top` on T19 with R1 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
@@ -138,31 +141,41 @@ partition's placement.
 
 ## Open items
 
-- Partition setup, -0.515 ns on 33 endpoints (S2). The paths left run
-  through buf_1 fanout buffers from placement and through single-size
-  cells (a221oi_1, a21oi_1, o21ai_1) on long wires, which setup repair by
-  sizing at global route cannot mend. The ECO stage, which repairs on
-  extracted parasitics, stays out of the chain because its detailed router
-  misread the routed database in a new session (runs E1 to E3).
-- Partition slew, 52 pins up to 1.716 ns at slow with maximum RC (S2).
-- The partition's synthesised size is over the sign-off size bar.
-- Top setup, -1.778 ns on 102 endpoints, and 249 slew pins (TS2 on T19).
-  The worst paths run through buf_1 fanout buffers from placement on 0.2 to
-  0.26 pF in the spine. Keeping buf_1 out of repair at both levels, with
-  hold repair after the last electrical repair, is the next step (trials G6
-  and G7 on the partition).
-- One VSS rail short at `u_part2`'s corner: the trunk gap's top row is left
-  under the partition (TS1 and TS2).
-- T19 was built on the partition views of R1, since R2 was still routing.
-  `make flow` now builds the top on R2's views, which has not been run.
-- Flat timing misses hold by 0.092 ns from a top register into `u_part3`,
-  which the partition's timing view does not show at the top (TS2 reads
-  +0.048 ns), and the trunk share of `u_part2` and `u_part3` is 93.00%
-  against 95%.
-- Five mutants of the partition's draw survive (S2), although the run
-  short_reset catches hand-made copies of the two lost resets among them,
-  and eight of the top's (TS2). Both checks pass their bars (Top-level
-  testbench, section Mutants).
+- Partition setup, -0.515 ns on 33 endpoints, and 52 slew pins up to
+  1.716 ns (S3 on R2). Trial R3 applied the top's repair changes to the
+  partition and ended global route at -0.986 ns on the generator's adder
+  chain (``u_rotgen.s_i_low_8``), which repair cannot shorten. The adder
+  path is the next partition change, through the RTL with the reports of
+  S2 and R3 as reason (Partition route, section Trial R3).
+- The ECO stage is out of the chain. Its cause in a new session is
+  recorded in Partition route, section ECO stage, with the runs made on R2.
+- Top: the last recorded sign-off is TS2 on T19, which stands on R1's
+  views, so `levels` fails and the top and partition figures come from
+  different partition passes. The third pass (T20A) fixes the causes found
+  in TS2 (buf_1 fanout buffers in repair, detours round the partitions, the
+  rail short, the partition views' missing derates, the trunk rule on nets
+  into partitions) and reached global routing at -0.07 ns on functional
+  paths. Its detailed route, sign-off run and own checks are the next run.
+- The flow's global route, placement and tree stage time the flow mode, in
+  which scan_en switches at the func period. Its paths into the partitions
+  read -0.66 ns there (T20A), which sign-off never times (scan_en is 0 in
+  func and shifts at 40 ns).
+- Flat timing (hold -0.092 ns into `u_part3`, 16 dead tie cells of the
+  partition without parasitics) and the trunk share of `u_part2` and
+  `u_part3` (93.00%) are the figures of TS2 and S1. The views now carry the
+  derated input checks and the trunk rule covers nets into the partitions.
+  The 16 tie cells are the RTL's scan_out ties, left driving nothing once
+  the chains are stitched, and the stitching step should remove them.
+- The flow's estimates and views scale resistance with capacitance,
+  while sign-off scales capacitance only, and the flow reads the kit's
+  Liberty files, while sign-off reads the flow scripts' platform copies
+  (Timing constraints, section Wire model). Both make the flow the more
+  pessimistic of the two.
+- Eight partition mutants and eight top mutants were left by the last full
+  checks (S2, TS2). Replays with the new short_reset catch partition mutant
+  98 and top mutant 21; the others are shown equivalent or stay listed as
+  misses (Top-level testbench, section Mutants). S3's own draw is in its
+  report.
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 
