@@ -125,11 +125,10 @@ $(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint
   $(OPENROAD) flow/scripts/route.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
-# The ECO is left out of the chain: in a new session the detailed router
-# misread the routed database (DRT-1010 on 36 nets, then 700,000 violations
-# that did not fall), so the final views come from the routed database.
+# The ECO is not in the chain yet, so the final views come from the routed
+# database.
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
-  flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
   $(OPENROAD) flow/scripts/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
 

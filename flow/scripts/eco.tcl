@@ -18,6 +18,10 @@ foreach {layer adjustment} $route_adjustments {
 
 set block [ord::get_db_block]
 set faults {}
+set eco_start [clock seconds]
+proc elapsed {} {
+  expr {([clock seconds] - $::eco_start) / 60}
+}
 set repair_options {}
 if {[info exists slew_margin]} {
   lappend repair_options -slew_margin $slew_margin
@@ -27,22 +31,36 @@ if {[info exists placement_max_displacement]} {
   lappend placement_options -max_displacement $placement_max_displacement
 }
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/route.spef
-}
-
-proc slacks {label} {
+# extracted parasitics at sign-off's RC
+# Extraction rewrites every wire of the database as paths ordered from the
+# driver. A router reading such paths takes a turn into a point with an
+# extension (a stub of extension 0 at a bank pin or a port, or any point of a
+# trunk) for a straight run, and the wire comes out diagonal (DRT-1010, runs
+# E5 and E6). Each extraction therefore runs in a session of its own, on a
+# database written before it, and this session only reads the SPEF.
+proc extract_corners {name database} {
+  global out
+  exec env EXTRACT_DB=$database EXTRACT_NAME=$name openroad -no_init -exit \
+    $::env(FLOW_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    puts [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}] \
-      [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+    read_spef -corner $corner $out/${name}_$corner.spef
   }
 }
-slacks "routed"
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  puts [format "%s: %d setup endpoints and %d hold endpoints below 0, %d slew pins over the limit" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+
+extract_corners route $out/route.odb
+timing_summary "routed"
+puts "eco: extracted, [elapsed] min"
 report_tns
 
 # cells and connections before repair
@@ -89,23 +107,6 @@ foreach net [$block getNets] {
     dict set touched_nets $name 1
   }
 }
-# nets at macro pins and ports
-# A new session's router misreads the wire ends that it drew on the banks'
-# pins and on the ports (DRT-1010, a segment off the grid), so these nets
-# are routed again as well.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[llength [$net getBTerms]]} {
-    dict set touched_nets [$net getName] 1
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict set touched_nets [$net getName] 1
-      break
-    }
-  }
-}
 
 set destroyed 0
 foreach name [dict keys $touched_nets] {
@@ -115,47 +116,20 @@ foreach name [dict keys $touched_nets] {
     incr destroyed
   }
 }
-puts "eco: $touched_cells cells changed, wires of $destroyed nets removed"
+puts "eco: $touched_cells cells changed, wires of $destroyed nets removed, [elapsed] min"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# route again
-# The router stops at its start on a wire that it cannot read (DRT-1010, a
-# segment left off the grid at a changed pin), naming the net. Those nets
-# lose their wires too, and the route starts again.
-proc route_changed {options} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$options} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set names [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {set name}]]
-    if {[llength $names] == 0} {
-      error $message
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: the router named net $name, which is not in the database"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: wires of [llength $names] more nets removed"
-  }
-  error "eco: the router still stops after $attempt attempts"
-}
-
+# route the nets without wires
 filler_placement $fill_cells
 global_connect
-set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $out/eco_drc.rpt]
-route_changed $route_options
+set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $out/eco_drc.rpt \
+  -drc_report_iter_step 1]
+detailed_route {*}$route_options
+puts "eco: routed, [elapsed] min"
+
+# antennas
+# Diodes need room, so the filler is taken out around each round, and the
+# nets of every cell that is added or moved are routed again.
 for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $out/eco_antennas_$round.rpt]
   puts "antenna round $round: $violations nets"
@@ -168,7 +142,7 @@ for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -178,18 +152,15 @@ for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   }
   filler_placement $fill_cells
   global_connect
-  route_changed $route_options
+  detailed_route {*}$route_options
+  puts "eco: routed, [elapsed] min"
 }
 global_connect
 write_stage eco
 
 # checks on the new extraction
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
-}
-slacks "after eco"
+extract_corners eco $out/eco.odb
+timing_summary "after eco"
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 foreach corner {slow fast} {
@@ -216,6 +187,7 @@ if {[file exists $out/eco_drc.rpt]} {
   set drc_count [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
+puts "eco: $drc_count violations left, [elapsed] min"
 if {$drc_count} {
   lappend faults "$drc_count routing violations, see eco_drc.rpt"
 }

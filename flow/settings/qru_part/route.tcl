@@ -35,3 +35,5 @@ set drt_antenna_rounds 3
 
 # eco
 set eco_setup_margin 0.03
+# capacitance factors of sign-off's extraction, resistance unscaled
+set eco_capacitance_scale {slow 1.12 fast 0.88}

@@ -41,6 +41,8 @@ set drt_antenna_rounds 3
 
 # eco
 set eco_setup_margin 0.03
+# capacitance factors of sign-off's extraction, resistance unscaled
+set eco_capacitance_scale {slow 1.12 fast 0.88}
 
 # faults are listed and the flow goes on to sign-off, as at the clock tree
 set grt_faults_stop 0
