@@ -252,6 +252,26 @@ clock tree and routing, and read n/a.
      - n/a
      - n/a
      - qru_part-route.rst, section Trial G7
+   * - E4 to E6
+     - qru_part ECO trials on R2, branch eco-stage
+     - first pass of the router (E4), DRT-1010 (E5), 177,060 violations at 30% of the first pass (E6)
+     - -0.743 (E5, E6, extracted, max RC)
+     - -240.6 (E5, E6)
+     - -0.004 fast (E5, E6)
+     - n/a
+     - 187 after the first pass (E4)
+     - 10 nets rerouted (E4)
+     - qru_part-route.rst, section ECO on R2
+   * - E7
+     - qru_part ECO on R2, b6062da
+     - ECO repair and first route (79 minutes), antenna round not finished
+     - +0.029 (repair)
+     - n/a
+     - +0.050 (repair)
+     - n/a
+     - 0 after 7 passes
+     - 888 cells changed, 1,530 nets rerouted, 19 antenna nets
+     - qru_part-route.rst, section ECO on R2
    * - TS2
      - qru_top sign-off of T19, 604b721
      - signoff run, whole (45 minutes, extra rules left out), recorded

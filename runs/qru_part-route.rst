@@ -181,3 +181,84 @@ estimates, on ``u_rotgen.s_q_high_8[32]``, against -0.671 ns in G5, whose
 worst endpoints were scan enables. The paths left are the generator's
 adders, which repair does not shorten. G7 was not routed, and its settings
 are not in the flow.
+
+ECO on R2
+---------
+
+The ECO stage was made to work on R2 in runs E4 to E7 (branch eco-stage,
+build folder ``/var/cache/qru/build-eco``, 2 threads). Each run reads R2's
+``route.odb`` in a new session.
+
+The failures of E1 to E3 came from the stage's own extraction, not from the
+routed database. ``extract_parasitics`` rewrites every wire of the session's
+database as paths ordered from the driver. The router writes each segment
+as a path of its own, and R2 holds net ``_064755_`` (a tie to a bank's
+``A_BIST_DIN[0]``) that way. After extraction the net is one path, decoded
+with ``dbWireDecoder``::
+
+    PATH Metal1 ( 11520 915600 ) Via1_XY ( 8640 915600 ) ( 8640 933790 0 )
+
+The router reads the turn into the stub, whose end at the bank pin has
+extension 0, as one segment from the point before the turn to the stub's
+end, and stops on it (E5)::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(8.64, 933.79) end=(11.52, 915.6), layer Metal2 on net _064755_
+
+Every bank pin and port is reached by such a stub, and every point of a
+clock trunk carries an extension of half its width. E6 also removed the
+wires of every net at a bank pin or a port, as E3 did, and reached 177,060
+violations at 30% of its first pass against 178,204 in E3. E4, which did not
+extract, removed the wires of 10 nets, kept guides on those alone, and
+ended its first pass with 187 violations and no DRT-1010.
+
+The stage now extracts in a session of its own (``flow/scripts/extract.tcl``)
+on a database written before it, once on ``route.odb`` and once on
+``eco.odb``, and reads only the SPEF. The router then reads R2's wires as the
+first session wrote them, and the stage removes the wires of changed nets
+alone. The guides of the other nets stay in the database: E7 read 681,164
+guides and assigned tracks to every net, and its first pass ended with 4,716
+violations for 1,530 rerouted nets.
+
+Sign-off scales the capacitance of the kit's nominal extraction by 1.12 at
+the slow corner and 0.88 at the fast corner and leaves resistance alone. The
+stage does the same with ``adjust_rc`` on one extraction. An extraction of
+R2 alone, between E4 and E5, read a net of 3.160 fF as 3.540 fF and
+2.781 fF, with unchanged resistance.
+
+E7 timed R2 at that RC with 53 pins over the 1.5 ns slew limit at the slow
+corner, against 52 in sign-off S2. Its setup figure is lower than S2's
+because the flow times the scan-enable pins against the flow mode's input
+delay (worst ``u_seq.carried_row[173]_reg/SCE``), which sign-off holds by
+case analysis. Electrical repair put in 63 buffers and sized 37 cells,
+setup repair sized 158 cells up and swapped pins on 41, and hold repair put
+in 107 buffers. After detailed placement 888 cells had changed, and the
+wires of 1,360 nets were removed::
+
+    routed: 897 setup endpoints and 1 hold endpoints below 0, 53 slew pins over the limit
+    final |       0 |     158 |        0 |      0 |    41 |    +0.0% |    0.029 | ...
+    eco: 888 cells changed, wires of 1360 nets removed, 4 min
+    [INFO DRT-0199]   Number of violations = 4716.
+    [INFO DRT-0199]   Number of violations = 0.
+    antenna round 0: 19 nets
+
+============================= ========== ============ ===================
+figure                        S2 on R2   R2 in E7     E7 after repair
+============================= ========== ============ ===================
+setup WNS, slow (ns)          -0.515     -0.743       +0.029 (repair)
+setup endpoints below 0       33         897          not measured
+hold WNS, fast (ns)           +0.012     -0.004       +0.050 (repair)
+slew pins over 1.5 ns, slow   52         53           not measured
+router violations             0          n/a          0 after 7 passes
+                                                      (1,530 nets, 53 min)
+antenna nets                  0          n/a          19 after the first
+                                                      route, 35 diodes
+============================= ========== ============ ===================
+
+The repair figures are the resizer's own, in which the nets it changed
+carry no wire (EST-0027), and the slack and slew of the re-extracted
+``eco.odb`` are not in this record. E7 ran 79 minutes to the end of its
+first route. Its antenna round, a second route of the diodes' nets, was
+still running when this record was written, so the final violation and
+antenna counts and the stage's whole run time are not known. The top level's
+ECO and a DEF round trip were not tried, and no sign-off run has read an ECO
+database.
