@@ -141,9 +141,11 @@ partition's placement.
 - Partition setup, -0.515 ns on 33 endpoints (S2). The paths left run
   through buf_1 fanout buffers from placement and through single-size
   cells (a221oi_1, a21oi_1, o21ai_1) on long wires, which setup repair by
-  sizing at global route cannot mend. The ECO stage, which repairs on
-  extracted parasitics, stays out of the chain because its detailed router
-  misread the routed database in a new session (runs E1 to E3).
+  sizing at global route cannot mend. The ECO stage repairs on extracted
+  parasitics at sign-off's RC and is not in the chain yet. On R2 (run E7) it
+  took setup to +0.029 ns by its own figures and routed the changed nets
+  with 0 violations. Runs E1 to E3 had failed because the stage extracted in
+  the session that then routed.
 - Partition slew, 52 pins up to 1.716 ns at slow with maximum RC (S2).
 - The partition's synthesised size is over the sign-off size bar.
 - Top setup, -1.778 ns on 102 endpoints, and 249 slew pins (TS2 on T19).
