@@ -258,7 +258,9 @@ The repair figures are the resizer's own, in which the nets it changed
 carry no wire (EST-0027), and the slack and slew of the re-extracted
 ``eco.odb`` are not in this record. E7 ran 79 minutes to the end of its
 first route. Its antenna round, a second route of the diodes' nets, was
-still running when this record was written, so the final violation and
-antenna counts and the stage's whole run time are not known. The top level's
+still running when this record was written. That route's first pass ended
+with 643 violations, against 306 in R2's own second route, and the next
+pass was bringing them down. The final violation and antenna counts and the
+stage's whole run time are therefore not known. The top level's
 ECO and a DEF round trip were not tried, and no sign-off run has read an ECO
 database.
