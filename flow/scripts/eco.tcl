@@ -35,10 +35,9 @@ if {[info exists placement_max_displacement]} {
 # Extraction rewrites every wire of the database as paths ordered from the
 # driver. A router reading such paths takes a turn into a point with an
 # extension (a stub of extension 0 at a bank pin or a port, or any point of a
-# trunk) for a straight run, and the wire comes out diagonal (DRT-1010 in run
-# E5, 177,060 violations at 30% of the first pass in E6). Each extraction
-# therefore runs in a session of its own, on a database written before it,
-# and this session only reads the SPEF.
+# trunk) for a straight run, and the wire comes out diagonal (DRT-1010, runs
+# E5 and E6). Each extraction therefore runs in a session of its own, on a
+# database written before it, and this session only reads the SPEF.
 proc extract_corners {name database} {
   global out
   exec env EXTRACT_DB=$database EXTRACT_NAME=$name openroad -no_init -exit \
