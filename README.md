@@ -147,8 +147,12 @@ partition's placement.
   chain (``u_rotgen.s_i_low_8``), which repair cannot shorten. The adder
   path is the next partition change, through the RTL with the reports of
   S2 and R3 as reason (Partition route, section Trial R3).
-- The ECO stage is out of the chain. Its cause in a new session is
-  recorded in Partition route, section ECO stage, with the runs made on R2.
+- The ECO stage repairs on extracted parasitics at sign-off's RC and is
+  not in the chain yet. On R2 (run E7) it took setup to +0.029 ns by its
+  own figures and routed the changed nets with 0 violations; its antenna
+  round and the sign-off of its database are not done. Runs E1 to E3 had
+  failed because the stage extracted in the session that then routed
+  (Partition route, section ECO on R2).
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
   different partition passes. The third pass (T20A) fixes the causes found
