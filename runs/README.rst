@@ -272,6 +272,56 @@ clock tree and routing, and read n/a.
      - 0 after 7 passes
      - 888 cells changed, 1,530 nets rerouted, 19 antenna nets
      - qru_part-route.rst, section ECO on R2
+   * - T20a
+     - qru_top third pass trial, before dd759fb, on R2's original views
+     - global route
+     - +0.09 (placement's global route), -1.737 (route estimate)
+     - n/a
+     - +0.109 slow, +0.050 fast (route estimate)
+     - 0
+     - n/a
+     - repeaters along routes round the south partitions
+     - qru_top-route.rst, section Third pass
+   * - T20
+     - qru_top third pass on R2's derated views, dd759fb to fdaa50f
+     - global route, stopped (GRT-0116, then GRT-0232 three times)
+     - -0.602 (tree), -0.681 (route estimate, scan_en)
+     - n/a
+     - +0.113 slow, +0.041 fast (tree)
+     - not cleared
+     - n/a
+     - 756 hold cells at the tree
+     - qru_top-route.rst, section Third pass
+   * - T20A
+     - qru_top T20 with adjustments of 30/10/5/0%, b03bd44
+     - global route; detailed route running at the end of the session
+     - -0.07 func, -0.66 scan_en (route estimate)
+     - -3.17
+     - +0.195 slow, +0.049 fast (route estimate)
+     - 0 (4 extra iterations)
+     - n/a
+     - n/a
+     - qru_top-route.rst, section Third pass
+   * - R3
+     - qru_part trial, branch part-r3
+     - global route, stopped on EST-0104
+     - -0.986 (route estimate, after the full pass)
+     - -33.5
+     - +0.154 slow, +0.029 fast (tree)
+     - 0
+     - n/a
+     - 1,924 hold cells at the tree
+     - qru_part-route.rst, section Trial R3
+   * - S3
+     - qru_part sign-off of R2, d80711a
+     - signoff run, whole, recorded
+     - -0.515 (func slow, max RC)
+     - -4.344
+     - +0.012 fast
+     - n/a
+     - 0
+     - 80,567, 57.4%
+     - qru_part-signoff.rst, section Third run
    * - TS2
      - qru_top sign-off of T19, 604b721
      - signoff run, whole (45 minutes, extra rules left out), recorded

@@ -15,7 +15,7 @@ single-port 1024x64 SRAMs.
 
 The design is **not signed off**. The partition runs from RTL to GDS with
 the project's flow (second pass R2) and through a whole `signoff run` (S3,
-at commit S3_COMMIT) whose only misses are setup (-0.515 ns) and 52 slew
+at commit d80711a) whose only misses are setup (-0.515 ns) and 52 slew
 pins, both in signoff/pending. The top's last recorded sign-off (TS2) is of
 its second pass T19, built on the first partition pass R1: gate-level
 simulation, equivalence, power, IR, DRC and LVS pass, and setup
