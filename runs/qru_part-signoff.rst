@@ -136,3 +136,31 @@ loads were estimated lighter. The slew misses are flop outputs and gates
 1 to 14% over the limit on long wires; repair kept 20% clear of the limit
 on nominal wires, and the detailed routes and the 12% of maximum RC took
 that up.
+
+Third run
+---------
+
+S3 is ``signoff run signoff/qru_part.toml --record`` at commit d80711a on
+the same routed partition R2, with the testbench whose short_reset now
+restarts eight pairs of joins (Top-level testbench, section Mutants). It
+ran on five cores beside the top's routing and took 145 minutes. The
+verdict is SIGNOFF OPEN: 27 checks pass, and slack and electrical are
+open on the rows of signoff/pending, with the same figures as S2
+(-0.515 ns on 33 endpoints, 52 slew pins up to 1.716 ns). The size check
+now passes against the corrected ceiling of 120,000 cells, and the outline
+goal of 3,072,000 um2 passes.
+
+================================== ================== ==================
+figure                             S2                 S3
+================================== ================== ==================
+mutants caught, all                27 of 30 (90%)     27 of 30 (90%)
+mutants caught, control logic      18 of 20 (90%)     19 of 20 (95%)
+survivors                          10, 21, 30, 98,    10, 21, 30, 111
+                                   111
+================================== ================== ==================
+
+Mutant 98 (the bank-3 read tag without its reset) is now caught by the
+restart train. The four survivors are those that the testbench document
+argues change nothing at the ports (10, 21, 30) or only the number of
+bank reads within the bounds (111).
+

@@ -35,7 +35,7 @@ up and down for the slow and fast corners.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S2 and TS2 the same |
+| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
 | partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S3 |
 | partition hold slack | 0 | +0.012 ns (fast) | S3 |
@@ -175,11 +175,11 @@ partition's placement.
   Liberty files, while sign-off reads the flow scripts' platform copies
   (Timing constraints, section Wire model). Both make the flow the more
   pessimistic of the two.
-- Eight partition mutants and eight top mutants were left by the last full
-  checks (S2, TS2). Replays with the new short_reset catch partition mutant
-  98 and top mutant 21; the others are shown equivalent or stay listed as
-  misses (Top-level testbench, section Mutants). S3's own draw is in its
-  report.
+- Four partition mutants survive S3 (10, 21, 30, 111), each argued in
+  the testbench document, after the restart train of short_reset caught
+  98. The top's last full check (TS2) left eight; replays with the new
+  short_reset catch top mutant 21, and the others are argued or stay listed
+  as misses (Top-level testbench, section Mutants).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 
