@@ -113,6 +113,7 @@ the views and the ECO read. The project's sign-off is the installed
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make xcheck`, `make own-layout` | the own checks: scan shift through every chain, unknown values after reset, and the layout checks (Verification, section Own checks); each has a `-bad` twin |
 | `make early` | `signoff run --early` on both levels |
+| `make handoff` | the hand-off views of both levels from their final databases and sign-off runs, with a manifest (Integration notes, section Views) |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes. `THREADS` sets the thread count
@@ -135,9 +136,9 @@ passed:
 Step 1 also runs coverage (99.8% of lines and 98.6% of branches,
 `signoff run signoff/qru_top.toml --only coverage`) and the mutants (26 of 30
 and 16 of 20 caught, see Top-level testbench, section Mutants).
-A CI run took 17 minutes in a fresh clone with an empty HOME (commit
-39346b9, 5 of 5 steps passed), with the function checks beside the
-partition's placement.
+A CI run took 22 minutes in a fresh clone with an empty HOME on three
+cores shared with the routing runs (commit f7dbb94, 5 of 5 steps passed);
+the commits after it change only documents.
 
 ## Open items
 
