@@ -201,3 +201,25 @@ T20A keeps the obstructions and gives the router 10 to 15 points more of
 each layer (adjustments of 30%, 10%, 5% and 0% on Metal2 to Metal5), and
 T20B removes the obstructions.
 
+T20A converged in 4 extra iterations with one net taken off the trunk
+rule, and ended global route at -0.07 ns on functional paths
+(``u_stage.u_input.spare_data[19]_reg``), -0.66 ns on the flow-only
+scan_en paths into the partitions and hold +0.195 / +0.049 ns, with no
+overflow left. Antenna repair found 280, then 151, then 2 nets. Its
+adjustments are the flow's from commit b03bd44. The detailed route of
+T20A was still running when the session ended, and its passes cleared the
+violations more slowly than T19's:
+
+=================== =========== ===========
+pass                T19         T20A
+=================== =========== ===========
+0                   28,149      37,460
+1                   7,435       17,955
+2                   6,670       16,331
+=================== =========== ===========
+
+The looser adjustments leave the detailed router less room in the spine,
+so the route may need the adjustments raised again on Metal2 and Metal3,
+where the router's detours go, while Metal4 and Metal5 keep the room that
+global routing needs. No figure of T20A after global routing exists.
+
