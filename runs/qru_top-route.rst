@@ -216,6 +216,7 @@ pass                T19         T20A
 0                   28,149      37,460
 1                   7,435       17,955
 2                   6,670       16,331
+3                   298         7,388
 =================== =========== ===========
 
 The looser adjustments leave the detailed router less room in the spine,
