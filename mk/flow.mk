@@ -125,16 +125,19 @@ $(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint
   $(OPENROAD) flow/scripts/route.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
-# The ECO is not in the chain yet, so the final views come from the routed
-# database.
+# The ECO stage repairs the routed database on extracted parasitics at
+# sign-off's RC and routes the changed nets again; the final views come from
+# its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
+FINAL_SOURCE_qru_part ?= eco
+FINAL_SOURCE_qru_top ?= eco
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
   $(OPENROAD) flow/scripts/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
 
-$(eval $(call flow_stage,$(1),final,$(BUILD)/$(1)/route.odb $(3) flow/scripts/final.tcl flow/scripts/gds.py \
+$(eval $(call flow_stage,$(1),final,$(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(3) flow/scripts/final.tcl flow/scripts/gds.py \
   flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
-  sh -c '$(OPENROAD) flow/scripts/final.tcl && \
+  sh -c 'FINAL_SOURCE=$(FINAL_SOURCE_$(1)) $(OPENROAD) flow/scripts/final.tcl && \
     env GDS_TOP=$(1) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$(BUILD)/$(1)/final.gds \
       GDS_LEFS="$(PICTURE_LEFS) $(4)" GDS_CELLS="$(3) $(KIT_GDS)" klayout -zz -r flow/scripts/gds.py'))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.done

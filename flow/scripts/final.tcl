@@ -1,7 +1,13 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 
 read_kit slow
-read_db $out/route.odb
+# the ECO stage's database, or the routed one where a trial leaves the ECO out
+set source route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db $out/$source.odb
+puts "final: from $source.odb"
 
 set block [ord::get_db_block]
 
