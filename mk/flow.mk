@@ -108,6 +108,12 @@ $(part_views): $(BUILD)/qru_part/abstract.done
 clock-report-part: $(BUILD)/qru_part/cts.done
 	env CLOCK_DB=$(BUILD)/qru_part/cts.odb $(OPENROAD) scripts/clock_report.tcl
 
+# The ECO stage repairs the routed database on extracted parasitics at
+# sign-off's RC and routes the changed nets again; the final views come from
+# its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
+FINAL_SOURCE_qru_part ?= eco
+FINAL_SOURCE_qru_top ?= eco
+
 # clock tree, global route, detailed route and GDS, both levels; the ECO stage apart
 define route_level
 $(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(2) $(call constraint_files,$(1)) \
@@ -125,11 +131,7 @@ $(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint
   $(OPENROAD) flow/scripts/route.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
-# The ECO stage repairs the routed database on extracted parasitics at
-# sign-off's RC and routes the changed nets again; the final views come from
-# its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
-FINAL_SOURCE_qru_part ?= eco
-FINAL_SOURCE_qru_top ?= eco
+# The ECO stage repairs the routed database; final reads FINAL_SOURCE_<level>.
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
   $(OPENROAD) flow/scripts/eco.tcl))
