@@ -72,9 +72,12 @@ Wire model
 Sign-off extracts the final layout with the kit's nominal rules and times
 the slow corner at 1.12 times that capacitance and the fast corner at 0.88
 times. Its SPEF files of S2 carry the same resistance at every corner. The
-flow follows it in two places, and scales the resistance too, which reads
-R2's worst path 7 ps slower than sign-off's model does (hand-off check on
-R2). The resistance will follow sign-off's model in the next pass.
+flow follows it in three places. The ECO stage's extraction and, from
+run R4 on, the partition's timing views keep the nominal resistance as
+sign-off does. The top's wire estimates still scale the resistance with
+the capacitance, which reads R2's worst path 7 ps slower than sign-off's
+model does (hand-off check on R2); they follow sign-off's model in the next
+top pass.
 
 * Wire estimates at placement, the clock tree and global route use a
   nominal resistance of 4.9e-4 kohm/um on Metal2 to Metal5 (sheet resistance
@@ -85,8 +88,11 @@ R2). The resistance will follow sign-off's model in the next pass.
   nominal figure is 1.58e-4 pF/um. The top uses this model from run T20 on
   (``scale_estimates``). The partition's R2 was built with 1.7e-4 pF/um at
   every corner, about 4% under sign-off's slow capacitance.
-* The partition's timing views are written from an extraction scaled with
-  ``adjust_rc`` to the view's corner.
+* The partition's timing views are written from an extraction whose
+  capacitance ``adjust_rc`` scales to the view's corner, with the
+  resistance left nominal.
+* The ECO stage extracts once and writes a SPEF for each corner the same
+  way.
 
 The slew and load margins in repair (20% at the top, 20% and 30% in the
 partition) then cover what the estimate cannot see: detours of the detailed

@@ -20,8 +20,9 @@ if {$source in {route eco final}} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  # capacitance scaled by corner as sign-off scales it, resistance nominal
   set scale [dict get $signoff_rc_scale $corner]
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $out/${level}_$corner.spef
   read_spef $out/${level}_$corner.spef
 } else {
