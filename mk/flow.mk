@@ -114,7 +114,7 @@ clock-report-part: $(BUILD)/qru_part/cts.done
 FINAL_SOURCE_qru_part ?= eco
 FINAL_SOURCE_qru_top ?= eco
 
-# clock tree, global route, detailed route and GDS, both levels; the ECO stage apart
+# clock tree, global route, detailed route, ECO and GDS, both levels
 define route_level
 $(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/cts.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call tree_settings,$(1)),\

@@ -295,3 +295,18 @@ pass was bringing them down. The final violation and antenna counts and the
 stage's whole run time are therefore not known. The top level's
 ECO and a DEF round trip were not tried, and no sign-off run has read an ECO
 database.
+
+ECO in the chain
+----------------
+
+From commit 840fa10 the ECO stage is in the chain at both levels: ``final``
+reads ``eco.odb`` (``FINAL_SOURCE_<level>``, which a trial may set to
+``route``), and ``make flow-part`` runs synthesis to views through it.
+
+E8 ran the stage of that commit on R2 with four threads. It extracted R2
+(897 setup endpoints below 0 at slow and hold -0.004 ns at fast, 53 slew
+pins over the limit), changed 888 cells, removed the wires of 1,360 nets
+and routed them with 0 violations after 41 minutes, as E7 did. Its antenna
+round (19 nets) was running when the machine it ran on was replaced, and
+its build folder went with it.
+

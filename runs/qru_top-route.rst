@@ -224,3 +224,10 @@ so the route may need the adjustments raised again on Metal2 and Metal3,
 where the router's detours go, while Metal4 and Metal5 keep the room that
 global routing needs. No figure of T20A after global routing exists.
 
+
+T21, a repeat of T20A's detailed route from T20A's global route at the
+same eight threads, started at commit 729e430 and had repeated T20A's
+first two passes to the figure (37,460 and 17,955 violations) when the
+machine it ran on was replaced. The build folders went with it, so the
+third pass of the top has no routed database, and the next top run starts
+from synthesis on the views of the partition run that it is to stand on.

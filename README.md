@@ -133,12 +133,15 @@ passed:
 4. the floorplan and scan check of the placed partition,
 5. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
 
-Step 1 also runs coverage (99.8% of lines and 98.6% of branches,
-`signoff run signoff/qru_top.toml --only coverage`) and the mutants (26 of 30
-and 16 of 20 caught, see Top-level testbench, section Mutants).
-A CI run took 22 minutes in a fresh clone with an empty HOME on three
-cores shared with the routing runs (commit f7dbb94, 5 of 5 steps passed);
-the commits after it change only documents.
+Step 1 also runs coverage and the mutants. In the CI run below they gave
+99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
+caught, the survivors being those argued in Top-level testbench, section
+Mutants.
+A CI run took 32 minutes (1,896 s) in a fresh clone of commit 9b7390a with
+an empty HOME, its flow on three cores (`THREADS=3 FLOW_CPUS=12-14`) beside
+a partition run on eight others: 5 of 5 steps passed. That is over the
+20 minutes aimed at; with the default eight threads it was not timed. The
+commits after it change documents and the run records only.
 
 ## Open items
 
