@@ -372,6 +372,66 @@ clock tree and routing, and read n/a.
      - n/a
      - spine 420 to 600 um
      - qru_top-route.rst
+   * - E8
+     - qru_part ECO on R2 in the chain, 840fa10, 4 threads
+     - ECO first route (0 violations, 41 minutes), ended with the machine in its antenna round
+     - -0.743 (R2 extracted, max RC, flow mode)
+     - n/a
+     - -0.004 fast (R2 extracted)
+     - n/a
+     - 0 after the first route
+     - 888 cells changed, 1,360 nets rerouted, 19 antenna nets
+     - qru_part-route.rst, section ECO in the chain
+   * - T21
+     - qru_top, T20A's detailed route repeated, 729e430
+     - detailed route, ended with the machine after two passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,460 and 17,955 (as T20A)
+     - n/a
+     - qru_top-route.rst, section Third pass
+   * - N1
+     - qru_part trial, branch part-next (dead scan-output ties removed), 6 threads
+     - placement and views from placement
+     - +0.060
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 76,644, 53.1% (4 tie cells fewer than R4)
+     - this table
+   * - R4
+     - qru_part, 9b7390a (views at 182f5f5), ``make flow-part`` in an empty folder
+     - ECO, GDS and views (11,505 s of stages, 3 hours 12 minutes)
+     - -0.679 after the ECO (extracted, max RC, flow mode); -0.519 on the same path before it
+     - -10.08
+     - -0.002 fast after the ECO
+     - 0 (as G5)
+     - 0 after the ECO's antenna round
+     - 76,648 placed, 53.1%; 23 slew pins after the ECO
+     - qru_part-route.rst, section ECO in the chain
+   * - T22p
+     - qru_top trial on the views from placement, 9b7390a, 7 threads
+     - clock tree, stopped (DPL-0036)
+     - +0.146 (placement)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 23,983 placed, 2,304 delay buffers at the tree
+     - qru_top-route.rst, section Third pass
+   * - T22r
+     - qru_top on R4's views from its routed database, 182f5f5, 7 threads
+     - global route; detailed route running when this version was written
+     - +0.135 (placement), -0.519 (tree), -0.719 (route estimate, flow-only scan_en), -0.00 on u_part2/rst_n
+     - -2.59
+     - +0.090 slow, +0.020 fast (route estimate)
+     - 0 (3 extra iterations)
+     - 36,860 after the first pass (T20A 37,460)
+     - 23,986 placed, 699 hold cells at the tree
+     - qru_top-route.rst, section Third pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -310,3 +310,70 @@ and routed them with 0 violations after 41 minutes, as E7 did. Its antenna
 round (19 nets) was running when the machine it ran on was replaced, and
 its build folder went with it.
 
+
+R4 is ``make flow-part THREADS=8 FLOW_CPUS=0-7`` in an empty build folder
+at commit 9b7390a, the views written at 182f5f5, whose only change to the
+flow is the views' nominal resistance (Timing constraints, section Wire
+model). Every stage up to the detailed route repeated the second pass to
+the figure: placement 76,648 cells at 53.1% and +0.060 ns (F5), tree
+-0.006 ns with hold +0.114 / +0.044 ns (C6), global route -0.671 ns
+(route estimate) with hold +0.095 / +0.045 ns (G5), and a detailed route
+of 4,535 s with 22 antenna nets, then none (R2). The stage times were:
+
+========================= ========
+stage                     time (s)
+========================= ========
+synthesis                 182
+floorplan and grid        22
+placement                 718
+clock tree                710
+global route              1,826
+detailed route            4,535
+ECO                       2,803
+final and GDS             165
+views, three corners      544
+========================= ========
+
+The ECO stage repeated E7 through its first route and ended its own run:
+
+::
+
+    routed, slow: setup WNS -0.743 ns, hold WNS 0.069 ns
+    routed, fast: setup WNS 1.775 ns, hold WNS -0.004 ns
+    routed: 897 setup endpoints and 1 hold endpoints below 0, 53 slew pins over the limit
+    eco: 888 cells changed, wires of 1360 nets removed, 4 min
+    eco: routed, 26 min
+    antenna round 0: 19 nets
+    eco: routed, 43 min
+    antenna round 1: 0 nets
+    after eco, slow: setup WNS -0.679 ns, hold WNS 0.102 ns
+    after eco, fast: setup WNS 1.785 ns, hold WNS -0.002 ns
+    after eco: 45 setup endpoints and 1 hold endpoints below 0, 23 slew pins over the limit
+    eco: 0 violations left, 46 min
+
+The resizer's own figure after repair was +0.029 ns, as in E7; the
+extraction of ``eco.odb`` reads -0.679 ns. Three causes show in the
+reports:
+
+* The stage times the flow mode, in which ``scan_en`` switches at the
+  functional period. Before repair the worst endpoint was
+  ``u_seq.carried_row[173]_reg/SCE`` at -0.74 ns, a path that sign-off
+  holds at 0 by case analysis. The five worst endpoints after the stage
+  are functional ones of the generator.
+* Repair runs while the nets it changes have no wire (EST-0027), so it
+  sees them unloaded. The generator path ``u_rotgen.x_4[4]_reg`` to
+  ``u_rotgen.seed_5[3]_reg`` read -0.519 ns on the extraction of
+  ``route.odb`` and -0.679 ns on that of ``eco.odb``: the start register's
+  output load went from 18 fF to 25 fF and the ripple of the adder behind it
+  slowed with it.
+* The same path runs a ripple carry of 15 alternating ``o21ai_1`` and
+  ``a21oi`` cells (2.97 to 6.60 ns), then ``_093004_`` (``a221oi_1``, a single-size cell)
+  on 55 fF with a 1.135 ns output slew and 1.18 ns of delay. The launch
+  clock arrives at 2.281 ns and the capture clock at 1.854 ns, 0.136 ns of
+  that lost after the reconvergence credit.
+
+Electrical repair took the slew pins from 53 to 23, but the worst of them
+are new: ``place28737/A`` and ``place28735/A`` at 2.08 ns, and the A_DIN
+pins of bank ``u_r_even`` at 0.81 ns against its 0.60 ns limit. The stage
+reports these misses and hands the database on, and the sign-off run S4
+judges it (Partition sign-off, section Fourth run).

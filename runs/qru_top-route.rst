@@ -231,3 +231,39 @@ first two passes to the figure (37,460 and 17,955 violations) when the
 machine it ran on was replaced. The build folders went with it, so the
 third pass of the top has no routed database, and the next top run starts
 from synthesis on the views of the partition run that it is to stand on.
+
+T22p put the top of commit 9b7390a on the partition views that CI writes
+from placement, with seven threads, to try the stages before the
+partition's routed views exist. Placement gave 23,983 cells at 21.2% and
++0.146 ns (placement estimate). The tree stage stopped on DPL-0036: the
+view from placement times the partition's clock pin through its
+unbuffered clock net (``max_clock_tree_path`` 13.87 ns rise at slow), the
+latency balancer put in 2,304 delay buffers to match it, and 131 cells
+round ``u_stage.u_flags`` found no site. The top's tree is only run on the
+views of a routed partition, as ``make flow-top`` does.
+
+T22r puts the top of commit 182f5f5 on the views that R4's routed
+database gives (``PART_VIEW_SOURCE=route``), with seven threads, while
+R4's ECO stage ran. The views of R4's final database come from the ECO,
+which changed 888 partition cells, so T22r is a trial of the top's stages
+on this commit and not the top of one build. Placement gave 23,986 cells
+at 21.2% and +0.135 ns, the tree -0.519 ns (tree estimate) with 699 hold
+cells and the staging banks' A_CLK 0.48 to 0.66 ns ahead of their
+registers (beyond the 0.36 ns aim, which the stage reports as a fault), and
+global route cleared its overflow in 3 extra iterations in 432 s:
+
+::
+
+    slow corner: setup WNS -0.719 ns, hold WNS 0.090 ns
+    fast corner: setup WNS 2.611 ns, hold WNS 0.020 ns
+    u_part3/scan_en (qru_part)              7.36    8.08   -0.72 (VIOLATED)
+    u_part2/scan_en (qru_part)              7.27    7.96   -0.69 (VIOLATED)
+    u_part1/scan_en (qru_part)              7.37    7.98   -0.62 (VIOLATED)
+    u_part0/scan_en (qru_part)              7.35    7.91   -0.56 (VIOLATED)
+    u_part2/rst_n (qru_part)                8.27    8.27    0.00 (VIOLATED)
+
+The four worst endpoints are the flow-only scan_en paths, which sign-off
+does not time in func (scan_en is held at 0) and times in shift at 40 ns.
+The first functional endpoint is ``u_part2/rst_n`` at -0.00 ns, against
+T20A's -0.07 ns. The first pass of the detailed route ended with 36,860
+violations (T20A 37,460).
