@@ -6,6 +6,13 @@ source $::env(FLOW_SETTINGS)/$level/route.tcl
 read_kit_corners {slow fast}
 read_db $out/route.odb
 set ::clock_tree_built 1
+# Repair in the functional mode, as sign-off times it. The flow mode lets
+# scan_en switch at the functional period, and its scan-enable paths, which
+# sign-off holds at 0 in func and times at 40 ns in shift, led the repair
+# of run R4 (worst u_seq.carried_row[173]_reg/SCE at -0.74 ns), whose sizing
+# loaded the generator path that sign-off does time. Shift-mode hold is left
+# to the stages before and to sign-off.
+set ::SIGNOFF_MODE func
 read_constraints_checked slow
 set_propagated_clock [all_clocks]
 set_layer_estimates
@@ -155,6 +162,51 @@ for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
   detailed_route {*}$route_options
   puts "eco: routed, [elapsed] min"
 }
+
+# open wires
+# The router of this session left 65 clock-tree nets of R4 with wires that
+# do not reach every pin (sign-off S4, check parasitics): on the extraction
+# of route.odb every net is whole, on that of eco.odb those 65 fall apart.
+# Each round writes the database, extracts it in a session of its own,
+# lists the nets whose RC network does not join all their pins, removes
+# their wires and routes them again.
+set eco_open_rounds 3
+set open_nets -1
+for {set round 0} {$round < $eco_open_rounds} {incr round} {
+  write_db $out/eco_open_check.odb
+  extract_corners open_check $out/eco_open_check.odb
+  set list_file $out/eco_opens_$round.txt
+  set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_opens.py $out/open_check_slow.spef \
+    --list $list_file 2>@1} report]
+  puts $report
+  if {$status && [lindex $::errorCode 0] ne "CHILDSTATUS"} {
+    error "eco: open-wire check did not run: $report"
+  }
+  if {$status && [lindex $::errorCode 2] != 1} {
+    error "eco: open-wire check failed: $report"
+  }
+  set channel [open $list_file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set open_nets [llength $names]
+  puts "open round $round: $open_nets nets"
+  if {$open_nets == 0} break
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: open net $name not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: wires of $removed open nets removed, [elapsed] min"
+  detailed_route {*}$route_options
+  puts "eco: routed, [elapsed] min"
+}
+file delete $out/eco_open_check.odb
 global_connect
 write_stage eco
 
@@ -193,6 +245,11 @@ if {$drc_count} {
 }
 if {![design_is_routed]} {
   lappend faults "unrouted nets"
+}
+set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_opens.py $out/eco_slow.spef 2>@1} report]
+puts [lindex [split $report "\n"] end]
+if {$status} {
+  lappend faults "open wires or an unread extraction: [lindex [split $report "\n"] end]"
 }
 
 # misses are reported, and the routed database goes on to sign-off, which
