@@ -424,7 +424,7 @@ clock tree and routing, and read n/a.
      - qru_top-route.rst, section Third pass
    * - T22r
      - qru_top on R4's views from its routed database, 182f5f5, 7 threads
-     - global route; detailed route running when this version was written
+     - global route; detailed route stopped after its first pass
      - +0.135 (placement), -0.519 (tree), -0.719 (route estimate, flow-only scan_en), -0.00 on u_part2/rst_n
      - -2.59
      - +0.090 slow, +0.020 fast (route estimate)

@@ -266,4 +266,5 @@ The four worst endpoints are the flow-only scan_en paths, which sign-off
 does not time in func (scan_en is held at 0) and times in shift at 40 ns.
 The first functional endpoint is ``u_part2/rst_n`` at -0.00 ns, against
 T20A's -0.07 ns. The first pass of the detailed route ended with 36,860
-violations (T20A 37,460).
+violations (T20A 37,460), and the route was then stopped to give its cores
+to the ECO trial E9, since T22r cannot become the top of one build.

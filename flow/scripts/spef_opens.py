@@ -5,7 +5,7 @@ nodes that its *RES section connects. A net whose *CONN pins fall into more
 than one group has a wire that does not reach every pin: an open, or a wire
 that the database holds in pieces. Prints one line per such net and a
 summary, and exits 1 when there is any, 2 when the file cannot be read.
-The list written with --list holds the database's names, escapes removed.
+The list written with --list holds the database's names.
 
     python3 spef_opens.py FILE.spef [--list OUT]
 """
@@ -31,8 +31,9 @@ def join(parent, a, b):
 
 
 def unescape(name):
-    """The database's name of a net that SPEF writes with escapes."""
-    return re.sub(r"\\(.)", r"\1", name)
+    """The database's name of a net that SPEF writes with escapes: the
+    database keeps the escapes of bus brackets and drops the others."""
+    return re.sub(r"\\([^\[\]])", r"\1", name)
 
 
 def check(path):
