@@ -164,3 +164,60 @@ restart train. The four survivors are those that the testbench document
 argues change nothing at the ports (10, 21, 30) or only the number of
 bank reads within the bounds (111).
 
+
+Fourth run
+----------
+
+S4 is ``signoff run signoff/qru_part.toml --record -j 6`` on R4, the
+partition built by ``make flow-part`` from an empty folder with the ECO
+stage in the chain (commit 182f5f5 for the views, 9b7390a for the layout).
+It ran on eight cores beside the ECO trial E10. The checks that read the
+layout fail on one defect of the ECO stage: the router of the ECO session
+left 65 clock-tree nets in pieces.
+
+::
+
+    FAIL  parasitics   0 of 3 items passed, 793 s
+            fail slow_1p08V_125C: 65 of 80713 loaded nets have no or partial parasitics (unrouted or open?): clknet_7_9_0_clk_regs, ...
+    OPEN  electrical   15 of 19 items passed, 793 s
+            fail slew/func/slow_1p08V_125C: 23 pins over; worst place28737/A 2.073 ns (at most 1.5), place28735/A 2.072 ns (at most 1.5)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst load_slew36141/X 322.7 fF (at most 300), load_slew36095/X 309.2 fF (at most 300)
+    OPEN  slack        41 of 42 items passed, 805 s
+            fail setup/func/slow_1p08V_125C: -0.4982 ns (at least 0), u_rotgen.x_4[4]_reg/Q to u_rotgen.seed_5[3]_reg/D; 21 of 11707 endpoints miss, by 4.141 ns in all
+    FAIL  lvs          9 of 10 items passed, 1424 s
+            fail opens: 65 opens: clknet_7_18_0_clk_regs is in 2 pieces, the smallest with clkbuf_leaf_23_clk_regs/A (268.08, 515.97), ...
+    FAIL  routing      4 of 7 items passed, 1590 s
+            fail opens: 65 of 80718 signal nets open: clknet_7_9_0_clk_regs (clkbuf_leaf_68_clk_regs/A on Metal1 at 126.530 742.565 um does not reach clkbuf_7_9_0_clk_regs/X), ...
+            fail rules/Min_Area/Metal4: 52 in .../routing/violations.txt: clknet_1_0_0_clk at 727.680 603.540 um, ...
+            fail rules/Min_Area/Metal5: 72 in .../routing/violations.txt: clknet_0_buffer_clk[0] at 604.800 855.540 um, ...
+
+    FAIL  drc          3 of 5 items passed, 3701 s
+            fail rule/M4.d: 52 of 'Min. Metal4 area (µm²) = 0.144' at (1210.08, 1253.28) in qru_part, ...
+            fail rule/M5.d: 72 of 'Min. Metal5 area (µm²) = 0.144' at (1389.60, 730.80) in qru_part, ...
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL qru_part (not signed off): 23 passed; failed: routing, drc, lvs, parasitics; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+S4 took 3,714 s and wrote the partition's rows of ``runs/signoff.csv``.
+Bench, coverage, mutants (the same draw and survivors as S3), equivalence,
+gate-level simulation, structure, constraints, clocks, power (50.55 mW)
+and IR drop pass, and hold passes at +0.043 ns.
+
+Each of the 65 nets carries the clock tree's non-default rule; R4 has
+341 such nets. In ``route.odb`` the net ``clknet_7_9_0_clk_regs`` reaches
+its sinks ``clkbuf_leaf_68_clk_regs`` and ``clkbuf_leaf_63_clk_regs``
+through Metal4 runs at x = 126.24 um (700.98 to 742.56 um) and
+x = 137.76 um (700.98 to 708.96 um). In ``final.odb`` the via stacks at
+both ends are still there, but the runs between them are gone, and the
+single points left on Metal4 and Metal5 are the Min_Area violations. The
+five cells of that net keep the master, place and orientation they had
+in ``route.odb``, so the stage did not remove its wire: the router of the
+ECO session took it up and wrote it back in part. The
+extraction of ``route.odb`` joins every net (0 of 80,543 nets open by
+``flow/scripts/spef_opens.py``); that of ``eco.odb`` has the same 65 nets
+open as sign-off found, and E10, which repaired other cells, left the same
+65 nets open after its first route. The slack and slew figures of S4 rest
+on clock nets with part of their wire missing, and are not compared with
+S3's.
+
+The ECO stage now finds such nets on its own extraction and routes them
+again (commit c8aee26, run E10).
