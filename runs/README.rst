@@ -432,6 +432,36 @@ clock tree and routing, and read n/a.
      - 36,860 after the first pass (T20A 37,460)
      - 23,986 placed, 699 hold cells at the tree
      - qru_top-route.rst, section Third pass
+   * - S4
+     - qru_part sign-off of R4, 182f5f5
+     - signoff run, whole (3,714 s), recorded; SIGNOFF FAIL
+     - -0.498 (func slow, max RC, on open clock nets)
+     - -4.141
+     - +0.043 fast
+     - n/a
+     - 124 min-area points; 65 open clock nets (LVS, routing, parasitics)
+     - 23 slew pins, 2 drivers over 300 fF
+     - qru_part-signoff.rst, section Fourth run
+   * - E10
+     - qru_part ECO on R4's route, 409d3bc, 7 threads
+     - ECO with open-net rounds, GDS
+     - -0.710 after the ECO (extracted, func mode); -0.689 before it
+     - n/a
+     - -0.000 fast (1 endpoint)
+     - n/a
+     - 0; 65 open nets after the first route, 0 after one round
+     - 707 cells changed, 1,087 nets rerouted; 23 slew pins
+     - qru_part-route.rst, section ECO in the chain
+   * - S5p
+     - qru_part partial sign-off of E10, 409d3bc
+     - signoff run --only parasitics, routing, lvs, slack, electrical, antenna (963 s)
+     - -0.528 (func slow, max RC)
+     - -4.816
+     - +0.056 fast
+     - n/a
+     - routing, LVS, parasitics and antennas pass; DRC not run
+     - 23 slew pins, 1 driver over 300 fF
+     - qru_part-signoff.rst, section Partial run on E10
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -377,3 +377,42 @@ are new: ``place28737/A`` and ``place28735/A`` at 2.08 ns, and the A_DIN
 pins of bank ``u_r_even`` at 0.81 ns against its 0.60 ns limit. The stage
 reports these misses and hands the database on, and the sign-off run S4
 judges it (Partition sign-off, section Fourth run).
+
+E10 runs the stage of commit 409d3bc on R4's ``route.odb`` (build folder
+``/var/cache/qru/build-e9``, seven threads): repair in the functional mode,
+then rounds that route again every net whose extracted wire falls apart.
+A first start stopped at its first round on a net name (the database keeps
+the escapes of bus brackets); it had found the same 65 nets as S4.
+
+::
+
+    routed, slow: setup WNS -0.689 ns, hold WNS 0.069 ns
+    routed: 106 setup endpoints and 1 hold endpoints below 0, 53 slew pins over the limit
+    eco: 707 cells changed, wires of 1087 nets removed, 2 min
+    eco: routed, 17 min
+    antenna round 0: 16 nets
+    eco: routed, 30 min
+    antenna round 1: 0 nets
+    spef opens: 65 of 80713 nets with pins in more than one group
+    open round 0: 65 nets
+    eco: wires of 65 open nets removed, 31 min
+    eco: routed, 43 min
+    spef opens: 0 of 80713 nets with pins in more than one group
+    open round 1: 0 nets
+    after eco, slow: setup WNS -0.710 ns, hold WNS 0.117 ns
+    after eco, fast: setup WNS 1.776 ns, hold WNS -0.000 ns
+    after eco: 38 setup endpoints and 1 hold endpoints below 0, 23 slew pins over the limit
+    eco: 0 violations left, 46 min
+
+Routed again on their own, the 65 nets came out whole, and the router's
+search and repair ended with 0 violations. In the functional mode the
+repair sized 31 cells (158 in R4) and swapped pins on 43, and took the
+endpoints below 0 from 106 to 38, but the worst path, the generator's
+``u_rotgen.seed_5[3]_reg``, went from -0.689 to -0.710 ns: the repair
+again saw the nets it changed without wires. The flow's functional timing
+of ``route.odb`` (-0.689 ns) is also 0.17 ns under sign-off's S3 on the
+same layout (-0.515 ns, on another path); the flow's extraction leaves
+the via resistances of the rules file, which sign-off sets per cut layer,
+and its timer drops part of the parasitics of nets that share their name
+with a buffer (STA-1652), so the two are not yet the same model. The
+stage took 2,821 s and the final stage 116 s.

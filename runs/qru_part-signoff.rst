@@ -221,3 +221,32 @@ S3's.
 
 The ECO stage now finds such nets on its own extraction and routes them
 again (commit c8aee26, run E10).
+
+Partial run on E10
+------------------
+
+S5p is ``signoff run signoff/qru_part.toml --only
+parasitics,routing,lvs,slack,electrical,antenna --out /var/cache/qru/s5p
+-j 10`` at commit 409d3bc on the final database of the ECO trial E10
+(R4's route with the stage that routes open nets again). It took 963 s:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 201 s
+    OPEN  electrical   15 of 19 items passed, 202 s
+            fail slew/func/slow_1p08V_125C: 23 pins over; worst place28737/A 2.036 ns (at most 1.5), place28735/A 2.036 ns (at most 1.5)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew36141/X 315.9 fF (at most 300)
+    OPEN  slack        41 of 42 items passed, 202 s
+            fail setup/func/slow_1p08V_125C: -0.52835 ns (at least 0), u_rotgen.x_4[5]_reg/Q to u_rotgen.seed_5[3]_reg/D; 23 of 11707 endpoints miss, by 4.816 ns in all
+    PASS  routing      6 of 6 items passed, 580 s
+    PASS  lvs          10 of 10 items passed, 960 s
+    SIGNOFF PARTIAL qru_part (not signed off): 4 passed; open: slack, electrical; not run: ...
+
+Hold is +0.056 ns at the fast corner in both modes. The opens of S4 are
+gone, and the checks that S5p left out (DRC, gate-level simulation,
+equivalence, power and the rest) were not run on E10, so it is not a
+sign-off of E10. Setup is 0.013 ns worse than S3's on R2 without the ECO,
+and the worst path is now the generator's, the one the ECO's repair
+loaded. The slew misses fell from S3's 52 to 23, but the worst of them
+rose from 1.716 to 2.036 ns.

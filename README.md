@@ -9,21 +9,27 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed top level](runs/qru_top-route.png)
+![Routed top level, run T19 on the views of R1](runs/qru_top-route.png)
 
-![Routed partition](runs/qru_part-route.png)
+![Routed partition after the ECO stage, run R4](runs/qru_part-route.png)
 
-The design is **not signed off**. The partition runs from RTL to GDS with
-the project's flow (second pass R2) and through a whole `signoff run` (S3,
-at commit d80711a) whose only misses are setup (-0.515 ns) and 52 slew
-pins, both in signoff/pending. The top's last recorded sign-off (TS2) is of
-its second pass T19, built on the first partition pass R1: gate-level
-simulation, equivalence, power, IR, DRC and LVS pass, and setup
-(-1.778 ns), 249 slew pins, one rail short at a partition's corner and the
-partition's own verdict fail. The third pass of the top, on R2's views and
-with the fixes for each of those misses, reached global routing at
--0.07 ns on functional paths (T20A) and was still in detailed routing when
-this version was written, so none of its figures is a sign-off figure.
+The design is **not signed off**. The partition is built from an empty
+folder by `make flow-part`, which now ends in the ECO stage (run R4, 3 hours
+12 minutes of stages), and its whole `signoff run` (S4) says SIGNOFF FAIL:
+the router of the ECO session left 65 clock-tree nets open, which the
+parasitics, LVS, routing and DRC checks find, and setup (-0.498 ns, timed
+on those broken nets) and 23 slew pins stay open. The stage now routes such
+nets again: on R4's routed database (E10) a partial sign-off run passes
+parasitics, routing and LVS, with setup -0.528 ns and 23 slew pins open
+(S5p, see Open items). The partition's last whole sign-off without
+that defect is S3 on R2, whose only misses are setup (-0.515 ns) and 52
+slew pins. The top's last recorded sign-off (TS2) is of its second pass
+T19, built on the first partition pass R1: gate-level simulation,
+equivalence, power, IR, DRC and LVS pass, and setup (-1.778 ns), 249 slew
+pins, one rail short at a partition's corner and the partition's own
+verdict fail. The top of commit 182f5f5 reached global routing on R4's routed
+views (T22r, functional paths at -0.00 ns) and was not routed, so none of
+its figures is a sign-off figure.
 The RTL is frozen at commit afb288f, the last change to `rtl/`.
 
 ## Targets and results
@@ -35,12 +41,12 @@ up and down for the slow and fast corners.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3 and TS2 the same |
+| cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | -0.515 ns at func slow, 33 of 11,707 endpoints (miss, signoff/pending); -0.805 ns in S1 | S3 |
-| partition hold slack | 0 | +0.012 ns (fast) | S3 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | 52 pins over 1.5 ns at slow with maximum RC, worst 1.716 ns (miss, signoff/pending); loads and port buffers pass | S3 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | 0 DRC violations, LVS, antennas and routing pass | S3 |
+| partition setup slack, every mode and corner | 0 | -0.498 ns at func slow, 21 of 11,707 endpoints, timed on clock nets the ECO left open (miss, signoff/pending); -0.515 ns on 33 endpoints in S3 on R2 without the ECO | S4 on R4 |
+| partition hold slack | 0 | +0.043 ns (fast); +0.012 ns in S3 | S4 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | 23 pins over 1.5 ns at slow with maximum RC, worst 2.073 ns, and 2 drivers over 300 fF (miss, signoff/pending); port buffers pass; 52 slew pins up to 1.716 ns in S3 | S4 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | 65 clock-tree nets open and 124 Metal4 and Metal5 min-area points, all left by the ECO session's router (FAIL); antennas pass; S3 on R2 was clean | S4 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
 | partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S3 |
@@ -53,6 +59,7 @@ up and down for the slow and fast corners.
 | top clock tree and hold | 0 | 670 hold cells; staging banks' A_CLK 0.39 to 0.65 ns ahead of their gated capture registers | T19 |
 | top global route | no overflow | 0; setup -0.121 ns, hold +0.115 / +0.046 ns (route estimate) | T19 |
 | top global route, third pass on R2's views | no overflow | 0 after 4 extra iterations; setup -0.07 ns on functional paths and -0.66 ns on the flow-only scan_en paths, hold +0.195 / +0.049 ns (route estimate) | T20A |
+| top global route on R4's routed views, commit 182f5f5 | no overflow | 0 after 3 extra iterations; -0.00 ns on functional paths (`u_part2/rst_n`), -0.72 ns on the flow-only scan_en paths, hold +0.090 / +0.020 ns (route estimate); not routed | T22r |
 | top detailed route and GDS | clean | 0 router violations after antenna rounds of 45, 3 and 0 nets, GDS written with the partition's | T19 |
 | top setup slack, every mode and corner | 0 | -1.778 ns at func slow, 102 of 9,152 endpoints (miss, signoff/pending); -2.221 ns in TS1 | TS2 on T19 |
 | top hold slack | 0 | +0.048 ns (fast) | TS2 |
@@ -65,8 +72,8 @@ up and down for the slow and fast corners.
 | clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
 | channels between partitions | 30 um | 29.76 um (pass) | `make own-layout` util-channels on T19, commit 990a42e |
 | IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1 and R2); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, `make scan-shift-top` on T19 with R1 |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2 and R4); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2 and R4, `make scan-shift-top` on T19 with R1 |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5 |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
@@ -137,33 +144,62 @@ Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
 caught, the survivors being those argued in Top-level testbench, section
 Mutants.
-A CI run took 32 minutes (1,896 s) in a fresh clone of commit 9b7390a with
-an empty HOME, its flow on three cores (`THREADS=3 FLOW_CPUS=12-14`) beside
-a partition run on eight others: 5 of 5 steps passed. That is over the
-20 minutes aimed at; with the default eight threads it was not timed. The
-commits after it change documents and the run records only.
+A CI run took 18 minutes (1,061 s) in a fresh clone of commit 409d3bc
+with an empty HOME and the default eight flow threads, on eight cores
+(`taskset -c 0-7`) beside a partition run: 5 of 5 steps passed. An earlier
+run at commit 9b7390a, with three flow threads, took 32 minutes and also
+passed. The commits after 409d3bc change documents, run records and the
+rows of signoff/pending only.
 
 ## Open items
 
-- Partition setup, -0.515 ns on 33 endpoints, and 52 slew pins up to
-  1.716 ns (S3 on R2). Trial R3 applied the top's repair changes to the
-  partition and ended global route at -0.986 ns on the generator's adder
-  chain (``u_rotgen.s_i_low_8``), which repair cannot shorten. The adder
-  path is the next partition change, through the RTL with the reports of
-  S2 and R3 as reason (Partition route, section Trial R3).
-- The ECO stage repairs on extracted parasitics at sign-off's RC and is
-  not in the chain yet. On R2 (run E7) it took setup to +0.029 ns by its
-  own figures and routed the changed nets with 0 violations; its antenna
-  round and the sign-off of its database are not done. Runs E1 to E3 had
-  failed because the stage extracted in the session that then routed
-  (Partition route, section ECO on R2).
+- The ECO stage is in the chain (R4). Its router, in a session of its own
+  on the routed database, took up 65 of the 341 clock-tree nets on the
+  trunk rule and wrote them back in pieces, which S4 finds as opens in
+  parasitics, LVS and routing and as 124 min-area points in DRC (Partition
+  sign-off, section Fourth run). The same 65 nets come out open after
+  E10's route, whose repair changed other cells, so the cause lies in how
+  the router reads or writes those nets' wires, not in the repair. The
+  stage now finds open nets on its own extraction
+  (`flow/scripts/spef_opens.py`, which reads 65 open nets on R4's ECO
+  extraction and none on its route extraction), removes their wires and
+  routes them again, and reports any left as a fault. Run E10 (seven
+  threads, on R4's routed database) found the 65 nets after its first
+  route and none after one round, and a partial sign-off of its final
+  database (S5p: antenna, parasitics, routing, LVS, slack, electrical)
+  passes parasitics, routing, LVS and antennas, with setup -0.528 ns on
+  23 endpoints, hold +0.056 ns and 23 slew pins. E10's database has not
+  had a whole sign-off run (DRC, gate-level simulation and the rest were
+  not run), and `make flow-part` at eight threads has not been run on
+  this stage.
+- The ECO's repair does not hold after extraction: +0.029 ns by the
+  resizer, -0.679 ns on the extraction of its own database in R4, since
+  it repairs nets that have no wire yet and, in R4, led with the flow-only
+  scan-enable paths (the stage now repairs in the functional mode). The
+  worst partition path is the generator's adder, `u_rotgen.x_4[4]_reg` to
+  `u_rotgen.seed_5[3]_reg`: a ripple carry of 15 `o21ai_1` and `a21oi`
+  cells and an `a221oi_1` on 55 fF at 1.135 ns slew (S4 -0.498 ns, R3
+  -0.986 ns at global route). A shorter carry through the RTL, with the
+  reports of S2, R3 and S4 as reason, is the next partition change
+  (Partition route, sections Trial R3 and ECO in the chain).
+- The ECO's timer warns (STA-1652) on internal nodes of nets that share
+  their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
+  `clock_bank_*`) when it reads the stage's SPEF, so part of those nets'
+  parasitics is not read (more than 1,000 warnings in R4).
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
   different partition passes. The third pass (T20A) fixes the causes found
   in TS2 (buf_1 fanout buffers in repair, detours round the partitions, the
   rail short, the partition views' missing derates, the trunk rule on nets
   into partitions) and reached global routing at -0.07 ns on functional
-  paths. Its detailed route, sign-off run and own checks are the next run.
+  paths. Its detailed route (T21) and every build folder were lost when
+  the machine was replaced. On this commit the top reached global routing
+  on R4's routed views at -0.00 ns on functional paths (T22r, first
+  detailed pass 36,860 violations against T20A's 37,460), and was stopped
+  there: the top of one build stands on the views of the partition's final
+  database, which waits on the ECO fix above. The top's tree cannot run on
+  views written from placement, whose unbuffered clock pin reads 13.9 ns
+  (T22p).
 - The flow's global route, placement and tree stage time the flow mode, in
   which scan_en switches at the func period. Its paths into the partitions
   read -0.66 ns there (T20A), which sign-off never times (scan_en is 0 in
@@ -173,13 +209,17 @@ commits after it change documents and the run records only.
   `u_part3` (93.00%) are the figures of TS2 and S1. The views now carry the
   derated input checks and the trunk rule covers nets into the partitions.
   The 16 tie cells are the RTL's scan_out ties, left driving nothing once
-  the chains are stitched, and the stitching step should remove them.
-- The flow's estimates and views scale resistance with capacitance,
-  while sign-off scales capacitance only, and the flow reads the kit's
-  Liberty files, while sign-off reads the flow scripts' platform copies
-  (Timing constraints, section Wire model). Both make the flow the more
+  the chains are stitched. Branch part-next removes them in the stitching
+  step (trial N1 through placement: 4 removed, 76,644 cells, +0.060 ns);
+  it joins main with the next partition pass.
+- The top's wire estimates scale resistance with capacitance, while
+  sign-off scales capacitance only (the partition's views and the ECO's
+  extraction keep the nominal resistance from R4 on; branch part-next
+  does the same for the estimates), and the flow reads the kit's Liberty
+  files, while sign-off reads the flow scripts' platform copies (Timing
+  constraints, section Wire model). Both make the flow the more
   pessimistic of the two.
-- Four partition mutants survive S3 (10, 21, 30, 111), each argued in
+- Four partition mutants survive S3 and S4 (10, 21, 30, 111), each argued in
   the testbench document, after the restart train of short_reset caught
   98. The top's last full check (TS2) left eight; replays with the new
   short_reset catch top mutant 21, and the others are argued or stay listed
