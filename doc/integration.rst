@@ -9,7 +9,11 @@ on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
 Every measured figure names its run. The partition figures come from its
-second pass R2 and the sign-off run S2 on it. The top figures come from the
+second pass R2 and the sign-off run S2 on it. The later chain run R4, which
+ends in the ECO stage, failed its sign-off (S4) on clock nets that the ECO
+left open, and the partial run S5p on the repaired stage (E10) is not a
+whole sign-off, so neither replaces R2's figures here (Partition sign-off,
+sections Fourth run and Partial run on E10). The top figures come from the
 top's second pass T19 and its sign-off run TS2, which will be replaced by a
 newer top run, so they are kept in tables with a run column. Note that T19
 was built on the views and GDS of the partition's first pass R1 (Top clock
