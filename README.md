@@ -72,7 +72,7 @@ up and down for the slow and fast corners.
 | clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
 | channels between partitions | 30 um | 29.76 um (pass) | `make own-layout` util-channels on T19, commit 990a42e |
 | IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2 and R4); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2 and R4, `make scan-shift-top` on T19 with R1 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4 and E10); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, R4 and E10, `make scan-shift-top` on T19 with R1 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5 |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
