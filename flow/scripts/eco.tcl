@@ -1,259 +1,35 @@
+# ECO stage: rounds of repair on extracted parasitics with incremental routing
+# A round repairs what its extraction shows, but the nets that it changes
+# have no wires while it repairs them, so its own buffers and resized drivers
+# are timed without load: run E10 left 23 slew pins behind buffers that the
+# round had inserted (load_slew36141 at 1.99 ns) and read -0.710 ns after
+# routing where the repair had read +0.029 ns. The next round sees those
+# nets routed and extracted. Each round runs in a session of its own, on the
+# database that the round before wrote, and the last one writes eco.odb. A
+# round without faults ends the stage early.
 source $::env(FLOW_SCRIPTS)/util.tcl
-source $::env(FLOW_SCRIPTS)/corners.tcl
-source $::env(FLOW_SETTINGS)/$level/cts.tcl
 source $::env(FLOW_SETTINGS)/$level/route.tcl
 
-read_kit_corners {slow fast}
-read_db $out/route.odb
-set ::clock_tree_built 1
-# Repair in the functional mode, as sign-off times it. The flow mode lets
-# scan_en switch at the functional period, and its scan-enable paths, which
-# sign-off holds at 0 in func and times at 40 ns in shift, led the repair
-# of run R4 (worst u_seq.carried_row[173]_reg/SCE at -0.74 ns), whose sizing
-# loaded the generator path that sign-off does time. Shift-mode hold is left
-# to the stages before and to sign-off.
-set ::SIGNOFF_MODE func
-read_constraints_checked slow
-set_propagated_clock [all_clocks]
-set_layer_estimates
-set_dont_use $dont_use
-set_max_fanout $max_fanout [current_design]
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set block [ord::get_db_block]
-set faults {}
-set eco_start [clock seconds]
-proc elapsed {} {
-  expr {([clock seconds] - $::eco_start) / 60}
-}
-set repair_options {}
-if {[info exists slew_margin]} {
-  lappend repair_options -slew_margin $slew_margin
-}
-set placement_options {}
-if {[info exists placement_max_displacement]} {
-  lappend placement_options -max_displacement $placement_max_displacement
-}
-
-# extracted parasitics at sign-off's RC
-# Extraction rewrites every wire of the database as paths ordered from the
-# driver. A router reading such paths takes a turn into a point with an
-# extension (a stub of extension 0 at a bank pin or a port, or any point of a
-# trunk) for a straight run, and the wire comes out diagonal (DRT-1010, runs
-# E5 and E6). Each extraction therefore runs in a session of its own, on a
-# database written before it, and this session only reads the SPEF.
-proc extract_corners {name database} {
-  global out
-  exec env EXTRACT_DB=$database EXTRACT_NAME=$name openroad -no_init -exit \
-    $::env(FLOW_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/${name}_$corner.spef
+set source route
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set stage [expr {$round == $eco_rounds ? "eco" : "eco_$round"}]
+  puts "eco round $round: $source to $stage"
+  file delete $out/$stage.faults
+  exec env ECO_SOURCE=$source ECO_STAGE=$stage openroad -no_init -exit \
+    $::env(FLOW_SCRIPTS)/eco_round.tcl >@ stdout 2>@ stderr
+  if {![file exists $out/$stage.faults]} {
+    error "eco round $round wrote no list of faults"
   }
-}
-
-proc timing_summary {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  puts [format "%s: %d setup endpoints and %d hold endpoints below 0, %d slew pins over the limit" $label \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
-}
-
-extract_corners route $out/route.odb
-timing_summary "routed"
-puts "eco: extracted, [elapsed] min"
-report_tns
-
-# cells and connections before repair
-proc net_signature {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_signature $net]
-}
-
-# repair
-remove_fillers
-global_route -start_incremental
-repair_design {*}$repair_options
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-detailed_placement {*}$placement_options
-
-# wires of every net whose pins changed or moved
-set touched_cells 0
-set touched_nets [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  incr touched_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-    dict set touched_nets $name 1
-  }
-}
-
-set destroyed 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: $touched_cells cells changed, wires of $destroyed nets removed, [elapsed] min"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-
-# route the nets without wires
-filler_placement $fill_cells
-global_connect
-set route_options [list -droute_end_iter $drt_end_iteration -verbose 1 -output_drc $out/eco_drc.rpt \
-  -drc_report_iter_step 1]
-detailed_route {*}$route_options
-puts "eco: routed, [elapsed] min"
-
-# antennas
-# Diodes need room, so the filler is taken out around each round, and the
-# nets of every cell that is added or moved are routed again.
-for {set round 0} {$round < $drt_antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $out/eco_antennas_$round.rpt]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} break
-  remove_fillers
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_options
-  puts "eco: routed, [elapsed] min"
-}
-
-# open wires
-# The router of this session left 65 clock-tree nets of R4 with wires that
-# do not reach every pin (sign-off S4, check parasitics): on the extraction
-# of route.odb every net is whole, on that of eco.odb those 65 fall apart.
-# Each round writes the database, extracts it in a session of its own,
-# lists the nets whose RC network does not join all their pins, removes
-# their wires and routes them again.
-set eco_open_rounds 3
-set open_nets -1
-for {set round 0} {$round < $eco_open_rounds} {incr round} {
-  write_db $out/eco_open_check.odb
-  extract_corners open_check $out/eco_open_check.odb
-  set list_file $out/eco_opens_$round.txt
-  set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_opens.py $out/open_check_slow.spef \
-    --list $list_file 2>@1} report]
-  puts $report
-  if {$status && [lindex $::errorCode 0] ne "CHILDSTATUS"} {
-    error "eco: open-wire check did not run: $report"
-  }
-  if {$status && [lindex $::errorCode 2] != 1} {
-    error "eco: open-wire check failed: $report"
-  }
-  set channel [open $list_file]
-  set names [split [string trim [read $channel]] "\n"]
+  set channel [open $out/$stage.faults]
+  set faults [string trim [read $channel]]
   close $channel
-  set open_nets [llength $names]
-  puts "open round $round: $open_nets nets"
-  if {$open_nets == 0} break
-  set removed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: open net $name not in the database"
+  puts "eco round $round: [expr {$faults eq "" ? 0 : [llength [split $faults \n]]}] faults"
+  if {$faults eq "" && $stage ne "eco"} {
+    puts "eco round $round: no faults left, $stage is the result"
+    foreach suffix {.odb _slow.spef _fast.spef .faults} {
+      file copy -force $out/$stage$suffix $out/eco$suffix
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
+    break
   }
-  puts "eco: wires of $removed open nets removed, [elapsed] min"
-  detailed_route {*}$route_options
-  puts "eco: routed, [elapsed] min"
-}
-file delete $out/eco_open_check.odb
-global_connect
-write_stage eco
-
-# checks on the new extraction
-extract_corners eco $out/eco.odb
-timing_summary "after eco"
-report_tns
-report_checks -path_delay max -group_path_count 5 -format end
-foreach corner {slow fast} {
-  set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}]
-  set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
-  if {$setup < 0} {
-    lappend faults [format "setup at %s: %.3f ns" $corner $setup]
-  }
-  if {$hold < 0} {
-    lappend faults [format "hold at %s: %.3f ns" $corner $hold]
-  }
-}
-set limits [captured report_check_types -max_slew -max_capacitance -max_fanout -violators]
-if {[regexp {Pin|Net} $limits]} {
-  lappend faults "slew, capacitance or fanout limits broken"
-}
-set violations [check_antennas -report_file $out/eco_antennas.rpt]
-if {$violations} {
-  lappend faults "antenna rule broken on $violations nets"
-}
-set drc_count 0
-if {[file exists $out/eco_drc.rpt]} {
-  set channel [open $out/eco_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "eco: $drc_count violations left, [elapsed] min"
-if {$drc_count} {
-  lappend faults "$drc_count routing violations, see eco_drc.rpt"
-}
-if {![design_is_routed]} {
-  lappend faults "unrouted nets"
-}
-set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_opens.py $out/eco_slow.spef 2>@1} report]
-puts [lindex [split $report "\n"] end]
-if {$status} {
-  lappend faults "open wires or an unread extraction: [lindex [split $report "\n"] end]"
-}
-
-# misses are reported, and the routed database goes on to sign-off, which
-# judges it
-foreach fault $faults {
-  puts "fault: $fault"
+  set source $stage
 }
