@@ -110,20 +110,44 @@ module qru_rotgen (
   end
 
   // normalise by an even shift, then seed
+  // shift_pairs counts the zero bit pairs above the leading one (31 when x_4
+  // is 0), and normalised is x_4 shifted left by twice that, top 16 bits.
+  // The count is a tree: every aligned group of 1, 2, 4, 8 and 16 pairs is
+  // tested for zero at once, and each count bit picks its group's test by
+  // the bits above it. The shift follows in the same order, so each shifter
+  // stage waits only for its own count bit. (A priority loop over the 64
+  // bits here gave a ripple of 15 gates ahead of the shifter, the worst
+  // setup paths of the partition in sign-off runs S2 to S5p.)
+  logic [1:0]  zero_16;
+  logic [3:0]  zero_8;
+  logic [7:0]  zero_4;
+  logic [15:0] zero_2;
+  logic [31:0] zero_1;
   logic [4:0]  shift_pairs;
+  logic [63:0] x_shifted;
   logic [15:0] normalised;
   logic [15:0] seed;
   logic [15:0] seed_square;
 
   always_comb begin
-    shift_pairs = 5'd31;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (x_4[bit_index]) begin
-        shift_pairs = 5'((63 - bit_index) / 2);
-      end
-    end
+    for (int group = 0; group < 2; group++) zero_16[group] = x_4[32 * group +: 32] == '0;
+    for (int group = 0; group < 4; group++) zero_8[group] = x_4[16 * group +: 16] == '0;
+    for (int group = 0; group < 8; group++) zero_4[group] = x_4[8 * group +: 8] == '0;
+    for (int group = 0; group < 16; group++) zero_2[group] = x_4[4 * group +: 4] == '0;
+    for (int group = 0; group < 32; group++) zero_1[group] = x_4[2 * group +: 2] == '0;
+    shift_pairs[4] = zero_16[1];
+    shift_pairs[3] = zero_8[{~shift_pairs[4], 1'b1}];
+    shift_pairs[2] = zero_4[{~shift_pairs[4:3], 1'b1}];
+    shift_pairs[1] = zero_2[{~shift_pairs[4:2], 1'b1}];
+    shift_pairs[0] = zero_1[{~shift_pairs[4:1], 1'b1}];
+    x_shifted = x_4;
+    if (shift_pairs[4]) x_shifted = x_shifted << 32;
+    if (shift_pairs[3]) x_shifted = x_shifted << 16;
+    if (shift_pairs[2]) x_shifted = x_shifted << 8;
+    if (shift_pairs[1]) x_shifted = x_shifted << 4;
+    if (shift_pairs[0]) x_shifted = x_shifted << 2;
   end
-  assign normalised = 16'((x_4 << {shift_pairs, 1'b0}) >> 48);
+  assign normalised = x_shifted[63:48];
 
   // seed = min(65535, round(65536 / sqrt((i + 0.5) / 16))), square = seed^2 >> 16
   always_comb begin
