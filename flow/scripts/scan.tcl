@@ -88,10 +88,43 @@ proc stitch_chains {flops count heads tails first_stage_pattern} {
       set previous [output_net $inst]
     }
     set tail [$block findBTerm [lindex $tails $chain]]
+    set replaced [$tail getNet]
     $tail disconnect
     $tail connect $previous
+    if {$replaced ne "NULL"} {
+      incr ::scan_dead_ties [remove_dead_ties $replaced]
+    }
     lappend lengths [llength $members]
   }
   puts "scan: [llength $lengths] chains, lengths $lengths"
+  puts "scan: $::scan_dead_ties dead tie cells removed"
   return $lengths
+}
+
+# The RTL ties each scan output to a constant until the chains are stitched.
+# Once the port hangs on its chain, the net that held it is left with a tie
+# cell driving nothing: such a cell has no load to time and no wire to
+# extract, so it goes, with its net. A net that still reaches a port or an
+# input pin stays.
+set ::scan_dead_ties 0
+proc remove_dead_ties {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[lsearch -exact [list [lindex $::tie_high 0] [lindex $::tie_low 0]] [$master getName]] < 0} {
+      return 0
+    }
+    lappend ties [$iterm getInst]
+  }
+  foreach inst $ties {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  return [llength $ties]
 }
