@@ -36,9 +36,9 @@ proc read_constraints {corner} {
 }
 
 # wire estimates
-# A level that sets scale_estimates scales each corner's estimates as
-# sign-off scales its extraction. A session with one corner loaded is the
-# slow one.
+# A level that sets scale_estimates scales each corner's capacitance as
+# sign-off scales its extraction; resistance stays nominal, as in sign-off.
+# A session with one corner loaded is the slow one.
 proc set_layer_estimates {{corners {}}} {
   global wire_rc scale_estimates signoff_rc_scale
   if {[llength $corners] == 0} {
@@ -52,7 +52,7 @@ proc set_layer_estimates {{corners {}}} {
       set scale [dict get $signoff_rc_scale $corner]
     }
     foreach {layer resistance capacitance} $wire_rc {
-      set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+      set_layer_rc -layer $layer -resistance $resistance \
         -capacitance [expr {$capacitance * $scale}] {*}$corner_option
     }
     set_wire_rc -signal -layers {Metal2 Metal3} {*}$corner_option
