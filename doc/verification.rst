@@ -157,6 +157,23 @@ the all-zero tone, a tie with D > 0, a zero pivot or a rotation with z <= 2
 in every partition, if bad beats change a
 packet, or if the ERROR bits differ from the table above.
 
+Proofs
+------
+
+``make prove`` proves that the normalisation block of ``qru_rotgen`` (from
+the comment "normalise by an even shift, then seed" to the declaration of
+``fraction_5``) equals the reference in ``scripts/proofs/normalise_ref.sv``,
+the block's first form, a priority loop over the 64 bits of ``x_4``. The
+script wraps the RTL's block in a module, sets both side by side in a miter
+over the shift count, the normalised value, the seed and the seed's square,
+and has Yosys's SAT solver prove the outputs equal for every input; it runs
+in a few seconds. The RTL's form is a tree of zero tests, which replaced the
+loop after sign-off runs S2 to S5p found the loop's ripple on all of the
+partition's failing setup paths. ``make prove-bad`` reads the last count bit
+from the wrong zero test and passes only if the proof finds a
+counterexample. Both run in CI. A missing marker, a Yosys error or a log
+without a verdict fails the proof.
+
 Own checks
 ----------
 

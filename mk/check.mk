@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 PART_PLACED ?= $(BUILD)/qru_part/place.odb
 TOP_SYNTH ?= $(BUILD)/qru_top/synth.v
 
-CI_STEPS := function place-part early-part floorplan early-top
+CI_STEPS := function prove place-part early-part floorplan early-top
 CI_FLOW_STEPS := $(filter-out function,$(CI_STEPS))
 CI_FUNCTION_JOBS ?= 6
 
@@ -69,3 +69,17 @@ early-part:
 
 early-top:
 	$(SIGNOFF) run signoff/qru_top.toml --early $(TOP_SYNTH)
+
+# equivalence of the rotation generator's normalisation with its reference
+# (Verification, section Proofs); the -bad twin breaks one index and must fail
+.PHONY: prove prove-bad ci-prove
+PROVE_NORMALISE = $(PYTHON) scripts/proofs/prove_normalise.py rtl/qru_rotgen.sv scripts/proofs/normalise_ref.sv
+prove:
+	$(PROVE_NORMALISE)
+
+prove-bad:
+	@$(PROVE_NORMALISE) --break; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "prove-bad: PASS, the broken block fails the proof"; \
+	else echo "prove-bad: FAIL, the proof gave status $$status on the broken block"; exit 1; fi
+
+ci-prove: prove prove-bad

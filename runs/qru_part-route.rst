@@ -411,8 +411,11 @@ endpoints below 0 from 106 to 38, but the worst path, the generator's
 ``u_rotgen.seed_5[3]_reg``, went from -0.689 to -0.710 ns: the repair
 again saw the nets it changed without wires. The flow's functional timing
 of ``route.odb`` (-0.689 ns) is also 0.17 ns under sign-off's S3 on the
-same layout (-0.515 ns, on another path); the flow's extraction leaves
-the via resistances of the rules file, which sign-off sets per cut layer,
-and its timer drops part of the parasitics of nets that share their name
-with a buffer (STA-1652), so the two are not yet the same model. The
-stage took 2,821 s and the final stage 116 s.
+same layout (-0.515 ns, on another path), so the two are not yet the same
+model. The cut layers' resistances are not the cause: sign-off sets
+Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm, and the
+technology LEF that the flow reads holds the same values (read back from
+the database in an OpenROAD session on 2026-12-21). The flow's timer drops
+the coupling capacitances to internal nodes of nets that share their name
+with a buffer (STA-1652); the cause of the rest is open. The stage took
+2,821 s and the final stage 116 s.

@@ -118,6 +118,7 @@ the views and the ECO read. The project's sign-off is the installed
 | `make flow-check` | the floorplan and scan check of both placed levels |
 | `make clock-report-part` | the partition's clock insertion, skew, slew and trunk-rule report after its tree |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make prove`, `make prove-bad` | the equivalence proof of the rotation generator's normalisation, and its broken twin (Verification, section Proofs) |
 | `make scan-shift`, `make xcheck`, `make own-layout` | the own checks: scan shift through every chain, unknown values after reset, and the layout checks (Verification, section Own checks); each has a `-bad` twin |
 | `make early` | `signoff run --early` on both levels |
 | `make handoff` | the hand-off views of both levels from their final databases and sign-off runs, with a manifest (Integration notes, section Views) |
@@ -133,12 +134,14 @@ passed:
 
 1. `signoff run signoff/qru_top.toml --only lock,design,bench,coverage,mutants`,
    beside the steps below, since it reads no layout,
-2. the partition flow through placement and its timing views, which fails on
+2. `make prove prove-bad`: the equivalence proof of the rotation generator's
+   normalisation and its broken twin (Verification, section Proofs),
+3. the partition flow through placement and its timing views, which fails on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply,
-3. `signoff run signoff/qru_part.toml --early` on the placed partition,
-4. the floorplan and scan check of the placed partition,
-5. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
+4. `signoff run signoff/qru_part.toml --early` on the placed partition,
+5. the floorplan and scan check of the placed partition,
+6. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
 
 Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
@@ -184,8 +187,12 @@ rows of signoff/pending only.
   (Partition route, sections Trial R3 and ECO in the chain).
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
   their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
-  `clock_bank_*`) when it reads the stage's SPEF, so part of those nets'
-  parasitics is not read (more than 1,000 warnings in R4).
+  `clock_bank_*`) when it reads the stage's SPEF, so the coupling
+  capacitances to those nodes are not read (more than 1,000 warnings in
+  R4). The flow's functional timing of R2's and R4's routed layout read
+  -0.689 ns where sign-off S3 read -0.515 ns; the cut layers' resistances
+  are the same in both (the technology LEF holds sign-off's values), and
+  the rest of the gap has no found cause.
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
   different partition passes. The third pass (T20A) fixes the causes found
