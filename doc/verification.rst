@@ -238,9 +238,10 @@ netlists and parasitics that sign-off writes.
   ``clk`` to each instance's leaf buffers must be on Metal4 or Metal5 at the
   width of ``clock_trunk``, and every trunk net at either level must carry
   that rule.
-* The partition's utilization (standard cells without filler over the core
-  less the banks) is printed against the 52% aim and held to the top of
-  its placement band (60%). Every channel between a partition and another
+* The partition's placed utilization (standard cells without filler over
+  the core less the banks) must lie within 3.5 points of the 52% plan
+  (Floorplan, section Partition, derives the tolerance); the routed figure
+  is printed beside it. Every channel between a partition and another
   macro at the top must be at most 30 um wide.
 * The worst static drops of both levels' sign-off ``ir`` checks are added
   and held to 3%.
