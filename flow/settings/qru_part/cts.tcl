@@ -29,3 +29,10 @@ set cts_setup_tolerance 0.1
 # electrical repair keeps clear of the limits as on the routes (route.tcl)
 set slew_margin 20
 set cap_margin 30
+
+# hold after the last electrical repair
+# The electrical repair after hold repair sized up and buffered paths that
+# hold repair had just mended: trial G6 left hold at -0.105 ns, run R6 at
+# -0.079 ns slow and -0.042 ns fast after 1,798 hold buffers. G7, with the
+# electrical repair first, ended at +0.101 ns and +0.038 ns.
+set hold_last 1
