@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
-early_settings = $(filter-out %/cts.tcl %/route.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl,$(wildcard flow/settings/$(1)/*.tcl))
 tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
@@ -133,7 +133,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
 # The ECO stage repairs the routed database; final reads FINAL_SOURCE_<level>.
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
-  flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
+  flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)) flow/settings/$(1)/eco.tcl,\
   $(OPENROAD) flow/scripts/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
 

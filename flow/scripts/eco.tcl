@@ -9,6 +9,7 @@
 # round without faults ends the stage early.
 source $::env(FLOW_SCRIPTS)/util.tcl
 source $::env(FLOW_SETTINGS)/$level/route.tcl
+source $::env(FLOW_SETTINGS)/$level/eco.tcl
 
 set source route
 for {set round 1} {$round <= $eco_rounds} {incr round} {

@@ -35,7 +35,5 @@ set drt_antenna_rounds 3
 
 # eco
 set eco_setup_margin 0.03
-# rounds of repair and routing, each on the extraction of the one before
-set eco_rounds 2
 # capacitance factors of sign-off's extraction, resistance unscaled
 set eco_capacitance_scale {slow 1.12 fast 0.88}
