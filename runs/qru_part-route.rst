@@ -419,3 +419,66 @@ the database in an OpenROAD session on 2026-12-21). The flow's timer drops
 the coupling capacitances to internal nodes of nets that share their name
 with a buffer (STA-1652); the cause of the rest is open. The stage took
 2,821 s and the final stage 116 s.
+
+Note on the path named above: the ripple of 15 ``o21ai_1`` and ``a21oi``
+cells behind ``u_rotgen.x_4`` is not an adder. It is the priority loop that
+counted the leading bit pairs of ``x_4`` for the normalisation shift
+(section Third pass).
+
+Third pass
+----------
+
+R5 is ``make flow-part THREADS=8 FLOW_CPUS=0-7`` at commit 4b35bc4 in a
+copy of R4's build folder (``/var/cache/qru/build-a5``): make found the
+inputs of every stage up to detailed routing unchanged and ran the ECO
+stage of commit 409d3bc (one round), the final stage and the views. The
+ECO repeated E10 figure for figure at eight threads (707 cells changed,
+1,087 nets rerouted, 16 antenna nets, 65 open nets in the first open
+round and 0 in the second)::
+
+    after eco, slow: setup WNS -0.710 ns, hold WNS 0.117 ns
+    after eco, fast: setup WNS 1.776 ns, hold WNS -0.000 ns
+    after eco: 38 setup endpoints and 1 hold endpoints below 0, 23 slew pins over the limit
+
+The stages took 3,055 s (ECO), 106 s (final) and 420 s (views). Its
+sign-off is S5 (Partition sign-off, section Fifth run), and the top's
+T23 stands on its views.
+
+Trial X1 ran one more ECO round on E10's ``eco.odb`` with the round script
+of commit 021b524 (``flow/scripts/eco_round.tcl``, four threads on four
+cores shared with other runs, build folder ``/var/cache/qru/build-x1``).
+On its own extraction the round found 24 slew and 30 hold endpoints,
+resized 6 cells and inserted 14 buffers and 37 hold buffers; with the
+unchanged cells locked during legalisation, 60 cells changed and the wires
+of 148 nets were removed, where E10's first round had changed 707 and
+removed 1,087. The routes took 28 minutes, one antenna round found 2 nets,
+and the first open round found 57 clock-tree nets broken by the router,
+which the second routed whole::
+
+    eco, slow: setup WNS -0.710 ns, hold WNS 0.117 ns
+    eco: 38 setup endpoints and 1 hold endpoints below 0, 23 slew pins over the limit
+    eco: 80773 cells held in place
+    eco: 60 cells changed, wires of 148 nets removed, 3 min
+    open round 0: 57 nets
+    open round 1: 0 nets
+    after eco_x1, slow: setup WNS -0.569 ns, hold WNS 0.118 ns
+    after eco_x1, fast: setup WNS 1.776 ns, hold WNS 0.041 ns
+    after eco_x1: 34 setup endpoints and 0 hold endpoints below 0, 2 slew pins over the limit
+
+The second round took the slew pins from 23 to 2 (``A_ADDR[1]`` and
+``A_ADDR[9]`` of bank ``u_r_odd``, 0.62 ns against 0.60 ns), fast hold
+from -0.000 to +0.041 ns and setup from -0.710 to -0.569 ns, all on the
+flow's extraction. It took 97 minutes on four shared cores. The ECO stage
+now runs two rounds at both levels (``flow/settings/<level>/eco.tcl``).
+The worst paths stay on the normalisation, ``u_rotgen.seed_5``.
+
+R6 is ``make flow-part THREADS=8 FLOW_CPUS=7-14`` in an empty folder
+(``/var/cache/qru/build-r6``) with the normalisation's count as a tree
+(commit 01e0076), the dead scan-output ties removed, hold repair after the
+tree stage's last electrical repair and the two-round ECO. A first start
+at commit 81d0286 stopped at the tree stage on hold, -0.079 ns slow and
+-0.042 ns fast, after its electrical repair had followed 1,798 hold
+buffers (as in G6); the flow now repairs hold last there (commit 0fb6c80),
+and the chain went on at commit 0f2e528, which moved the ECO's round
+count out of the routing settings and so placed again with the same
+inputs otherwise.
