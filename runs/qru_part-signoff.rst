@@ -250,3 +250,35 @@ sign-off of E10. Setup is 0.013 ns worse than S3's on R2 without the ECO,
 and the worst path is now the generator's, the one the ECO's repair
 loaded. The slew misses fell from S3's 52 to 23, but the worst of them
 rose from 1.716 to 2.036 ns.
+
+Fifth run
+---------
+
+S5 is ``signoff run signoff/qru_part.toml --record -j 5`` at commit
+4b35bc4 on R5, the partition of ``make flow-part`` with R4's stages and
+the ECO stage that routes open nets again (Partition route, section Third
+pass). It ran beside the top's run T23, R6 and CI, and took 5,497 s, most
+of it in DRC::
+
+    OPEN  electrical   15 of 19 items passed, 1023 s
+            fail slew/func/slow_1p08V_125C: 23 pins over; worst place28737/A 2.036 ns (at most 1.5), place28735/A 2.036 ns (at most 1.5)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew36141/X 315.9 fF (at most 300)
+    OPEN  slack        41 of 42 items passed, 1028 s
+            fail setup/func/slow_1p08V_125C: -0.52835 ns (at least 0), u_rotgen.x_4[5]_reg/Q to u_rotgen.seed_5[3]_reg/D; 23 of 11707 endpoints miss, by 4.816 ns in all
+    PASS  lvs          10 of 10 items passed, 2211 s
+    PASS  gatesim      22 of 22 items passed, 3639 s
+    PASS  mutants      2 of 2 items passed, 4377 s
+    PASS  drc          3 of 3 items passed, 5497 s
+    SIGNOFF OPEN qru_part (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check but slack and electrical passes, and those two stand in
+signoff/pending. The timing figures equal S5p's on E10: setup -0.528 ns on
+23 endpoints, all of them ``u_rotgen.seed_5`` and ``u_rotgen.seed_square_5``
+behind the normalisation's priority loop; hold +0.056 ns (fast); 23 slew
+pins, the worst behind buffers that the ECO's first round inserted on
+nets it saw without wires (``place28737/A`` and ``place28735/A`` at
+2.036 ns, the A_DIN pins of bank ``u_r_even`` at up to 0.79 ns against
+0.60 ns); one driver at 315.9 fF. Power is 50.73 mW, static IR drop
+0.04%, and the mutants 27 of 30 and 19 of 20, the survivors being those of
+S3 and S4 (10, 21, 30 and 111, Top-level testbench, section Mutants).
+S5 wrote the partition's rows of ``runs/signoff.csv``.
