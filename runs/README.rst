@@ -462,6 +462,36 @@ clock tree and routing, and read n/a.
      - routing, LVS, parasitics and antennas pass; DRC not run
      - 23 slew pins, 1 driver over 300 fF
      - qru_part-signoff.rst, section Partial run on E10
+   * - R5
+     - qru_part, 4b35bc4, ``make flow-part THREADS=8 FLOW_CPUS=0-7`` in a copy of R4's folder
+     - ECO (one round, open-net rounds), GDS and views; stages before the ECO reused from R4
+     - -0.710 after the ECO (extracted, func mode); -0.689 before it
+     - n/a
+     - -0.000 fast (1 endpoint)
+     - n/a
+     - 0; 65 open nets after the first route, 0 after one round
+     - 707 cells changed, 1,087 nets rerouted; 23 slew pins (as E10)
+     - qru_part-route.rst, section Third pass
+   * - S5
+     - qru_part sign-off of R5, 4b35bc4
+     - signoff run, whole (5,497 s), recorded; SIGNOFF OPEN (27 pass)
+     - -0.528 (func slow, max RC)
+     - -4.816
+     - +0.056 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 23 slew pins, 1 driver over 300 fF; power 50.73 mW
+     - qru_part-signoff.rst, section Fifth run
+   * - X1
+     - qru_part trial, second ECO round on E10's database, 021b524, 4 threads
+     - ECO round with open-net rounds
+     - -0.569 after the round (extracted, func mode); -0.710 before it
+     - -6.73
+     - +0.041 fast
+     - n/a
+     - 0; 57 open nets after the first route, 0 after one round
+     - 60 cells changed, 148 nets rerouted; 2 slew pins
+     - qru_part-route.rst, section Third pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -156,35 +156,22 @@ rows of signoff/pending only.
 
 ## Open items
 
-- The ECO stage is in the chain (R4). Its router, in a session of its own
-  on the routed database, took up 65 of the 341 clock-tree nets on the
-  trunk rule and wrote them back in pieces, which S4 finds as opens in
-  parasitics, LVS and routing and as 124 min-area points in DRC (Partition
-  sign-off, section Fourth run). The same 65 nets come out open after
-  E10's route, whose repair changed other cells, so the cause lies in how
-  the router reads or writes those nets' wires, not in the repair. The
-  stage now finds open nets on its own extraction
-  (`flow/scripts/spef_opens.py`, which reads 65 open nets on R4's ECO
-  extraction and none on its route extraction), removes their wires and
-  routes them again, and reports any left as a fault. Run E10 (seven
-  threads, on R4's routed database) found the 65 nets after its first
-  route and none after one round, and a partial sign-off of its final
-  database (S5p: antenna, parasitics, routing, LVS, slack, electrical)
-  passes parasitics, routing, LVS and antennas, with setup -0.528 ns on
-  23 endpoints, hold +0.056 ns and 23 slew pins. E10's database has not
-  had a whole sign-off run (DRC, gate-level simulation and the rest were
-  not run), and `make flow-part` at eight threads has not been run on
-  this stage.
-- The ECO's repair does not hold after extraction: +0.029 ns by the
-  resizer, -0.679 ns on the extraction of its own database in R4, since
-  it repairs nets that have no wire yet and, in R4, led with the flow-only
-  scan-enable paths (the stage now repairs in the functional mode). The
-  worst partition path is the generator's adder, `u_rotgen.x_4[4]_reg` to
-  `u_rotgen.seed_5[3]_reg`: a ripple carry of 15 `o21ai_1` and `a21oi`
-  cells and an `a221oi_1` on 55 fF at 1.135 ns slew (S4 -0.498 ns, R3
-  -0.986 ns at global route). A shorter carry through the RTL, with the
-  reports of S2, R3 and S4 as reason, is the next partition change
-  (Partition route, sections Trial R3 and ECO in the chain).
+- The ECO stage is in the chain. Its router, in a session of its own on
+  the routed database, takes up clock-tree nets on the trunk rule and
+  writes them back in pieces (65 of 341 nets in R4, whose whole sign-off
+  S4 failed on them; 57 in trial X1). The stage finds such nets on its own
+  extraction (`flow/scripts/spef_opens.py`), removes their wires and routes
+  them again; R5 and X1 had none left after one open round, and S5 on R5
+  passes parasitics, routing, LVS and DRC. The router's cause was not
+  found.
+- The ECO runs two rounds, each on the extraction of the database that the
+  round before wrote, with unchanged cells locked while the placer
+  legalises (commit 021b524). One round repairs nets that have no wire yet,
+  so it does not hold after extraction (R5: -0.710 ns on its extraction
+  where the resizer read +0.029 ns, 23 slew pins behind its own buffers);
+  trial X1 ran the second round on E10 and took setup from -0.710 to
+  -0.569 ns, slew pins from 23 to 2 and fast hold from -0.000 to
+  +0.041 ns (flow extraction).
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
   their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
   `clock_bank_*`) when it reads the stage's SPEF, so the coupling
@@ -216,13 +203,13 @@ rows of signoff/pending only.
   `u_part3` (93.00%) are the figures of TS2 and S1. The views now carry the
   derated input checks and the trunk rule covers nets into the partitions.
   The 16 tie cells are the RTL's scan_out ties, left driving nothing once
-  the chains are stitched. Branch part-next removes them in the stitching
-  step (trial N1 through placement: 4 removed, 76,644 cells, +0.060 ns);
-  it joins main with the next partition pass.
+  the chains are stitched. The stitching step now removes them (commit
+  7bef563, in R6: 4 removed per partition); R5, whose views the top T23
+  uses, still has them, and flat timing has not been run since TS2.
 - The top's wire estimates scale resistance with capacitance, while
   sign-off scales capacitance only (the partition's views and the ECO's
-  extraction keep the nominal resistance from R4 on; branch part-next
-  does the same for the estimates), and the flow reads the kit's Liberty
+  extraction keep the nominal resistance from R4 on, and the top's
+  estimates from commit 08a716a, not yet in a top run), and the flow reads the kit's Liberty
   files, while sign-off reads the flow scripts' platform copies (Timing
   constraints, section Wire model). Both make the flow the more
   pessimistic of the two.
@@ -236,6 +223,11 @@ rows of signoff/pending only.
 
 ## RTL freeze
 
-The RTL is frozen at commit afb288f. Both outlines are fixed with it
-(Specification, section Outlines). From here an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit afb288f. Both outlines are fixed with it
+(Specification, section Outlines). From there an RTL change needs a reason
+from a report, a review or a failing test. One change followed, at commit
+01e0076: the normalisation in `qru_rotgen` counts the leading bit pairs by
+a tree of zero tests instead of a priority loop, for the same function
+(`make prove`, Verification, section Proofs). Its reason is the partition's
+sign-off reports S2 to S5, whose failing setup endpoints all lay behind
+that loop's ripple.
