@@ -177,9 +177,14 @@ rows of signoff/pending only.
   `clock_bank_*`) when it reads the stage's SPEF, so the coupling
   capacitances to those nodes are not read (more than 1,000 warnings in
   R4). The flow's functional timing of R2's and R4's routed layout read
-  -0.689 ns where sign-off S3 read -0.515 ns; the cut layers' resistances
-  are the same in both (the technology LEF holds sign-off's values), and
-  the rest of the gap has no found cause.
+  -0.689 ns where sign-off S3 read -0.515 ns. The cut layers' resistances
+  are the same in both (the technology LEF holds sign-off's values). The
+  Liberty files differ: the flow reads the kit's (revision 0.1.4), sign-off
+  the flow scripts' platform copy (0.1.3). On R6's routed database and the
+  same extraction, the path into `u_seq.bank_write_data[200]_reg` read
+  -0.636 ns in a session set up as the flow's and -0.430 ns in an OpenSTA
+  session with sign-off's Liberty and constraint helper, its cells 2 to 4%
+  slower in the first; the flow is the more pessimistic.
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
   different partition passes. The third pass (T20A) fixes the causes found
