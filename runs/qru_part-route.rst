@@ -482,3 +482,45 @@ buffers (as in G6); the flow now repairs hold last there (commit 0fb6c80),
 and the chain went on at commit 0f2e528, which moved the ECO's round
 count out of the routing settings and so placed again with the same
 inputs otherwise.
+
+R6's stages, in a folder of its own on cores 7 to 14, beside T23, S5 and
+CI:
+
+=============================== ========= ==========================================
+stage                           time (s)  result
+=============================== ========= ==========================================
+synthesis                       171       70,427 cells, 1.970 mm2 (R4 70,763)
+placement                       627       76,536 cells, 53.1%, -0.110 ns; 4 dead ties removed
+clock tree                      406       setup +0.064 ns, hold +0.088 / +0.038 ns after 1,797 hold buffers
+global route                    1,449     -0.932 ns before repair, -0.536 ns after (R4 -0.671 ns); hold +0.151 / +0.050 ns
+detailed route                  5,574     0 violations after antenna rounds of 20, 1 and 0 nets
+=============================== ========= ==========================================
+
+At global route the normalisation is gone from the worst paths, which are
+now the generator's and the lane's products (``u_rotgen.part_hl[32]``,
+``u_lane.cx_i[30]``, ``u_rotgen.c_low_8[30]``, -0.48 to -0.54 ns on route
+estimates). On the extraction of ``route.odb`` the flow's functional timing
+reads -0.636 ns on 44 endpoints with 45 slew pins. An OpenSTA session with
+sign-off's Liberty and constraint helper on the same extraction reads
+-0.430 ns on 15 endpoints, led by ``u_seq.size[1]_reg`` to
+``u_seq.bank_write_data[200]_reg`` (S2's worst path): a tree of seven
+placement buffers (``sg13g2_buf_1`` to ``buf_4``, 3.0 ns) on the decoded
+select of ``fetched_row[0][size]`` in ``qru_seq``, then ``o21ai_1`` on
+82 fF at 1.24 ns slew. The same path reads 0.206 ns worse in a session set
+up as the flow's, whose Liberty (the kit's, revision 0.1.4) is 2 to 4%
+slower per cell than sign-off's (the platform copy, 0.1.3).
+
+The ECO's first round ran 71 minutes::
+
+    route: 44 setup endpoints and 5 hold endpoints below 0, 45 slew pins over the limit
+    eco: 80157 cells held in place
+    eco: 337 cells changed, wires of 464 nets removed, 3 min
+    eco: routed, 20 min
+    antenna round 0: 9 nets
+    antenna round 1: 1 nets
+    antenna round 2: 0 nets
+    open round 0: 87 nets
+    open round 1: 0 nets
+    after eco_1, slow: setup WNS -0.632 ns, hold WNS 0.150 ns
+    after eco_1, fast: setup WNS 1.830 ns, hold WNS 0.029 ns
+    after eco_1: 15 setup endpoints and 0 hold endpoints below 0, 6 slew pins over the limit
