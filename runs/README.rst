@@ -492,6 +492,16 @@ clock tree and routing, and read n/a.
      - 0; 57 open nets after the first route, 0 after one round
      - 60 cells changed, 148 nets rerouted; 2 slew pins
      - qru_part-route.rst, section Third pass
+   * - T23
+     - qru_top on R5's views, 4b35bc4 (``make flow-top``, 8 threads)
+     - detailed route, stopped in its tenth pass
+     - +0.140 (placement), -0.312 (tree, flow mode), -0.174 (route estimate, flow-only scan_en), +0.02 on functional paths
+     - n/a
+     - +0.168 slow, -0.022 fast (route estimate)
+     - 0
+     - 36,859 after the first pass, 1,584 after the ninth
+     - 23,988 placed, 741 hold cells at the tree
+     - qru_top-route.rst, end
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

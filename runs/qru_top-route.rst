@@ -268,3 +268,55 @@ The first functional endpoint is ``u_part2/rst_n`` at -0.00 ns, against
 T20A's -0.07 ns. The first pass of the detailed route ended with 36,860
 violations (T20A 37,460), and the route was then stopped to give its cores
 to the ECO trial E9, since T22r cannot become the top of one build.
+
+T23 is ``make flow-top THREADS=8 FLOW_CPUS=0-7`` at commit 4b35bc4 on the
+views of R5's final database (build folder ``/var/cache/qru/build-a5``,
+the same commit as R5 and S5), beside R6, S5 and CI. It is the top of one
+build, and it was not finished:
+
+=============================== ========= ==========================================
+stage                           time (s)  result
+=============================== ========= ==========================================
+placement                       273       23,988 cells, 21.2%, +0.140 ns
+clock tree                      152       -0.312 ns (flow mode), hold +0.093 / +0.041 ns after 741 hold buffers
+global route                    210       no overflow; -0.689 ns before repair, -0.174 ns after
+detailed route                  stopped   1,584 violations after the ninth pass
+=============================== ========= ==========================================
+
+The tree stage reported the staging banks' A_CLK ahead of their registers
+by 0.637 to 0.665 ns (``u_stage_col``) and 0.372 to 0.605 ns
+(``u_stage_row``) against the 0.36 ns aim, as in T22r. After global route
+and repair every functional path met its target on route estimates (worst
+``u_stage.u_input.spare_data[59]_reg`` at +0.02 ns); the three paths
+below 0 are the flow-only scan_en inputs of ``u_part2``, ``u_part3`` and
+``u_part0`` (-0.17 to -0.08 ns), which sign-off does not time in func.
+Fast hold read -0.022 ns, which the stage reported as a fault. Antenna
+repair found 4, then 3, then 0 nets and put in 10 diodes.
+
+The detailed route cleared its violations slowly, as T20A did:
+
+=================== =========== =========== ===========
+pass                T19         T20A        T23
+=================== =========== =========== ===========
+0                   28,149      37,460      36,859
+1                   7,435       17,955      17,889
+2                   6,670       16,331      16,428
+3                   298         7,388       6,475
+4                                           4,507
+5                                           3,708
+6                                           2,988
+7                                           2,498
+8                                           2,020
+9                                           1,584
+=================== =========== =========== ===========
+
+Each pass took about 20 minutes on eight threads with the cores shared.
+After three hours and forty minutes in the router, with about a fifth of
+the violations cleared in each later pass, the route was stopped in its
+tenth pass to give its cores to the partition's sign-off S6. Most of the
+violations were shorts (pass 2: 6,067 on Metal2, 2,797 on Metal3, 1,362
+on Metal4 and 2,885 on Metal5) and Metal2 spacing (2,539). The global
+route's adjustments of commit b03bd44 (30%, 10%, 5% and 0% on Metal2 to
+Metal5) leave the detailed router too little room; T19, with higher ones,
+reached 298 in its third pass. The next top run should raise them on
+Metal2 and Metal3 and be judged by its first three passes.
