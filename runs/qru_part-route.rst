@@ -524,3 +524,31 @@ The ECO's first round ran 71 minutes::
     after eco_1, slow: setup WNS -0.632 ns, hold WNS 0.150 ns
     after eco_1, fast: setup WNS 1.830 ns, hold WNS 0.029 ns
     after eco_1: 15 setup endpoints and 0 hold endpoints below 0, 6 slew pins over the limit
+
+The second round repaired on the extraction of ``eco_1.odb``, where the
+first round's buffers and resized drivers have their wires, and changed
+24 cells::
+
+    eco_1, slow: setup WNS -0.632 ns, hold WNS 0.150 ns
+    eco: 80501 cells held in place
+    eco: 24 cells changed, wires of 81 nets removed, 3 min
+    eco: routed, 16 min
+    antenna round 0: 1 nets
+    antenna round 1: 0 nets
+    open round 0: 70 nets
+    open round 1: 0 nets
+    after eco, slow: setup WNS -0.170 ns, hold WNS 0.103 ns
+    after eco, fast: setup WNS 1.829 ns, hold WNS -0.045 ns
+    after eco: 5 setup endpoints and 1 hold endpoints below 0, 1 slew pins over the limit
+
+On the flow's Liberty the worst path is ``u_rotgen.s_i_low_8[31]_reg``
+(-0.17 ns), then ``u_seq.bank_write_data[200]`` and ``[136]``,
+``u_lane.y_q[13]`` and ``u_lane.x_q[10]`` at -0.02 to -0.01 ns; one fast
+hold endpoint reads -0.045 ns, and ``A_DIN[46]`` of bank ``u_r_odd`` sits
+at its 0.60 ns slew limit. The stage took 7,082 s, of which the first
+round took 71 minutes and the second 45, each with three or four full
+passes of the detailed router (the change, then antenna and open-net
+rounds). Each route reruns the router's first passes over the whole
+partition, however few nets changed, and each one again broke 57 to 87
+clock-tree nets on the trunk rule, which the open rounds mended. The
+sign-off of R6 is S6 (Partition sign-off, section Sixth run).
