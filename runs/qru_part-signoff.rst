@@ -282,3 +282,33 @@ nets it saw without wires (``place28737/A`` and ``place28735/A`` at
 0.04%, and the mutants 27 of 30 and 19 of 20, the survivors being those of
 S3 and S4 (10, 21, 30 and 111, Top-level testbench, section Mutants).
 S5 wrote the partition's rows of ``runs/signoff.csv``.
+
+Partial run on R6
+-----------------
+
+S6p is ``signoff run signoff/qru_part.toml --only
+parasitics,routing,lvs,slack,electrical,antenna --out /var/cache/qru/s6p
+-j 3`` at commit 0f2e528 on R6 (the normalisation's tree count, hold
+repair last in the tree stage, the two-round ECO), started with the whole
+run S6 to give the timing answer early. It took 1,533 s::
+
+    PASS  antenna      1 of 1 items passed, 150 s
+    OPEN  electrical   17 of 19 items passed, 589 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DIN[46] 0.5987 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DIN[46] 0.5987 ns (at most 0.5952)
+    PASS  parasitics   3 of 3 items passed, 590 s
+    FAIL  slack        42 of 43 items passed, 592 s
+            fail pending/*: nothing fails under the pending row qru_part:slack: remove the row
+    PASS  routing      6 of 6 items passed, 921 s
+    PASS  lvs          10 of 10 items passed, 1533 s
+
+Setup and hold pass in every mode and corner for the first time: setup
++0.124 ns at func slow (``u_r_even.u_macro/A_DOUT[55]`` to
+``u_seq.captured[183]_reg``, a bank read), hold +0.040 ns at func fast
+(``u_seq.captured[59]_reg`` to ``u_seq.g_buffer[2].held[60]_reg/SCD``).
+The slack check fails only on its pending row, which no longer covers a
+miss, so the row was removed (commit 0f88781) and the whole run S6 was
+started again without it. The one electrical miss is a bank input,
+``A_DIN[46]`` of ``u_r_odd``, 3.5 ps over the bank's 0.595 ns slew limit;
+loads, fanout and port buffers pass. S5 on R5 had setup -0.528 ns on 23
+endpoints and 23 slew pins.
