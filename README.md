@@ -187,18 +187,16 @@ rows of signoff/pending only.
   slower in the first; the flow is the more pessimistic.
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
-  different partition passes. The third pass (T20A) fixes the causes found
-  in TS2 (buf_1 fanout buffers in repair, detours round the partitions, the
-  rail short, the partition views' missing derates, the trunk rule on nets
-  into partitions) and reached global routing at -0.07 ns on functional
-  paths. Its detailed route (T21) and every build folder were lost when
-  the machine was replaced. On this commit the top reached global routing
-  on R4's routed views at -0.00 ns on functional paths (T22r, first
-  detailed pass 36,860 violations against T20A's 37,460), and was stopped
-  there: the top of one build stands on the views of the partition's final
-  database, which waits on the ECO fix above. The top's tree cannot run on
-  views written from placement, whose unbuffered clock pin reads 13.9 ns
-  (T22p).
+  different partition passes. T23, the top of commit 4b35bc4 on the views
+  of R5 (one build with R5 and S5), reached global route with every
+  functional path met on route estimates (+0.02 ns) and no overflow, and
+  its detailed route cleared about a fifth of its violations a pass
+  (36,859 after the first, 1,584 after the ninth) until it was stopped
+  after 3 hours 40 minutes to give its cores to S6. The global route's
+  adjustments (30%, 10%, 5% and 0% on Metal2 to Metal5) leave the detailed
+  router too little room; T19, with higher ones, reached 298 violations in
+  its third pass. No top stands on R6's views yet. The top's tree cannot
+  run on views written from placement (T22p).
 - The flow's global route, placement and tree stage time the flow mode, in
   which scan_en switches at the func period. Its paths into the partitions
   read -0.66 ns there (T20A), which sign-off never times (scan_en is 0 in
