@@ -492,6 +492,36 @@ clock tree and routing, and read n/a.
      - 0; 57 open nets after the first route, 0 after one round
      - 60 cells changed, 148 nets rerouted; 2 slew pins
      - qru_part-route.rst, section Third pass
+   * - R6
+     - qru_part, 0f2e528 (normalisation tree, hold repair last at the tree, two-round ECO), ``make flow-part THREADS=8 FLOW_CPUS=7-14`` in an empty folder
+     - ECO (two rounds), GDS and views (15,994 s of stages)
+     - -0.110 (placement), +0.064 (tree), -0.536 (route estimate), -0.170 after the ECO (flow extraction and Liberty)
+     - n/a
+     - +0.103 slow, -0.045 fast after the ECO (flow)
+     - 0
+     - 0; 87 and 70 open nets mended in the two rounds
+     - 76,536 placed, 53.1%; 1 slew pin after the ECO
+     - qru_part-route.rst, section Third pass
+   * - S6p
+     - qru_part partial sign-off of R6, 0f2e528
+     - signoff run --only parasitics, routing, lvs, slack, electrical, antenna (1,533 s)
+     - +0.124 (func slow, max RC)
+     - 0
+     - +0.040 fast
+     - n/a
+     - routing, LVS, parasitics and antennas pass; DRC not run
+     - 1 slew pin 3.5 ps over
+     - qru_part-signoff.rst, section Partial run on R6
+   * - S6
+     - qru_part sign-off of R6, 0f88781
+     - signoff run, whole (4,050 s), recorded; SIGNOFF OPEN (28 pass, electrical open)
+     - +0.124 (func slow, max RC)
+     - 0
+     - +0.040 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 1 slew pin 3.5 ps over; power 51.29 mW
+     - qru_part-signoff.rst, section Sixth run
    * - T23
      - qru_top on R5's views, 4b35bc4 (``make flow-top``, 8 threads)
      - detailed route, stopped in its tenth pass

@@ -312,3 +312,26 @@ started again without it. The one electrical miss is a bank input,
 ``A_DIN[46]`` of ``u_r_odd``, 3.5 ps over the bank's 0.595 ns slew limit;
 loads, fanout and port buffers pass. S5 on R5 had setup -0.528 ns on 23
 endpoints and 23 slew pins.
+
+Sixth run
+---------
+
+S6 is ``signoff run signoff/qru_part.toml --record -j 12`` at commit
+0f88781 (flow and RTL of 0f2e528, the pending row ``qru_part:slack``
+removed after S6p) on R6. A first start at 0f2e528 was stopped after
+S6p had shown that its slack check would fail on that stale row. S6 took
+4,050 s, most of it in DRC::
+
+    OPEN  electrical   ... fail slew/func/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DIN[46] 0.5987 ns (at most 0.5952)
+    PASS  slack
+    PASS  gatesim      22 of 22 items passed, 837 s
+    PASS  mutants      2 of 2 items passed, 927 s
+    PASS  lvs          10 of 10 items passed, 1482 s
+    PASS  drc          3 of 3 items passed, 4050 s
+    SIGNOFF OPEN qru_part (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.124 ns and hold +0.040 ns as in S6p; power 51.29 mW, static IR
+drop 0.06%, 70,423 synthesised cells, mutants 27 of 30 and 19 of 20 (the
+survivors of S3 to S5). The one open item is the bank input pin of S6p,
+3.5 ps over its slew limit, which stands in signoff/pending. S6 wrote
+the partition's rows of ``runs/signoff.csv``.

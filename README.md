@@ -11,26 +11,28 @@ single-port 1024x64 SRAMs.
 
 ![Routed top level, run T19 on the views of R1](runs/qru_top-route.png)
 
-![Routed partition after the ECO stage, run R4](runs/qru_part-route.png)
+![Routed partition after its two-round ECO, run R6](runs/qru_part-route.png)
 
-The design is **not signed off**. The partition is built from an empty
-folder by `make flow-part`, which now ends in the ECO stage (run R4, 3 hours
-12 minutes of stages), and its whole `signoff run` (S4) says SIGNOFF FAIL:
-the router of the ECO session left 65 clock-tree nets open, which the
-parasitics, LVS, routing and DRC checks find, and setup (-0.498 ns, timed
-on those broken nets) and 23 slew pins stay open. The stage now routes such
-nets again: on R4's routed database (E10) a partial sign-off run passes
-parasitics, routing and LVS, with setup -0.528 ns and 23 slew pins open
-(S5p, see Open items). The partition's last whole sign-off without
-that defect is S3 on R2, whose only misses are setup (-0.515 ns) and 52
-slew pins. The top's last recorded sign-off (TS2) is of its second pass
-T19, built on the first partition pass R1: gate-level simulation,
-equivalence, power, IR, DRC and LVS pass, and setup (-1.778 ns), 249 slew
-pins, one rail short at a partition's corner and the partition's own
-verdict fail. The top of commit 182f5f5 reached global routing on R4's routed
-views (T22r, functional paths at -0.00 ns) and was not routed, so none of
-its figures is a sign-off figure.
-The RTL is frozen at commit afb288f, the last change to `rtl/`.
+The design is **not signed off**. The partition of the current flow and RTL
+(R6, commit 0f2e528) is built from an empty folder by `make flow-part` in
+15,994 s of stages (4 hours 27 minutes, cores shared with other runs), and its whole `signoff run` (S6, 4,050 s) says SIGNOFF
+OPEN: 28 checks pass and only `electrical` stays open. Setup (+0.124 ns) and hold (+0.040 ns) pass in every mode and
+corner for the first time; the one open item is a bank input pin 3.5 ps
+over its 0.595 ns slew limit (signoff/pending). R6 differs from the
+previous pass (R5 with S5: setup -0.528 ns on 23 endpoints and 23 slew
+pins) by the normalisation's tree count in the RTL, hold repair after the
+tree stage's last electrical repair, and an ECO stage of two rounds, each
+repairing on the extraction of the database the round before wrote.
+
+The top has no sign-off of a current build. T23, the top of commit
+4b35bc4 on R5's views, reached global routing with every functional path
+met on route estimates and was stopped in detailed routing at 1,584
+violations after nine passes, so none of its figures is a sign-off figure.
+The top's last recorded sign-off is TS2 on T19, built on the first
+partition pass R1: gate-level simulation, equivalence, power, IR, DRC and
+LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at a
+partition's corner and the partition's own verdict fail. Top rows of the
+table below come from those runs; partition rows from S6 unless named.
 
 ## Targets and results
 
@@ -43,14 +45,14 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | -0.498 ns at func slow, 21 of 11,707 endpoints, timed on clock nets the ECO left open (miss, signoff/pending); -0.515 ns on 33 endpoints in S3 on R2 without the ECO | S4 on R4 |
-| partition hold slack | 0 | +0.043 ns (fast); +0.012 ns in S3 | S4 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | 23 pins over 1.5 ns at slow with maximum RC, worst 2.073 ns, and 2 drivers over 300 fF (miss, signoff/pending); port buffers pass; 52 slew pins up to 1.716 ns in S3 | S4 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | 65 clock-tree nets open and 124 Metal4 and Metal5 min-area points, all left by the ECO session's router (FAIL); antennas pass; S3 on R2 was clean | S4 |
+| partition setup slack, every mode and corner | 0 | +0.124 ns at func slow (`u_r_even.u_macro/A_DOUT[55]` to `u_seq.captured[183]_reg`), pass; -0.528 ns on 23 endpoints in S5 on R5 | S6 on R6 |
+| partition hold slack | 0 | +0.040 ns at func fast, pass; +0.056 ns in S5 | S6 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | 1 pin over: `u_r_odd.u_macro/A_DIN[46]` at 0.5987 ns against 0.5952 ns (miss, signoff/pending); loads and port buffers pass; 23 slew pins in S5 | S6 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass (DRC with the extra rules, LVS, antennas, routing) | S6 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | 0.04%, supplies ideal at its TopMetal1 pins | S3 |
-| partition power, workload | | 50.7 mW | S3 |
+| partition static IR drop | 2% | 0.06%, supplies ideal at its TopMetal1 pins | S6 |
+| partition power, workload | | 51.3 mW | S6 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
@@ -72,8 +74,8 @@ up and down for the slow and fast corners.
 | clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
 | channels between partitions | 30 um | 29.76 um (pass) | `make own-layout` util-channels on T19, commit 990a42e |
 | IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4 and E10); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, R4 and E10, `make scan-shift-top` on T19 with R1 |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T19 with R1 |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5 and on R6's RTL (commit 0f2e528) |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
