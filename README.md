@@ -149,11 +149,10 @@ Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
 caught, the survivors being those argued in Top-level testbench, section
 Mutants.
-A CI run took 18 minutes (1,061 s) in a fresh clone of commit 409d3bc
-with an empty HOME and the default eight flow threads, on eight cores
-(`taskset -c 0-7`) beside a partition run: 5 of 5 steps passed. An earlier
-run at commit 9b7390a, with three flow threads, took 32 minutes and also
-passed. The commits after 409d3bc change documents, run records and the
+A CI run took 25 minutes (1,522 s) in a fresh clone of commit aa9e6ad
+with an empty HOME and the default eight flow threads, beside other runs
+on the same cores: 6 of 6 steps passed. The commits after aa9e6ad change
+run records, documents, the layout picture, runs/signoff.csv and the
 rows of signoff/pending only.
 
 ## Open items
@@ -218,7 +217,7 @@ rows of signoff/pending only.
   files, while sign-off reads the flow scripts' platform copies (Timing
   constraints, section Wire model). Both make the flow the more
   pessimistic of the two.
-- Four partition mutants survive S3 and S4 (10, 21, 30, 111), each argued in
+- Four partition mutants survive S3 to S6 (10, 21, 30, 111), each argued in
   the testbench document, after the restart train of short_reset caught
   98. The top's last full check (TS2) left eight; replays with the new
   short_reset catch top mutant 21, and the others are argued or stay listed
