@@ -173,6 +173,15 @@ rows of signoff/pending only.
   trial X1 ran the second round on E10 and took setup from -0.710 to
   -0.569 ns, slew pins from 23 to 2 and fast hold from -0.000 to
   +0.041 ns (flow extraction).
+- Partition, next: the one slew miss (`A_DIN[46]` of `u_r_odd`, 3.5 ps
+  over) is in reach of a third ECO round, which costs about 45 minutes of
+  routing. The ECO's routes each rerun the router's first passes over the
+  whole partition (R6's stage took 7,082 s). On R6's routed database the
+  worst path before the ECO was `u_seq.size[1]_reg` to
+  `u_seq.bank_write_data[200]_reg` through a seven-deep tree of placement
+  buffers on the select of `fetched_row[0][size]` (S2's worst path too);
+  the ECO mended it, and a registered decode of `size` would remove it at
+  its cause.
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
   their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
   `clock_bank_*`) when it reads the stage's SPEF, so the coupling
