@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SETTINGS)/$level/cts.tcl
 source $::env(FLOW_SETTINGS)/$level/route.tcl
+source $::env(FLOW_SETTINGS)/$level/eco.tcl
 
 # one round of the ECO: repair the database ECO_SOURCE on its extraction,
 # route the changes and write ECO_STAGE (flow/scripts/eco.tcl runs the rounds)
@@ -19,7 +20,9 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_constraints_checked slow
 set_propagated_clock [all_clocks]
-set_layer_estimates
+# The nets that repair changes are estimated at sign-off's RC of each corner.
+set scale_estimates 1
+set_layer_estimates {slow fast}
 set_dont_use $dont_use
 set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_trunk_layers
@@ -70,9 +73,89 @@ proc timing_summary {label} {
 }
 
 extract_corners $eco_source $out/$eco_source.odb
+# Repair reads the extraction for the nets it leaves and estimates the nets it
+# changes. With no source named it estimated them by wire-load models, that
+# is with no wire (EST-0027 in each round of run R6); the detailed-routing
+# source builds them from global routes, which the database does not hold
+# for nets an earlier round changed (RSZ-0074 on eco_1 of R6). Placement
+# estimates at the layer RC above stand for them until the next extraction.
+est::set_parasitics_src placement
 timing_summary "$eco_source"
 puts "eco: extracted, [elapsed] min"
 report_tns
+
+# macro input pins near their slew limit
+# repair_design finds such a pin, but buffers and sizes by its own wire
+# model: at a bank data pin it read 0.45 ns where the extraction read
+# 0.60 ns against the bank's 0.595 ns, and left the net as it was (net36935
+# of run R6, round 2, traced with RSZ repair_net). The driver of each macro
+# input pin that reads within slew_margin of the macro's limit on the
+# extraction (macro_input_slew_limit, from the macro's Liberty) is sized up
+# here to the next drive strength of its family that repair may use.
+proc next_drive {master} {
+  global dont_use
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp {_([0-9]+)$} $name -> other]} continue
+    if {$other <= $size || ($best ne "" && $other >= $best_size)} continue
+    set kept_out 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set kept_out 1
+      }
+    }
+    if {$kept_out} continue
+    set best $name
+    set best_size $other
+  }
+  return $best
+}
+
+proc size_macro_input_drivers {} {
+  global macro_input_slew_limit slew_margin
+  if {![info exists macro_input_slew_limit]} {
+    return
+  }
+  set scale [expr {1.0 - $slew_margin / 100.0}]
+  set sized 0
+  set left 0
+  foreach inst [macro_instances] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_input_slew_limit $master]} continue
+    set threshold [expr {[dict get $macro_input_slew_limit $master] * $scale}]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts [format "eco: %s at %.3f ns, no single driver cell" [get_full_name $pin] $slew]
+        incr left
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set from [get_property $cell ref_name]
+      set to [next_drive $from]
+      if {$to eq ""} {
+        puts [format "eco: %s at %.3f ns, driver %s (%s) has no stronger size" \
+          [get_full_name $pin] $slew [get_full_name $cell] $from]
+        incr left
+        continue
+      }
+      replace_cell [get_full_name $cell] $to
+      puts [format "eco: %s at %.3f ns over %.3f, driver %s %s to %s" \
+        [get_full_name $pin] $slew $threshold [get_full_name $cell] $from $to]
+      incr sized
+    }
+  }
+  puts "eco: $sized macro input drivers sized up, $left left"
+}
 
 # cells and connections before repair
 proc net_signature {net} {
@@ -92,6 +175,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design {*}$repair_options
+size_macro_input_drivers
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 # Only new and resized cells move: the others are locked while the placer
