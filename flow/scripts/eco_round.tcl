@@ -176,8 +176,12 @@ remove_fillers
 global_route -start_incremental
 repair_design {*}$repair_options
 size_macro_input_drivers
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+# Buffer removal merges the global routes of the two nets it joins, and the
+# nets that repair_design has just buffered have none, so the first removal
+# stopped the round (GRT-0703, first start of run R7). Setup and hold repair
+# therefore size, swap pins and buffer, but remove no buffer.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
 # Only new and resized cells move: the others are locked while the placer
 # legalises, so that no net is rerouted only because a neighbour made room
 # (run E10 changed 707 cells and rerouted 1,087 nets).
