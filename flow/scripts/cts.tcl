@@ -278,7 +278,16 @@ foreach bank_name $bank_names {
   set arrivals [register_arrivals [dict get $bank_registers $bank_name]]
   dict set bank_spans $bank_name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-foreach levels {1 2 3 4} {
+# Levels searched above a bank's registers for a net with a free load
+# (setting bank_feed_levels, four unless a level's settings say more).
+if {![info exists bank_feed_levels]} {
+  set bank_feed_levels {1 2 3 4}
+}
+# For a bank whose feeders all miss the lead, the fallback takes the level
+# whose A_CLK came nearest to the window (smallest excess), not the last
+# level that had a feeder.
+set bank_miss [dict create]
+foreach levels $bank_feed_levels {
   set trials [dict create]
   foreach bank_name $bank_names {
     set hung [hang_bank_clock $bank_name $levels]
@@ -296,6 +305,10 @@ foreach levels {1 2 3 4} {
     if {$bank_arrival <= $earliest && $latest - $bank_arrival <= $bank_clock_lead} {
       dict set bank_levels $bank_name $levels
     }
+    set excess [expr {max($bank_arrival - $earliest, $latest - $bank_arrival - $bank_clock_lead)}]
+    if {![dict exists $bank_miss $bank_name] || $excess < [lindex [dict get $bank_miss $bank_name] 1]} {
+      dict set bank_miss $bank_name [list $levels $excess]
+    }
   }
   dict for {bank_name hung} $trials {
     unhang_bank_clock $bank_name $hung
@@ -307,7 +320,7 @@ foreach bank_name $bank_names {
       error "bank $bank_name: no net of its own clock feeds its registers"
     }
     lappend faults "bank $bank_name: no feeder gives A_CLK within $bank_clock_lead ns ahead of its registers"
-    dict set bank_levels $bank_name [dict get $bank_fed $bank_name]
+    dict set bank_levels $bank_name [lindex [dict get $bank_miss $bank_name] 0]
   }
   if {[hang_bank_clock $bank_name [dict get $bank_levels $bank_name]] eq ""} {
     error "bank $bank_name: no feeder at [dict get $bank_levels $bank_name] levels up"

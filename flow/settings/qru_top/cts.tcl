@@ -1,9 +1,13 @@
 # tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are
-# clustered by 8 and the root is buffered every 200 um.
+# clustered by at most 8 and the root is buffered every 200 um.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
+set cts_cluster_size 7
+# A staging bank's clock buffer hangs on a net of its own registers' tree
+# that has a load free (flow/scripts/cts.tcl). Clustered by 8, every leaf
+# net above one bank's registers was full once the cells were spread (run
+# T24, u_stage_row.u_macro), so the top's leaves take 7 and keep one free.
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 
@@ -15,6 +19,10 @@ set bank_clock_pin A_CLK
 # to 0.07 ns.
 set bank_clock_lead 0.3
 set bank_clock_lead_limit 0.4
+# With the cells spread along the spine no net up to four levels above a
+# staging bank's registers had a free load (run T24), so the top searches
+# up to six.
+set bank_feed_levels {1 2 3 4 5 6}
 
 # clock gate scan enables
 set gate_scan_buffer sg13g2_buf_8

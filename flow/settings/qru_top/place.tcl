@@ -9,7 +9,17 @@ set wire_rc {
   Metal4 4.9e-4 1.58e-4
   Metal5 4.9e-4 1.58e-4
 }
-set place_density 0.60
+# The cells gather in the strip under the staging banks, where all
+# east-west buses of the spine pass. At 0.60 that strip (1,610 x 238 um)
+# held cells on 86% of its area after the clock tree (run T23), 54% of the
+# top's cell area on an eighth of the spine. Detailed routing left 1,584
+# shorts and spacing faults after nine passes, and 85% of those after the
+# second pass lay in that strip (T23's route repeated for two passes, T23r). The spine has five times
+# the cell area free (minimum feasible density 0.20), so the target is 0.40
+# and each cell is padded by a site while it is placed, which spreads the
+# cells along the spine beside the banks.
+set place_density 0.40
+set place_padding 1
 # The cells fill a spine about a tenth of the core. With the stock penalty
 # step global placement diverged near 0.2 overflow, once without falling
 # back to its best snapshot. The smaller step delays that, and a divergence
