@@ -531,7 +531,67 @@ clock tree and routing, and read n/a.
      - 0
      - 36,859 after the first pass, 1,584 after the ninth
      - 23,988 placed, 741 hold cells at the tree
-     - qru_top-route.rst, end
+     - qru_top-route.rst, section Third pass
+   * - T23r
+     - probe: T23's detailed route repeated from its global-route database, 6 threads
+     - two passes of detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 36,859 and 17,889 (T23's counts); 85% of pass 2's markers under the staging banks
+     - n/a
+     - qru_top-route.rst, section Fourth pass
+   * - R7 (first start)
+     - qru_part ECO on R6's routed database, e72239d
+     - ECO round 1, stopped in setup repair (GRT-0703)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - qru_part-route.rst, section Fourth pass
+   * - P3
+     - probe on R7's ``route.odb``: the ECO's repair with placement-estimated changed nets and no buffer removal, 1beba08
+     - repair before routing
+     - +0.038 (estimate)
+     - n/a
+     - +0.050 fast, +0.144 slow (estimate)
+     - n/a
+     - n/a
+     - 0 slew pins (estimate)
+     - qru_part-route.rst, section Fourth pass
+   * - R7
+     - qru_part ECO and views on R6's routed database, 1beba08, ``make flow-part THREADS=8 FLOW_CPUS=0-7``
+     - ECO round 1 routed (51 min), stopped with the machine; build lost
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 bank drivers sized, 344 cells changed, 448 nets rewired, 87 open nets mended
+     - n/a
+     - qru_part-route.rst, section Fourth pass
+   * - T24
+     - qru_top trial on R6's views, 84e77a3 with the bank feeder search to six levels (c5749c2), tree and routes by hand, 7 threads
+     - detailed route clean, first antenna reroute stopped in its fourth pass
+     - +0.156 (placement), +0.011 (tree), -0.191 (route estimate, rst_n into the partitions)
+     - n/a
+     - +0.069 / +0.046 (tree), +0.052 / +0.049 (route estimate)
+     - 0
+     - 0 after 17 passes (26,834 after the first); 63 antenna nets
+     - 24,210 placed, 21.4%, 607 hold cells; bank A_CLK leads 0.77 to 1.01 ns (fault)
+     - qru_top-route.rst, section Fourth pass
+   * - R8
+     - qru_part, f4feacf, ``make flow-part THREADS=12 FLOW_CPUS=0-11`` in an empty folder
+     - running (see the README's status)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - qru_part-route.rst, section Fourth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -552,3 +552,43 @@ rounds). Each route reruns the router's first passes over the whole
 partition, however few nets changed, and each one again broke 57 to 87
 clock-tree nets on the trunk rule, which the open rounds mended. The
 sign-off of R6 is S6 (Partition sign-off, section Sixth run).
+
+Fourth pass: the ECO's own wire model
+-------------------------------------
+
+Reading R6's stage log and a debug trace of its repair on ``eco.odb``
+gave two causes for the slew pin that S6 left open:
+
+- The ECO's repair timed the nets it had changed on wire-load models.
+  Its timer had no parasitics source (EST-0027), so a net whose wires
+  the round removed had no wire at all until the next extraction; the
+  detailed-routing source fails on such a database (RSZ-0074 on
+  ``eco_1``). From commit e72239d the stage reads the extraction, then
+  estimates the changed nets by placement at sign-off's RC (layer
+  estimates scaled for the slow and fast corners).
+- Electrical repair leaves ``u_r_odd.u_macro/A_DIN[46]`` (driver an
+  ``sg13g2_buf_1`` hold cell on 70 fF, 0.599 ns against the bank's
+  0.5952 ns limit) because its own model of the pin reads 0.450 ns. A
+  probe on R6's ``eco.odb`` found 12 bank input pins between 0.476 and
+  0.599 ns. The stage now sizes the driver of every bank input pin whose
+  extracted slew is within the margin of its limit one step up
+  (``flow/settings/qru_part/eco.tcl``, limit 0.5952 ns for the 1024x64
+  bank); buf_1 to buf_2 gives that pin 0.310 ns.
+
+The first start of R7 (commit e72239d on R6's routed database) stopped in
+its first round's setup repair with GRT-0703: buffer removal merges the
+global routes of the nets it joins, and the nets that the round had just
+buffered have none. From commit 1beba08 the ECO's setup and hold repair
+remove no buffer. Probe P3 on R7's ``route.odb`` with that option read
++0.038 ns setup, +0.050 ns fast and +0.144 ns slow hold and no slew pin
+before routing. R7's round 1 sized six bank drivers, changed 344 cells,
+rewired 448 nets and had routed them and mended 87 open nets after 51
+minutes when the run was stopped with the machine; its build did not
+survive, so R7 has no result.
+
+R8 is the partition of commit f4feacf from an empty folder on twelve
+threads (``make flow-part THREADS=12 FLOW_CPUS=0-11``). Its stages up to
+the ECO run R6's scripts and settings, but on twelve threads against R6's
+eight, so its placement and routes are its own; the tree stage's bank
+feeder change of that commit alters only a bank whose feeders all miss
+the lead window.

@@ -320,3 +320,66 @@ route's adjustments of commit b03bd44 (30%, 10%, 5% and 0% on Metal2 to
 Metal5) leave the detailed router too little room; T19, with higher ones,
 reached 298 in its third pass. The next top run should raise them on
 Metal2 and Metal3 and be judged by its first three passes.
+
+Fourth pass: cell density under the staging banks
+-------------------------------------------------
+
+T23's detailed route was repeated from its global-route database for two
+passes (probe T23r, six threads): 36,859 and 17,889 violations, the same
+counts as T23, so the router repeats at a fixed thread count and the
+figures above are its own. After T23r's second pass 85% of the markers
+lay in one strip, x 1,614 to 3,224 um and y 1,289 to 1,542 um, under the
+staging banks, where all the east-west buses of the spine pass. With
+the placement density at 0.60, T23 held cells on 86% of that strip's area
+after the tree, 54% of the top's cell area on an eighth of the spine.
+The spine has five times its cell area free (the placer's minimum
+feasible density reads 0.20).
+
+Trial T24 (commit 84e77a3 with the tree's bank feeder search taken to six
+levels, on R6's views, stages from the tree on run by hand on seven
+threads, so not a build of make) placed at density 0.40 with one site of
+padding per cell:
+
+=========================== ==========================================
+stage                       T24
+=========================== ==========================================
+placement                   24,210 cells, 21.4%, WNS +0.156 ns (estimate)
+clock tree (164 s)          setup +0.011 ns, hold +0.069 / +0.046 ns,
+                            607 hold cells; staging banks' A_CLK 0.77 to
+                            1.01 ns ahead of their registers (fault
+                            against 0.36 ns)
+global route (284 s)        0 overflow, 3,924,957 um; setup -0.191 ns
+                            after repair (``u_part2/rst_n``; ``u_part3``,
+                            ``u_part0``, ``u_part1`` rst_n -0.12 to -0.10
+                            ns; ring RESET_B -0.05 ns), hold +0.052 /
+                            +0.049 ns (route estimate)
+detailed route              0 violations after 17 passes, 3,391,661 um
+=========================== ==========================================
+
+=================== =========== ===========
+pass                T23         T24
+=================== =========== ===========
+0                   36,859      26,834
+1                   17,889      7,604
+2                   16,428      6,978
+3                   6,475       678
+4                   4,507       338
+16                              0
+=================== =========== ===========
+
+Passes took 1.5 to 5 minutes each against about 20 in T23. The first
+antenna round found 63 nets; its reroute stood at 74 violations in its
+fourth pass when the trial was stopped, so T24 has no GDS and no
+sign-off. The first start of T24 under make failed in the tree stage:
+with leaves clustered by eight, no net up to four levels above the
+registers of ``u_stage_row.u_macro`` had a free load for the bank's
+clock buffer. The by-hand stage searched up to six levels and found
+feeders only high in the tree, hence the 0.77 to 1.01 ns leads.
+
+Commit f4feacf takes the density and the padding into the top's
+placement settings, clusters the top's leaves by seven so that each leaf
+net keeps a load free for a bank clock buffer near its registers, makes
+the search depth a setting (six at the top, four in the partition) and
+lets a bank whose feeders all miss the lead window take the level that
+came nearest to it. The rst_n paths into the partitions at global route
+are left to the ECO stage. No top run of that commit exists yet.

@@ -24,10 +24,25 @@ pins) by the normalisation's tree count in the RTL, hold repair after the
 tree stage's last electrical repair, and an ECO stage of two rounds, each
 repairing on the extraction of the database the round before wrote.
 
+The partition of the current commit (R8, commit f4feacf) is being built
+from an empty folder: the ECO stage of commit 1beba08 estimates the nets
+it changes at sign-off's RC instead of timing them without wires, and
+sizes up the drivers of bank input pins within their slew margin, which
+is the fix for S6's open pin (Partition routing, section Fourth pass).
+Its first attempt, R7 on R6's routed database, was lost with its build
+folder before its ECO finished, so the S6 figures still stand and R8 has
+no sign-off yet. R8's placement repeated R6's (76,536 cells, 53.1%, WNS
+-0.110 ns on placement estimates).
+
 The top has no sign-off of a current build. T23, the top of commit
-4b35bc4 on R5's views, reached global routing with every functional path
-met on route estimates and was stopped in detailed routing at 1,584
-violations after nine passes, so none of its figures is a sign-off figure.
+4b35bc4 on R5's views, was stopped in detailed routing at 1,584
+violations after nine passes: 85% of them lay in the strip under the
+staging banks, where T23 held cells on 86% of the area. Trial T24 on R6's
+views, placed at density 0.40 with a site of padding per cell, routed to
+0 violations in 17 passes (global route: no overflow, setup -0.191 ns on
+route estimates on the rst_n paths into the partitions), and was stopped
+in its first antenna reroute, so it has no GDS; commit f4feacf takes its
+placement settings in (Top clock tree and routing, section Fourth pass).
 The top's last recorded sign-off is TS2 on T19, built on the first
 partition pass R1: gate-level simulation, equivalence, power, IR, DRC and
 LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at a
@@ -173,10 +188,10 @@ rows of signoff/pending only.
   trial X1 ran the second round on E10 and took setup from -0.710 to
   -0.569 ns, slew pins from 23 to 2 and fast hold from -0.000 to
   +0.041 ns (flow extraction).
-- Partition, next: the one slew miss (`A_DIN[46]` of `u_r_odd`, 3.5 ps
-  over) is in reach of a third ECO round, which costs about 45 minutes of
-  routing. The ECO's routes each rerun the router's first passes over the
-  whole partition (R6's stage took 7,082 s). On R6's routed database the
+- Partition, next: the one slew miss of S6 (`A_DIN[46]` of `u_r_odd`,
+  3.5 ps over) is what the ECO's bank driver sizing of commit e72239d
+  mends, in R8. The ECO's routes each rerun the router's first passes over
+  the whole partition (R6's stage took 7,082 s). On R6's routed database the
   worst path before the ECO was `u_seq.size[1]_reg` to
   `u_seq.bank_write_data[200]_reg` through a seven-deep tree of placement
   buffers on the select of `fetched_row[0][size]` (S2's worst path too);
@@ -197,16 +212,16 @@ rows of signoff/pending only.
   slower in the first; the flow is the more pessimistic.
 - Top: the last recorded sign-off is TS2 on T19, which stands on R1's
   views, so `levels` fails and the top and partition figures come from
-  different partition passes. T23, the top of commit 4b35bc4 on the views
-  of R5 (one build with R5 and S5), reached global route with every
-  functional path met on route estimates (+0.02 ns) and no overflow, and
-  its detailed route cleared about a fifth of its violations a pass
-  (36,859 after the first, 1,584 after the ninth) until it was stopped
-  after 3 hours 40 minutes to give its cores to S6. The global route's
-  adjustments (30%, 10%, 5% and 0% on Metal2 to Metal5) leave the detailed
-  router too little room; T19, with higher ones, reached 298 violations in
-  its third pass. No top stands on R6's views yet. The top's tree cannot
-  run on views written from placement (T22p).
+  different partition passes. T23 (commit 4b35bc4 on R5's views) did not
+  converge in detailed routing because the placement packed the strip
+  under the staging banks; trial T24 with the placement of commit f4feacf
+  routed clean in 17 passes on R6's views but was built partly by hand
+  and stopped before its antenna rounds ended. Left for the top's ECO:
+  the rst_n paths into the partitions (-0.191 ns at T24's global route)
+  and the staging banks' A_CLK leads (0.77 to 1.01 ns in T24, where the
+  tree found free feeders only high up; the top's leaves are clustered by
+  seven from f4feacf to leave a load free near the registers). The top's
+  tree cannot run on views written from placement (T22p).
 - The flow's global route, placement and tree stage time the flow mode, in
   which scan_en switches at the func period. Its paths into the partitions
   read -0.66 ns there (T20A), which sign-off never times (scan_en is 0 in
