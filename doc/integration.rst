@@ -8,16 +8,16 @@ partitions, and 18 RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in all. It runs
 on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
-Every measured figure names its run. The partition figures come from its
-second pass R2 and the sign-off run S2 on it. The later chain run R4, which
-ends in the ECO stage, failed its sign-off (S4) on clock nets that the ECO
-left open, and the partial run S5p on the repaired stage (E10) is not a
-whole sign-off, so neither replaces R2's figures here (Partition sign-off,
-sections Fourth run and Partial run on E10). The top figures come from the
-top's second pass T19 and its sign-off run TS2, which will be replaced by a
-newer top run, so they are kept in tables with a run column. Note that T19
-was built on the views and GDS of the partition's first pass R1 (Top clock
-tree and routing, section Second pass). Figures that rest on a timing model of
+Every measured figure names its run. The partition's last whole sign-off
+is S6 on its sixth pass R6: setup (+0.124 ns) and hold (+0.040 ns) pass in
+every mode and corner, and one bank input pin is 3.5 ps over its slew
+limit (Partition sign-off, section Sixth run). Tables below that name S2
+keep the figures of the second pass R2 where S6 has not replaced them.
+The top figures come from the top's second pass T19 and its sign-off run
+TS2, which will be replaced by a newer top run, so they are kept in tables
+with a run column. Note that T19 was built on the views and GDS of the
+partition's first pass R1 (Top clock tree and routing, section Second
+pass). Figures that rest on a timing model of
 the partition, on a typical corner alone or on zero-delay activity are
 marked as estimates.
 
@@ -367,14 +367,14 @@ Open items
 item                                                                status       run
 =================================================================== ============ ============
 setup in func at slow, -1.778 ns on 102 paths in the top's spine    open         TS2
-setup in func at slow, -0.515 ns on 33 paths in the partition       open         S2
-slew at slow with maximum RC, 249 pins in the top and 52 in the     open         TS2, S2
-partition
+setup in func at slow in the partition, +0.124 ns                   closed       S6
+slew at slow with maximum RC, 249 pins in the top; in the           open         TS2, S6
+partition 1 bank pin 3.5 ps over
 VSS Metal1 rail short into the obstruction of ``u_part2``           open         TS2
 flat hold of -0.092 ns from a top register into ``u_part3``, which  open         T19 with R1
 the partition's timing view does not show
 trunk share of 93.00% against 95% for ``u_part2`` and ``u_part3``   open         T19 with R1
-top built on the partition views and GDS of R1, not R2              open         T19
+top built on the partition views and GDS of R1, not R6              open         T19
 partition views written before the abstract stage scaled RC by      open         R2
 corner and derated the input checks, so the slow and fast SPEF
 hold nominal RC
