@@ -1,13 +1,12 @@
 # tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are
-# clustered by at most 8 and the root is buffered every 200 um.
+# clustered by 8 and the root is buffered every 200 um.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 7
-# A staging bank's clock buffer hangs on a net of its own registers' tree
-# that has a load free (flow/scripts/cts.tcl). Clustered by 8, every leaf
-# net above one bank's registers was full once the cells were spread (run
-# T24, u_stage_row.u_macro), so the top's leaves take 7 and keep one free.
+set cts_cluster_size 8
+# Leaves of 7 (trial T25c) gave no bank a nearer feeder: the bank clock
+# buffer is hung from one level above the leaves up, whose fanout the tree
+# builder sets, so the leaves keep 8.
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 
