@@ -584,14 +584,24 @@ clock tree and routing, and read n/a.
      - qru_top-route.rst, section Fourth pass
    * - R8
      - qru_part, f4feacf, ``make flow-part THREADS=12 FLOW_CPUS=0-11`` in an empty folder
-     - running (see the README's status)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ECO (two rounds), GDS and views (5,203 s of stages)
+     - -0.110 (placement), +0.064 (tree), -0.536 (route estimate), -0.636 (route, extracted), -0.016 after the ECO (flow extraction and Liberty)
+     - n/a
+     - +0.149 slow, +0.050 fast after the ECO (flow)
+     - 0
+     - 0; 87 and 69 open nets mended in the two rounds
+     - 76,536 placed, 53.1%; 7 bank drivers sized; 0 slew pins after the ECO
      - qru_part-route.rst, section Fourth pass
+   * - T25c
+     - qru_top trial on R8's routed views (``PART_VIEW_SOURCE=route``), f4feacf, 3 threads
+     - clock tree
+     - +0.165 (placement), +0.042 (tree)
+     - n/a
+     - +0.063 / +0.048 (tree)
+     - n/a
+     - n/a
+     - 24,205 placed, 21.4%, 628 hold cells; bank A_CLK leads 0.57 to 0.88 ns (fault)
+     - qru_top-route.rst, section Fourth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

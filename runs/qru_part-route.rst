@@ -587,8 +587,35 @@ minutes when the run was stopped with the machine; its build did not
 survive, so R7 has no result.
 
 R8 is the partition of commit f4feacf from an empty folder on twelve
-threads (``make flow-part THREADS=12 FLOW_CPUS=0-11``). Its stages up to
-the ECO run R6's scripts and settings, but on twelve threads against R6's
-eight, so its placement and routes are its own; the tree stage's bank
-feeder change of that commit alters only a bank whose feeders all miss
-the lead window.
+threads (``make flow-part THREADS=12 FLOW_CPUS=0-11``), alone on its
+cores. Its stages up to the ECO run R6's scripts and settings, and their
+figures are R6's to the last digit although the thread count differs:
+placement 76,536 cells at 53.1% and -0.110 ns, the tree +0.064 ns with
+every bank's A_CLK 0.12 to 0.34 ns ahead of its registers, global route
+-0.536 ns (route estimate), and the detailed route 22,691, 5,649, 5,265,
+117, 1 and 0 violations, then antenna rounds of 20, 1 and 0 nets. On the
+route's extraction: setup -0.636 ns on 44 endpoints, fast hold -0.027 ns
+on 5, 45 slew pins. The ECO then ran::
+
+    eco: 6 macro input drivers sized up, 0 left
+    eco: 344 cells changed, wires of 448 nets removed, 1 min
+    open round 0: 87 nets
+    after eco_1, slow: setup WNS -0.161 ns, hold WNS 0.110 ns
+    after eco_1, fast: setup WNS 1.829 ns, hold WNS 0.033 ns
+    after eco_1: 7 setup endpoints and 0 hold endpoints below 0, 0 slew pins over the limit
+    eco: 1 macro input drivers sized up, 0 left
+    eco: 33 cells changed, wires of 71 nets removed, 1 min
+    open round 0: 69 nets
+    after eco, slow: setup WNS -0.016 ns, hold WNS 0.149 ns
+    after eco, fast: setup WNS 1.829 ns, hold WNS 0.050 ns
+    after eco: 1 setup endpoints and 0 hold endpoints below 0, 0 slew pins over the limit
+
+The bank drivers sized in the first round were at 0.477 to 0.570 ns on
+the extraction of the route, against the 0.476 ns margin (20% under the
+0.5952 ns limit). The fast hold miss (-0.045 ns in R6) is gone since the
+repair times the changed nets with wires. The one setup endpoint left is
+on the flow's Liberty, which reads 2 to 4% slower cells than sign-off's
+(README, open items). Stage times: synthesis 78 s, placement 205, tree
+201, global route 618, detailed route 1,253, ECO 2,554 (first round 21
+minutes, second 20), final 57, views 230; 5,203 s in all, against R6's
+15,994 s on cores shared with other runs.

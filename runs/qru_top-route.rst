@@ -383,3 +383,19 @@ the search depth a setting (six at the top, four in the partition) and
 lets a bank whose feeders all miss the lead window take the level that
 came nearest to it. The rst_n paths into the partitions at global route
 are left to the ECO stage. No top run of that commit exists yet.
+
+Trial T25c put the top of commit f4feacf on the views that R8's routed
+database gives (``PART_VIEW_SOURCE=route``, three threads) to try the
+tree stage before R8's ECO ended. Placement gave 24,205 cells at 21.4% and
++0.165 ns, the tree +0.042 ns setup and +0.063 / +0.048 ns hold with 628
+hold cells. With leaves of seven no bank found a feeder below four levels
+up: ``u_stage_col.u_macro`` took its feeder four levels up (A_CLK 0.57 to
+0.66 ns ahead of its registers), ``u_stage_row.u_macro`` five levels up
+(0.74 to 0.88 ns), both faults against the 0.4 ns limit and nearer than
+T24's 0.77 to 1.01 ns because the fallback now takes the level nearest the
+window. A probe of T25c's tree database read the leaves above the staging
+registers at seven loads each: the feeder search starts one level above
+the leaves, whose fanout the tree builder chooses, so the cluster size
+does not free a load there. Commit 8d004e2 sets the leaves back to eight.
+A bank feeder near its registers needs a tree level built for it, which
+is open.
