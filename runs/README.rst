@@ -603,6 +603,27 @@ clock tree and routing, and read n/a.
      - 24,205 placed, 21.4%, 628 hold cells; bank A_CLK leads 0.57 to 0.88 ns (fault)
      - qru_top-route.rst, section Fourth pass
 
+   * - S8
+     - qru_part sign-off of R8, f068a4e (``signoff run signoff/qru_part.toml --record -j 7``)
+     - signoff run, whole (2,309 s), recorded; SIGNOFF PASS (29 pass)
+     - +0.115 (func slow, max RC)
+     - 0
+     - +0.064 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 0 slew pins; power 51.30 mW; mutants: survivors 10, 21, 31, 111
+     - qru_part-signoff.rst, section Eighth run
+   * - T25
+     - qru_top on R8's views, f068a4e, ``make flow-top THREADS=8 FLOW_CPUS=0-7`` (one build with R8)
+     - detailed route clean after 12 passes, first antenna reroute running when recorded
+     - (placement), +0.030 (tree), -0.087 (route estimate)
+     - n/a
+     - +0.067 / +0.047 (tree), +0.095 / +0.046 (route estimate)
+     - 0
+     - 26,137 after the first pass, 0 after the twelfth; 73 antenna nets
+     - 24,211 placed; bank A_CLK leads 0.56 to 0.86 ns (fault)
+     - README, open items
+
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
 T8 differs from T7 by the partition views (F4r against the views of commit

@@ -11,28 +11,17 @@ single-port 1024x64 SRAMs.
 
 ![Routed top level, run T19 on the views of R1](runs/qru_top-route.png)
 
-![Routed partition after its two-round ECO, run R6](runs/qru_part-route.png)
+![Routed partition after its two-round ECO, run R6 (R8 repeats its stages to the ECO)](runs/qru_part-route.png)
 
-The design is **not signed off**. The partition of the current flow and RTL
-(R6, commit 0f2e528) is built from an empty folder by `make flow-part` in
-15,994 s of stages (4 hours 27 minutes, cores shared with other runs), and its whole `signoff run` (S6, 4,050 s) says SIGNOFF
-OPEN: 28 checks pass and only `electrical` stays open. Setup (+0.124 ns) and hold (+0.040 ns) pass in every mode and
-corner for the first time; the one open item is a bank input pin 3.5 ps
-over its 0.595 ns slew limit (signoff/pending). R6 differs from the
-previous pass (R5 with S5: setup -0.528 ns on 23 endpoints and 23 slew
-pins) by the normalisation's tree count in the RTL, hold repair after the
-tree stage's last electrical repair, and an ECO stage of two rounds, each
-repairing on the extraction of the database the round before wrote.
-
-The partition of the current commit (R8, commit f4feacf) is being built
-from an empty folder: the ECO stage of commit 1beba08 estimates the nets
-it changes at sign-off's RC instead of timing them without wires, and
-sizes up the drivers of bank input pins within their slew margin, which
-is the fix for S6's open pin (Partition routing, section Fourth pass).
-Its first attempt, R7 on R6's routed database, was lost with its build
-folder before its ECO finished, so the S6 figures still stand and R8 has
-no sign-off yet. R8's placement repeated R6's (76,536 cells, 53.1%, WNS
--0.110 ns on placement estimates).
+The design is **not signed off**: the partition is, the top is not.
+The partition of commit f4feacf (R8, `make flow-part THREADS=12
+FLOW_CPUS=0-11` from an empty folder, 5,203 s of stages) has a whole
+`signoff run` (S8, recorded at commit f068a4e, 2,309 s) that says
+**SIGNOFF PASS qru_part**: 29 checks pass, setup +0.115 ns, hold
++0.064 ns, no slew pin, DRC, LVS and routing clean. R8's ECO stage
+estimates the nets it changes at sign-off's RC and sizes up the drivers of
+bank input pins within their slew margin, which closed S6's one open pin
+(Partition routing, section Fourth pass).
 
 The top has no sign-off of a current build. T23, the top of commit
 4b35bc4 on R5's views, was stopped in detailed routing at 1,584
@@ -47,7 +36,7 @@ The top's last recorded sign-off is TS2 on T19, built on the first
 partition pass R1: gate-level simulation, equivalence, power, IR, DRC and
 LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at a
 partition's corner and the partition's own verdict fail. Top rows of the
-table below come from those runs; partition rows from S6 unless named.
+table below come from those runs; partition rows from S8 unless named.
 
 ## Targets and results
 
@@ -60,14 +49,14 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | +0.124 ns at func slow (`u_r_even.u_macro/A_DOUT[55]` to `u_seq.captured[183]_reg`), pass; -0.528 ns on 23 endpoints in S5 on R5 | S6 on R6 |
-| partition hold slack | 0 | +0.040 ns at func fast, pass; +0.056 ns in S5 | S6 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | 1 pin over: `u_r_odd.u_macro/A_DIN[46]` at 0.5987 ns against 0.5952 ns (miss, signoff/pending); loads and port buffers pass; 23 slew pins in S5 | S6 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass (DRC with the extra rules, LVS, antennas, routing) | S6 |
+| partition setup slack, every mode and corner | 0 | +0.115 ns (pass); +0.124 ns in S6 on R6 | S8 on R8 |
+| partition hold slack | 0 | +0.064 ns (pass); +0.040 ns in S6 | S8 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over); 1 pin 3.5 ps over in S6 | S8 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S8 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | 0.06%, supplies ideal at its TopMetal1 pins | S6 |
-| partition power, workload | | 51.3 mW | S6 |
+| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S8 (`ir`), S6 |
+| partition power, workload | | 51.3 mW | S8 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
@@ -164,11 +153,11 @@ Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
 caught, the survivors being those argued in Top-level testbench, section
 Mutants.
-A CI run took 25 minutes (1,522 s) in a fresh clone of commit aa9e6ad
-with an empty HOME and the default eight flow threads, beside other runs
-on the same cores: 6 of 6 steps passed. The commits after aa9e6ad change
-run records, documents, the layout picture, runs/signoff.csv and the
-rows of signoff/pending only.
+A CI run took 20 minutes (1,180 s) in a fresh clone of commit e0a34d7
+with an empty HOME and the default eight flow threads, at low priority
+beside the top's routing and the partition's sign-off S8: 6 of 6 steps
+passed. The commits after e0a34d7 change run records, documents,
+runs/signoff.csv and the rows of signoff/pending only.
 
 ## Open items
 
@@ -188,15 +177,21 @@ rows of signoff/pending only.
   trial X1 ran the second round on E10 and took setup from -0.710 to
   -0.569 ns, slew pins from 23 to 2 and fast hold from -0.000 to
   +0.041 ns (flow extraction).
-- Partition, next: the one slew miss of S6 (`A_DIN[46]` of `u_r_odd`,
-  3.5 ps over) is what the ECO's bank driver sizing of commit e72239d
-  mends, in R8. The ECO's routes each rerun the router's first passes over
-  the whole partition (R6's stage took 7,082 s). On R6's routed database the
-  worst path before the ECO was `u_seq.size[1]_reg` to
-  `u_seq.bank_write_data[200]_reg` through a seven-deep tree of placement
-  buffers on the select of `fetched_row[0][size]` (S2's worst path too);
-  the ECO mended it, and a registered decode of `size` would remove it at
-  its cause.
+- Partition, next: a registered decode of `u_seq.size` would remove at
+  its cause the worst path before the ECO (`u_seq.size[1]_reg` to
+  `u_seq.bank_write_data[200]_reg` through a seven-deep buffer tree, S2's
+  worst path too), which the ECO mends today. Four partition mutants
+  survive S8 (10, 21, 31, 111; 31 is the lost reset of `lane_pipe`, drawn
+  before as 30), each argued in Top-level testbench, section Mutants.
+- Top, in progress: T25, the top of commit f068a4e (flow of 8d004e2) on R8's views (one
+  build with R8 and S8, `make flow-top THREADS=8 FLOW_CPUS=0-7`), placed
+  24,211 cells, met the tree (+0.030 ns, hold +0.067 / +0.047 ns) and
+  global route (-0.087 ns on route estimates, no overflow), and its
+  detailed route reached 0 violations in 12 passes (26,137 after the
+  first); its first antenna round (73 nets) was rerouting when this
+  record was written, so T25 has no GDS and no sign-off. The staging
+  banks' A_CLK leads 0.56 to 0.86 ns against the 0.4 ns limit (a fault
+  of the tree stage) and needs a clock-tree level built for the bank.
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
   their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
   `clock_bank_*`) when it reads the stage's SPEF, so the coupling
