@@ -616,7 +616,7 @@ clock tree and routing, and read n/a.
    * - T25
      - qru_top on R8's views, f068a4e, ``make flow-top THREADS=8 FLOW_CPUS=0-7`` (one build with R8)
      - detailed route clean after 12 passes, first antenna reroute running when recorded
-     - (placement), +0.030 (tree), -0.087 (route estimate)
+     - +0.156 (placement), +0.030 (tree), -0.087 (route estimate)
      - n/a
      - +0.067 / +0.047 (tree), +0.095 / +0.046 (route estimate)
      - 0
