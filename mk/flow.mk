@@ -75,24 +75,37 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.done
 $(eval $(call flow_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(2) $(call constraint_files,$(1)) \
   flow/scripts/floorplan.tcl flow/scripts/util.tcl flow/scripts/scan.tcl flow/scripts/macros_$(1).tcl \
   flow/scripts/pins_$(1).tcl flow/settings/common.tcl $(call early_settings,$(1)),\
-  $(OPENROAD) flow/scripts/floorplan.tcl))
+  $(3) $(OPENROAD) flow/scripts/floorplan.tcl))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.done
 
 $(eval $(call flow_stage,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(2) flow/scripts/pdn.tcl flow/scripts/pdn_$(1).tcl \
   flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)),\
-  $(OPENROAD) flow/scripts/pdn.tcl))
+  $(3) $(OPENROAD) flow/scripts/pdn.tcl))
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.done
 
 $(eval $(call flow_stage,$(1),place,$(BUILD)/$(1)/pdn.odb $(2) $(call constraint_files,$(1)) \
   flow/scripts/place.tcl flow/scripts/report.tcl flow/scripts/scan.tcl flow/scripts/chains_$(1).tcl \
   flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,$(1)) flow/settings/$(1)/route.tcl,\
-  $(OPENROAD) flow/scripts/place.tcl))
+  $(3) $(OPENROAD) flow/scripts/place.tcl))
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.done
 endef
 
-$(eval $(call flow_level,qru_part,))
+# The top is placed, clocked and routed on views of the partition's routed
+# database (implementation views, in qru_part_impl), so that it runs beside
+# the partition's ECO; its ECO and final stages read the views of the
+# partition's final database, which sign-off reads. The ECO leaves the
+# partition's outline, pins and obstructions as routed, so both LEF
+# abstracts must be equal, which the top's ECO stage checks first. On this
+# machine the partition's ECO, final and abstract stages take about two
+# hours (run R9), which the top no longer waits for.
+IMPL_VIEW_SOURCE ?= $(if $(filter final,$(PART_VIEW_SOURCE)),route,$(PART_VIEW_SOURCE))
+impl_build = $(BUILD)/qru_part_impl
+impl_views = $(impl_build)/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(impl_build)/qru_part_$(corner).lib)
+impl_run = env PART_BUILD=$(impl_build)
+
+$(eval $(call flow_level,qru_part,,))
 # the top's chains are balanced against the partition's, read from its placement
-$(eval $(call flow_level,qru_top,$(part_views) $(BUILD)/qru_part/place_metrics.tcl))
+$(eval $(call flow_level,qru_top,$(impl_views) $(BUILD)/qru_part/place_metrics.tcl,$(impl_run)))
 $(BUILD)/qru_part/place_metrics.tcl: $(BUILD)/qru_part/place.done
 
 # the views come from the routed partition; CI takes them from placement
@@ -102,6 +115,37 @@ $(eval $(call flow_stage,qru_part,abstract,$(BUILD)/qru_part/$(PART_VIEW_SOURCE)
   sh -c 'for corner in $(VIEW_CORNERS); do \
     ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
 $(part_views): $(BUILD)/qru_part/abstract.done
+
+# implementation views: the abstract stage on the partition's IMPL_VIEW_SOURCE
+# database, written to qru_part_impl, which links that database and the
+# placement figures that the top's scan chains read
+$(impl_build)/abstract.inputs: $(BUILD)/qru_part/$(IMPL_VIEW_SOURCE).odb $(call constraint_files,qru_part) \
+  flow/scripts/abstract.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call early_settings,qru_part) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "qru_part_impl abstract: inputs changed"; fi
+
+$(impl_build)/abstract.done: $(impl_build)/abstract.inputs $(BUILD)/qru_part/place_metrics.tcl
+	@echo "qru_part_impl abstract"
+	@ln -sfn ../qru_part/$(IMPL_VIEW_SOURCE).odb $(impl_build)/$(IMPL_VIEW_SOURCE).odb
+	@ln -sfn ../qru_part/place_metrics.tcl $(impl_build)/place_metrics.tcl
+	@rm -f $(impl_build)/abstract.log.new; start=$$(date +%s); \
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_RUN) LEVEL=qru_part LEVEL_BUILD=$(impl_build) taskset -c $(FLOW_CPUS) \
+	    env PART_BUILD=$(impl_build) ABSTRACT_SOURCE=$(IMPL_VIEW_SOURCE) CORNER=$$corner \
+	    $(OPENROAD) flow/scripts/abstract.tcl >> $(impl_build)/abstract.log.new 2>&1 \
+	    || { tail -20 $(impl_build)/abstract.log.new; exit 1; }; \
+	done; \
+	mv $(impl_build)/abstract.log.new $(impl_build)/abstract.log; \
+	echo "qru_part_impl abstract: $$(( $$(date +%s) - start )) s" | tee $(impl_build)/abstract.time
+	@touch $@
+$(impl_views): $(impl_build)/abstract.done
+
+# the top's ECO reads the final views into a database laid out on the
+# implementation views: their abstracts must match
+$(BUILD)/qru_top/views.match: $(impl_build)/qru_part.lef $(BUILD)/qru_part/qru_part.lef
+	@cmp $^ || { echo "views: the partition's final LEF differs from the one the top was routed on"; exit 1; }
+	@touch $@
 
 
 .PHONY: clock-report-part
@@ -116,19 +160,19 @@ FINAL_SOURCE_qru_top ?= eco
 
 # clock tree, global route, detailed route, ECO and GDS, both levels
 define route_level
-$(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(2) $(call constraint_files,$(1)) \
+$(eval $(call flow_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(5) $(call constraint_files,$(1)) \
   flow/scripts/cts.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call tree_settings,$(1)),\
-  $(OPENROAD) flow/scripts/cts.tcl))
+  $(6) $(OPENROAD) flow/scripts/cts.tcl))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.done
 
-$(eval $(call flow_stage,$(1),grt,$(BUILD)/$(1)/cts.odb $(2) $(call constraint_files,$(1)) \
+$(eval $(call flow_stage,$(1),grt,$(BUILD)/$(1)/cts.odb $(5) $(call constraint_files,$(1)) \
   flow/scripts/grt.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
-  $(OPENROAD) flow/scripts/grt.tcl))
+  $(6) $(OPENROAD) flow/scripts/grt.tcl))
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.done
 
-$(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(2) $(call constraint_files,$(1)) \
+$(eval $(call flow_stage,$(1),route,$(BUILD)/$(1)/grt.odb $(5) $(call constraint_files,$(1)) \
   flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)),\
-  $(OPENROAD) flow/scripts/route.tcl))
+  $(6) $(OPENROAD) flow/scripts/route.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
 # The ECO stage repairs the routed database; final reads FINAL_SOURCE_<level>.
@@ -147,5 +191,7 @@ endef
 
 KIT_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
-$(eval $(call route_level,qru_part,,,))
-$(eval $(call route_level,qru_top,$(part_views),$(BUILD)/qru_part/final.gds,$(BUILD)/qru_part/qru_part.lef))
+# $(1) level, $(2) views of the ECO, $(3) cells merged into the GDS, $(4) their LEF,
+# $(5) views of the tree and routes, $(6) what runs those stages' commands
+$(eval $(call route_level,qru_part,,,,,))
+$(eval $(call route_level,qru_top,$(part_views) $(BUILD)/qru_top/views.match,$(BUILD)/qru_part/final.gds,$(BUILD)/qru_part/qru_part.lef,$(impl_views),$(impl_run)))

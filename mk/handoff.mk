@@ -38,7 +38,8 @@ timing_dir = $(SIGNOFF_OUT)/$(1)/timing/$(2)/$(handoff_corner_$(3))
 handoff_inputs = \
   $(addprefix $(part_build)/,final.odb final.gds final.v abstract.inputs qru_part.lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(part_build)/qru_part_$(corner).lib $(part_build)/qru_part_$(corner).spef) \
-  $(addprefix $(top_build)/,final.odb final.gds final.v final.inputs route.inputs) \
+  $(addprefix $(top_build)/,final.odb final.gds final.v final.inputs route.inputs eco.inputs) \
+  $(part_build)/route.odb $(addprefix $(BUILD)/qru_part_impl/,abstract.inputs qru_part.lef) \
   $(foreach level,qru_part qru_top,$(SIGNOFF_OUT)/$(level)/report.json \
     $(foreach mode,$(HANDOFF_MODES),\
       $(foreach corner,$(HANDOFF_CORNERS),$(call timing_dir,$(level),$(mode),$(corner))/effective.sdc) \

@@ -53,6 +53,7 @@ def main():
     signoff = Path(args.signoff)
     part = build / "qru_part"
     top = build / "qru_top"
+    impl = build / "qru_part_impl"
     part_views = ["qru_part.lef", "qru_part_slow.lib", "qru_part_typ.lib", "qru_part_fast.lib"]
 
     # (what, record file, files whose recorded digest must equal the delivered one)
@@ -61,7 +62,13 @@ def main():
          [part / "final.odb"]),
         ("top GDS merged with the delivered partition GDS", top / "final.inputs",
          [part / "final.gds"]),
-        ("top routed on the delivered partition views", top / "route.inputs",
+        # the top is placed and routed on views of the partition's routed
+        # database, and repaired by its ECO on the delivered ones
+        ("implementation views written from the delivered partition's routed database",
+         impl / "abstract.inputs", [part / "route.odb"]),
+        ("top routed on the implementation views", top / "route.inputs",
+         [impl / name for name in part_views]),
+        ("top repaired by its ECO on the delivered partition views", top / "eco.inputs",
          [part / name for name in part_views]),
         ("partition sign-off on the delivered database", signoff / "qru_part" / "report.json",
          [part / "final.odb", part / "final.gds"]),
@@ -84,6 +91,15 @@ def main():
                    stage_inputs))
 
     mismatches = 0
+    # the implementation abstract and the delivered one must be the same file
+    for path in [impl / "qru_part.lef", part / "qru_part.lef"]:
+        if not path.is_file():
+            raise CannotRun(f"missing {path}")
+    if sha256(impl / "qru_part.lef") != sha256(part / "qru_part.lef"):
+        mismatches += 1
+        print("FAIL implementation LEF equal to the delivered LEF")
+    else:
+        print("PASS implementation LEF equal to the delivered LEF")
     for what, record, files in claims:
         digests_recorded = recorded(record, what)
         faults = []
