@@ -121,6 +121,24 @@ constraint in the view. On R2's fast view the hold constraints grew by
 Clock-to-output arcs need no change, because the top derates them as cell
 arcs.
 
+Each corner's view is written in an OpenROAD session of its own, with that
+corner alone loaded, so that each keeps its own clock-to-output and check
+values.
+
+Two sets of views are written from each partition run. The implementation
+views (``build/qru_part_impl``) come from the partition's routed database,
+before its ECO stage; the top's floorplan, grid, placement, clock tree and
+both routes are built on them, so that the top runs beside the partition's
+ECO, final and abstract stages. The delivered views (``build/qru_part``)
+come from the final database; the top's ECO stage repairs on them, and
+sign-off, flat timing and the hand-off read them. The ECO changes cells and
+wires inside the partition only, so its outline, pins and obstructions stay
+as routed: the top's ECO stage stops unless the two LEF abstracts are the
+same file, and the hand-off's provenance list checks both sets against the
+partition run. The timing of the two sets differs by what the partition's
+ECO changed near its ports; the top's ECO repairs against the delivered
+views, so the top's sign-off times the same views that its last repair saw.
+
 Port budgets
 ------------
 
