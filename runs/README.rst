@@ -623,6 +623,26 @@ clock tree and routing, and read n/a.
      - 26,137 after the first pass, 0 after the twelfth; 73 antenna nets
      - 24,211 placed; bank A_CLK leads 0.56 to 0.86 ns (fault)
      - README, open items
+   * - R9
+     - qru_part, 751de0e (flow inputs as at 6fb8cfe), ``make flow-part THREADS=12 FLOW_CPUS=0-11`` in an empty folder, ``/var/cache/qru/build-r9``
+     - ECO (two rounds), GDS and views (12,835 s of stages on a slower machine)
+     - -0.110 (placement), +0.064 (tree), -0.536 (route estimate), -0.016 after the ECO (flow extraction and Liberty): R8's figures
+     - n/a
+     - +0.149 slow, +0.050 fast after the ECO (flow)
+     - 0
+     - 0; 87 and 69 open nets mended in the two rounds
+     - 76,536 placed, 53.1%; 7 bank drivers sized; 0 slew pins after the ECO
+     - qru_part-route.rst, section Fourth pass (end)
+   * - T26
+     - qru_top on R9's implementation views, 6fb8cfe, ``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` (one build with R9)
+     - detailed route clean after 14 passes; first antenna reroute stalled at 28 violations, stopped with the session
+     - +0.165 (placement), +0.043 (tree), -0.06 (route estimate, flow-only scan_en; functional +0.09)
+     - n/a
+     - +0.071 / +0.046 (tree), +0.117 / +0.050 (route estimate)
+     - 0
+     - 26,463 after the first pass, 0 after the fourteenth; 74 antenna nets
+     - 24,205 placed, 21.4%; bank A_CLK leads 0.57 to 0.88 ns (fault)
+     - qru_top-route.rst, section Fifth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

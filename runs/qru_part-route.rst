@@ -619,3 +619,22 @@ on the flow's Liberty, which reads 2 to 4% slower cells than sign-off's
 201, global route 618, detailed route 1,253, ECO 2,554 (first round 21
 minutes, second 20), final 57, views 230; 5,203 s in all, against R6's
 15,994 s on cores shared with other runs.
+
+R9 is the partition of commit 751de0e from an empty folder
+(``make flow-part THREADS=12 FLOW_CPUS=0-11``, build folder
+``/var/cache/qru/build-r9``), on a replacement machine of the same kind
+whose cores ran this flow 1.7 to 2.7 times slower than R8's. Its scripts
+and settings are R8's, and so are its figures at every stage: placement
+76,536 cells at 53.1% and -0.110 ns, the tree +0.064 ns with every bank's
+A_CLK 0.12 to 0.34 ns ahead of its registers, global route -0.536 ns, the
+detailed route 22,691, 5,649, 5,265, 117, 1 and 0 violations, antenna
+rounds of 20, 1 and 0 nets, and the ECO's two rounds (6 and 1 bank
+drivers sized, 344 and 33 cells changed, 87 and 69 open nets mended)
+ending at setup -0.016 ns on one endpoint, hold +0.149 / +0.050 ns and 0
+slew pins on the flow's extraction and Liberty. Stage times: synthesis
+135 s, floorplan 6, grid 6, placement 362, tree 331, global route 1,276,
+detailed route 3,321, ECO 6,930, final 93, views 365; 12,835 s in all,
+against R8's 5,203 s. The LEF abstract of the final database is the same
+file as that of the routed database (the implementation views, Timing
+constraints, section Partition views), on which the top T26 was built
+while R9's ECO ran.

@@ -357,3 +357,27 @@ cells. The mutant survivors are 10, 21, 31 and 111 (31 is ``lane_pipe``
 without reset, argued as mutant 30 of the earlier draws in Top-level
 testbench, section Mutants). S8 wrote the partition's rows of
 ``runs/signoff.csv``. Run 7 (S7) was planned on R7 and never ran.
+
+Ninth run
+---------
+
+S9 is ``taskset -c 0-6 signoff run signoff/qru_part.toml --record -j 6`` at
+commit 6fb8cfe on R9 (build folder ``/var/cache/qru/build-r9``), beside
+the top T26's routes and ECO. It took 5,104 s, most of it the DRC deck
+with the extra rules on one core (5,088 s)::
+
+    PASS  slack        42 of 42 items passed, 435 s
+    PASS  electrical   19 of 19 items passed, 426 s
+    PASS  routing      6 of 6 items passed, 1303 s
+    PASS  lvs          10 of 10 items passed, 1560 s
+    PASS  gatesim      22 of 22 items passed, 1747 s
+    PASS  mutants      2 of 2 items passed, 2396 s
+    PASS  drc          3 of 3 items passed, 5088 s
+    SIGNOFF PASS qru_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are S8's to the last digit: setup +0.11541 ns, hold
++0.064011 ns, 24,362 timed endpoints, power 51.305 mW, 70,423 synthesised
+cells, 4,099,300 um of wire, and the same four mutant survivors (10, 21,
+31, 111), so the rows that it wrote to runs/signoff.csv are unchanged.
+``make scan-shift-part`` on R9's final netlist passed its four chains of
+1,392 to 1,393 flops.

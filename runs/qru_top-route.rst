@@ -399,3 +399,50 @@ the leaves, whose fanout the tree builder chooses, so the cluster size
 does not free a load there. Commit 8d004e2 sets the leaves back to eight.
 A bank feeder near its registers needs a tree level built for it, which
 is open.
+
+Fifth pass: the top beside the partition's ECO
+----------------------------------------------
+
+On this machine R9's stages took 12,835 s, of which the ECO, final and
+views stages took 7,388 s, so a top that waits for the partition's final
+views cannot be routed, repaired and signed off in one working session.
+Commit 6fb8cfe builds the top's floorplan, grid, placement, tree and
+routes on views written from the partition's routed database
+(``build/qru_part_impl``) and its ECO and final stages on the final views
+(Timing constraints, section Partition views). R9's two LEF abstracts are
+the same file.
+
+T26 is ``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` at commit 6fb8cfe in
+R9's build folder, started when R9's detailed route ended and run beside
+R9's ECO (cores 7 to 11 shared), then ``make flow-top`` with the same
+threads for the ECO and final stages:
+
+=============================== ========= ==========================================
+stage                           time (s)  result
+=============================== ========= ==========================================
+implementation views            319       three corners from R9's ``route.odb``
+placement                       193       24,205 cells, 21.4%, +0.165 ns
+clock tree                      158       +0.043 ns, hold +0.071 / +0.046 ns, 630 hold
+                                          buffers; staging banks' A_CLK 0.574 to
+                                          0.656 ns (``u_stage_col``) and 0.745 to
+                                          0.875 ns (``u_stage_row``) ahead (fault)
+global route                    259       no overflow; -0.06 ns on the flow-only
+                                          ``u_part3/scan_en``, the worst functional
+                                          path +0.09 ns; hold +0.117 / +0.050 ns
+                                          (route estimate); 319 hold buffers
+detailed route                  10,801    0 violations, antenna rounds of 74, 9 and
+                                          0 nets (164 and 15 diodes), 3,389,931 um
+=============================== ========= ==========================================
+
+The rst_n paths into the partitions, which T24 read at -0.19 ns and T25 at
+-0.087 ns, met at global route. The first detailed route read 26,463,
+7,963, 6,682, 849, 357, 276, 188, 155, 70, 24, 17, 4, 4 and 0 violations
+in 14 passes. After the first antenna round the router started again from
+6,504 violations and read 1,004, 856, 102, 37, 28, 28 and 0; after the
+second (9 nets) 1,160, 288, 291, 20, 5, 4 and 0; the third found no net.
+From the fourth pass of the first reroute on, each pass reached 80% of
+its work in about three minutes and spent about twenty more on the rest,
+one region that one worker held; the two passes at 28 took 40 minutes.
+T24 and T25 were stopped in that reroute (74 and 66 violations in its
+fourth pass), so T26 is the first top of one build routed clean with its
+antenna rounds done.

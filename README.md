@@ -9,34 +9,30 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed top level, run T19 on the views of R1](runs/qru_top-route.png)
+![Routed partition after its two-round ECO, run R9 (R9 repeats R8 and R6 to the last figure)](runs/qru_part-route.png)
 
-![Routed partition after its two-round ECO, run R6 (R8 repeats its stages to the ECO)](runs/qru_part-route.png)
+![Routed top level, run T19 on the views of R1 (the last top with a GDS)](runs/qru_top-route.png)
 
 The design is **not signed off**: the partition is, the top is not.
-The partition of commit f4feacf (R8, `make flow-part THREADS=12
-FLOW_CPUS=0-11` from an empty folder, 5,203 s of stages) has a whole
-`signoff run` (S8, recorded at commit f068a4e, 2,309 s) that says
-**SIGNOFF PASS qru_part**: 29 checks pass, setup +0.115 ns, hold
-+0.064 ns, no slew pin, DRC, LVS and routing clean. R8's ECO stage
-estimates the nets it changes at sign-off's RC and sizes up the drivers of
-bank input pins within their slew margin, which closed S6's one open pin
-(Partition routing, section Fourth pass).
 
-The top has no sign-off of a current build. T23, the top of commit
-4b35bc4 on R5's views, was stopped in detailed routing at 1,584
-violations after nine passes: 85% of them lay in the strip under the
-staging banks, where T23 held cells on 86% of the area. Trial T24 on R6's
-views, placed at density 0.40 with a site of padding per cell, routed to
-0 violations in 17 passes (global route: no overflow, setup -0.191 ns on
-route estimates on the rst_n paths into the partitions), and was stopped
-in its first antenna reroute, so it has no GDS; commit f4feacf takes its
-placement settings in (Top clock tree and routing, section Fourth pass).
-The top's last recorded sign-off is TS2 on T19, built on the first
-partition pass R1: gate-level simulation, equivalence, power, IR, DRC and
-LVS pass, and setup (-1.778 ns), 249 slew pins, one rail short at a
-partition's corner and the partition's own verdict fail. Top rows of the
-table below come from those runs; partition rows from S8 unless named.
+- Partition: R9 is the partition of commit 751de0e built from an empty
+  folder (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 12,835 s of stages on
+  this machine). Its whole `signoff run` S9, at commit 6fb8cfe, says
+  **SIGNOFF PASS qru_part** (figures in the table below). R9 repeats R8 and
+  R6 to the last figure; S9 repeats S8.
+- Top: T26 is the top of commit 6fb8cfe in R9's build folder
+  (`make qru_top-route THREADS=8 FLOW_CPUS=7-14`), placed, clocked and
+  routed on the views of R9's routed database while R9's ECO ran (Timing
+  constraints, section Partition views). Placement, tree and global route
+  met their targets on estimates (worst functional path +0.09 ns at global
+  route, no overflow) and its detailed route reached 0 violations in 14
+  passes. Its first antenna round (74 nets) then rerouted to 28 violations
+  and stalled there, each pass taking about 20 minutes on one hard region,
+  as T24's and T25's did; the session ended in that reroute, so T26 has
+  no GDS, no ECO and no sign-off. `qru_top` stays open in
+  signoff/pending. The last top with a GDS and a whole sign-off is T19
+  with TS2, built on R1's views; the top rows of the table come from it
+  unless named, and are out of date.
 
 ## Targets and results
 
@@ -161,88 +157,55 @@ runs/signoff.csv and the rows of signoff/pending only.
 
 ## Open items
 
-- The ECO stage is in the chain. Its router, in a session of its own on
-  the routed database, takes up clock-tree nets on the trunk rule and
-  writes them back in pieces (65 of 341 nets in R4, whose whole sign-off
-  S4 failed on them; 57 in trial X1). The stage finds such nets on its own
-  extraction (`flow/scripts/spef_opens.py`), removes their wires and routes
-  them again; R5 and X1 had none left after one open round, and S5 on R5
-  passes parasitics, routing, LVS and DRC. The router's cause was not
-  found.
-- The ECO runs two rounds, each on the extraction of the database that the
-  round before wrote, with unchanged cells locked while the placer
-  legalises (commit 021b524). One round repairs nets that have no wire yet,
-  so it does not hold after extraction (R5: -0.710 ns on its extraction
-  where the resizer read +0.029 ns, 23 slew pins behind its own buffers);
-  trial X1 ran the second round on E10 and took setup from -0.710 to
-  -0.569 ns, slew pins from 23 to 2 and fast hold from -0.000 to
-  +0.041 ns (flow extraction).
+- The staging banks' A_CLK leads their capture and write registers by
+  0.57 to 0.66 ns (`u_stage_col.u_macro`) and 0.74 to 0.87 ns
+  (`u_stage_row.u_macro`) after the top's tree of T26, against the 0.4 ns
+  that the tree allows (settings of the tree stage; Design review, the finding
+  on an SRAM's capture flops and A_CLK). The
+  tree stage reports it as a fault and goes on. The tree hangs each bank's
+  clock buffer from a net with a free load, and the leaves and the level
+  above them are full (eight loads) near those registers, so the nearest
+  free net lies four or five levels up (trials T24, T25c). Sign-off times
+  the read and write paths with the early clock; the fix is a tree level
+  built for each bank feeder, which changes the tree script of both levels
+  and so needs a partition run.
 - Partition, next: a registered decode of `u_seq.size` would remove at
   its cause the worst path before the ECO (`u_seq.size[1]_reg` to
   `u_seq.bank_write_data[200]_reg` through a seven-deep buffer tree, S2's
-  worst path too), which the ECO mends today. Four partition mutants
-  survive S8 (10, 21, 31, 111; 31 is the lost reset of `lane_pipe`, drawn
-  before as 30), each argued in Top-level testbench, section Mutants.
-- Top, in progress: T25, the top of commit f068a4e (flow of 8d004e2) on R8's views (one
-  build with R8 and S8, `make flow-top THREADS=8 FLOW_CPUS=0-7`), placed
-  24,211 cells, met the tree (+0.030 ns, hold +0.067 / +0.047 ns) and
-  global route (-0.087 ns on route estimates, no overflow), and its
-  detailed route reached 0 violations in 12 passes (26,137 after the
-  first); its first antenna round (73 nets) was rerouting when this
-  record was written, so T25 has no GDS and no sign-off. The staging
-  banks' A_CLK leads 0.56 to 0.86 ns against the 0.4 ns limit (a fault
-  of the tree stage) and needs a clock-tree level built for the bank.
+  worst path too), which the ECO mends today.
+- Four partition mutants survive (10, 21, 31, 111; 31 is the lost reset of
+  `lane_pipe`, drawn before as 30), each argued in Top-level testbench,
+  section Mutants.
+- The ECO stage finds clock-tree nets that its router writes back in
+  pieces on its own extraction (`flow/scripts/spef_opens.py`) and routes
+  them again (87 and 69 nets in R8's two rounds). The router's cause was
+  not found.
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
-  their names with the flow's own buffers (`clock_split_*`, `scan_gate_*`,
-  `clock_bank_*`) when it reads the stage's SPEF, so the coupling
-  capacitances to those nodes are not read (more than 1,000 warnings in
-  R4). The flow's functional timing of R2's and R4's routed layout read
-  -0.689 ns where sign-off S3 read -0.515 ns. The cut layers' resistances
-  are the same in both (the technology LEF holds sign-off's values). The
-  Liberty files differ: the flow reads the kit's (revision 0.1.4), sign-off
-  the flow scripts' platform copy (0.1.3). On R6's routed database and the
-  same extraction, the path into `u_seq.bank_write_data[200]_reg` read
-  -0.636 ns in a session set up as the flow's and -0.430 ns in an OpenSTA
-  session with sign-off's Liberty and constraint helper, its cells 2 to 4%
-  slower in the first; the flow is the more pessimistic.
-- Top: the last recorded sign-off is TS2 on T19, which stands on R1's
-  views, so `levels` fails and the top and partition figures come from
-  different partition passes. T23 (commit 4b35bc4 on R5's views) did not
-  converge in detailed routing because the placement packed the strip
-  under the staging banks; trial T24 with the placement of commit f4feacf
-  routed clean in 17 passes on R6's views but was built partly by hand
-  and stopped before its antenna rounds ended. Left for the top's ECO:
-  the rst_n paths into the partitions (-0.191 ns at T24's global route)
-  and the staging banks' A_CLK leads (0.77 to 1.01 ns in T24, where the
-  tree found free feeders only high up; the top's leaves are clustered by
-  seven from f4feacf to leave a load free near the registers). The top's
-  tree cannot run on views written from placement (T22p).
-- The flow's global route, placement and tree stage time the flow mode, in
-  which scan_en switches at the func period. Its paths into the partitions
-  read -0.66 ns there (T20A), which sign-off never times (scan_en is 0 in
-  func and shifts at 40 ns).
-- Flat timing (hold -0.092 ns into `u_part3`, 16 dead tie cells of the
-  partition without parasitics) and the trunk share of `u_part2` and
-  `u_part3` (93.00%) are the figures of TS2 and S1. The views now carry the
-  derated input checks and the trunk rule covers nets into the partitions.
-  The 16 tie cells are the RTL's scan_out ties, left driving nothing once
-  the chains are stitched. The stitching step now removes them (commit
-  7bef563, in R6: 4 removed per partition); R5, whose views the top T23
-  uses, still has them, and flat timing has not been run since TS2.
-- The top's wire estimates scale resistance with capacitance, while
-  sign-off scales capacitance only (the partition's views and the ECO's
-  extraction keep the nominal resistance from R4 on, and the top's
-  estimates from commit 08a716a, not yet in a top run), and the flow reads the kit's Liberty
-  files, while sign-off reads the flow scripts' platform copies (Timing
-  constraints, section Wire model). Both make the flow the more
-  pessimistic of the two.
-- Four partition mutants survive S3 to S6 (10, 21, 30, 111), each argued in
-  the testbench document, after the restart train of short_reset caught
-  98. The top's last full check (TS2) left eight; replays with the new
-  short_reset catch top mutant 21, and the others are argued or stay listed
-  as misses (Top-level testbench, section Mutants).
+  their names with the flow's own buffers when it reads the stage's SPEF,
+  so the coupling capacitances to those nodes are not read. The flow reads
+  the kit's Liberty files (revision 0.1.4) and sign-off the flow scripts'
+  platform copies (0.1.3), whose cells are 2 to 4% faster; the flow is the
+  more pessimistic of the two (Timing constraints, section Wire model).
+- The flow's placement, tree and global route time the flow mode, in which
+  scan_en switches at the func period; sign-off never times those paths
+  (scan_en is 0 in func and shifts at 40 ns).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
+- Top, next: the detailed router's antenna reroute. After the first
+  detailed route T24, T25 and T26 had 63, 73 and 74 nets over the antenna
+  ratio; the flow removes the filler, inserts diodes, puts the filler back
+  and runs the detailed router again, which at the top starts from about
+  6,500 violations and then stalls in the tens (T26: 6,504, 1,004, 856,
+  102, 37, 28, 28). The partition's rounds converge in four passes. The
+  hard region and the cause were not found, since the router writes its
+  report only at the end of the stage.
+- Top: global route and the tree time the flow-only scan_en paths into the
+  partitions at the func period (T26: -0.06 ns into `u_part3/scan_en`),
+  which sign-off does not time in func.
+- Own checks on a current build (flat timing at both corners, trunk share,
+  insertion and skew per instance, utilization and channels, summed IR
+  drop, scan shift of the top) need the top's final database and were not
+  run since TS2; `make xcheck` and `make xcheck-bad` pass at commit 751de0e.
 
 ## RTL freeze
 
