@@ -635,13 +635,23 @@ clock tree and routing, and read n/a.
      - qru_part-route.rst, section Fourth pass (end)
    * - T26
      - qru_top on R9's implementation views, 6fb8cfe, ``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` (one build with R9)
-     - detailed route clean after 14 passes; first antenna reroute stalled at 28 violations, stopped with the session
-     - +0.165 (placement), +0.043 (tree), -0.06 (route estimate, flow-only scan_en; functional +0.09)
+     - detailed route clean after antenna rounds of 74, 9 and 0 nets (10,801 s); ECO running at the end of the session
+     - +0.165 (placement), +0.043 (tree), -0.06 (route estimate, flow-only scan_en; functional +0.09), -1.285 (routed, flow extraction at sign-off's RC, 124 endpoints)
      - n/a
      - +0.071 / +0.046 (tree), +0.117 / +0.050 (route estimate)
      - 0
-     - 26,463 after the first pass, 0 after the fourteenth; 74 antenna nets
-     - 24,205 placed, 21.4%; bank A_CLK leads 0.57 to 0.88 ns (fault)
+     - 26,463 after the first pass, 0 after the fourteenth; 0 after the antenna rounds
+     - 24,205 placed, 21.4%; bank A_CLK leads 0.57 to 0.88 ns (fault); 118 slew pins routed
+   * - S9
+     - qru_part sign-off of R9, 6fb8cfe (``signoff run signoff/qru_part.toml --record -j 6``)
+     - signoff run, whole (5,104 s), recorded; SIGNOFF PASS (29 pass)
+     - +0.115 (func slow, max RC)
+     - 0
+     - +0.064 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 0 slew pins; power 51.305 mW; S8's figures and survivors
+     - qru_part-signoff.rst, section Ninth run
      - qru_top-route.rst, section Fifth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build

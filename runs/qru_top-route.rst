@@ -446,3 +446,29 @@ one region that one worker held; the two passes at 28 took 40 minutes.
 T24 and T25 were stopped in that reroute (74 and 66 violations in its
 fourth pass), so T26 is the first top of one build routed clean with its
 antenna rounds done.
+
+The ECO stage's first round read T26's routed extraction at sign-off's
+RC::
+
+    route, slow: setup WNS -1.285 ns, hold WNS 0.211 ns
+    route, fast: setup WNS 2.656 ns, hold WNS 0.002 ns
+    route: 124 setup endpoints and 0 hold endpoints below 0, 118 slew pins over the limit
+
+Probe P4 (an OpenROAD session on T26's ``route.odb`` and the stage's slow
+SPEF, func mode, one thread, not a make target) read the worst path::
+
+    u_stage.u_input.out_data[72]_reg/Q (sdfrbpq_1)  0.208 pF  slew 1.310  +1.270
+    fanout7248/X (buf_2)                          0.364 pF  slew 1.152  +1.228
+    fanout7240 ... fanout7231 (buf_2, five deep)                        +2.775
+    mux4_1, mux4_1, mux2_1, a21oi_1, o21ai_1, buf_8, o21ai_1, and2_1, o21ai_1
+    u_stage.u_flags.held_row[6]_reg/D              arrival 14.203, required 12.918, slack -1.285
+
+It is TS2's path: the tone select of ``u_stage.u_input`` fans out through
+a tree of buf_2 to the 256-way row lookup of ``u_stage.u_flags``. Its
+launch clock arrives at 4.304 ns and the capture clock at 3.684 ns, 0.62 ns
+of skew against the path. 123 pins read over the 1.5 ns slew limit, the
+worst 2.304 ns at ``fanout6740/A``, several on antenna diode pins of the
+same nets. The fixes at the cause are copies of the select register near
+the lookup and a floorplan step that keeps the flags and their lookup near
+their source; no run has taken them up yet, and the ECO repairs the path
+by sizing and buffering.

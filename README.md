@@ -20,19 +20,19 @@ The design is **not signed off**: the partition is, the top is not.
   this machine). Its whole `signoff run` S9, at commit 6fb8cfe, says
   **SIGNOFF PASS qru_part** (figures in the table below). R9 repeats R8 and
   R6 to the last figure; S9 repeats S8.
-- Top: T26 is the top of commit 6fb8cfe in R9's build folder
-  (`make qru_top-route THREADS=8 FLOW_CPUS=7-14`), placed, clocked and
-  routed on the views of R9's routed database while R9's ECO ran (Timing
-  constraints, section Partition views). Placement, tree and global route
-  met their targets on estimates (worst functional path +0.09 ns at global
-  route, no overflow) and its detailed route reached 0 violations in 14
-  passes. Its first antenna round (74 nets) then rerouted to 28 violations
-  and stalled there, each pass taking about 20 minutes on one hard region,
-  as T24's and T25's did; the session ended in that reroute, so T26 has
-  no GDS, no ECO and no sign-off. `qru_top` stays open in
-  signoff/pending. The last top with a GDS and a whole sign-off is T19
-  with TS2, built on R1's views; the top rows of the table come from it
-  unless named, and are out of date.
+- Top: T26 is the top of commit 6fb8cfe in R9's build folder, placed,
+  clocked and routed on the views of R9's routed database while R9's ECO
+  ran (Timing constraints, section Partition views), then repaired by its
+  ECO on R9's final views. Placement, tree and global route met their
+  targets on estimates (worst functional path +0.09 ns at global route, no
+  overflow), and the detailed route ended clean after antenna rounds of 74,
+  9 and 0 nets in 10,801 s, the first top of one build to do so. On the
+  route's own extraction it read -1.285 ns on 124 endpoints and 118 slew
+  pins, led by the same flag-lookup path as TS2 (probe P4, Top clock tree
+  and routing, section Fifth pass). T26 has no sign-off: `qru_top` stays
+  open in signoff/pending. The last top with a whole sign-off is T19 with
+  TS2, built on R1's views; the top rows of the table come from it unless
+  named, and are out of date.
 
 ## Targets and results
 
@@ -45,24 +45,24 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | +0.115 ns (pass); +0.124 ns in S6 on R6 | S8 on R8 |
-| partition hold slack | 0 | +0.064 ns (pass); +0.040 ns in S6 | S8 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over); 1 pin 3.5 ps over in S6 | S8 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S8 |
+| partition setup slack, every mode and corner | 0 | +0.115 ns (pass) | S9 on R9 (S8 on R8 the same) |
+| partition hold slack | 0 | +0.064 ns (pass) | S9 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S9 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S9 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S8 (`ir`), S6 |
-| partition power, workload | | 51.3 mW | S8 |
+| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S9 (`ir`), S6 |
+| partition power, workload | | 51.3 mW | S9 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
-| top placement (8 threads, 600 um spine) | | 23,718 cells with 195 port buffers, WNS +0.121 ns (placement estimate) | T19 |
-| top clock tree and hold | 0 | 670 hold cells; staging banks' A_CLK 0.39 to 0.65 ns ahead of their gated capture registers | T19 |
-| top global route | no overflow | 0; setup -0.121 ns, hold +0.115 / +0.046 ns (route estimate) | T19 |
-| top global route, third pass on R2's views | no overflow | 0 after 4 extra iterations; setup -0.07 ns on functional paths and -0.66 ns on the flow-only scan_en paths, hold +0.195 / +0.049 ns (route estimate) | T20A |
-| top global route on R4's routed views, commit 182f5f5 | no overflow | 0 after 3 extra iterations; -0.00 ns on functional paths (`u_part2/rst_n`), -0.72 ns on the flow-only scan_en paths, hold +0.090 / +0.020 ns (route estimate); not routed | T22r |
-| top detailed route and GDS | clean | 0 router violations after antenna rounds of 45, 3 and 0 nets, GDS written with the partition's | T19 |
+| top placement (8 threads, 600 um spine, density 0.40) | | 24,205 cells, 21.4%, WNS +0.165 ns (placement estimate) | T26 |
+| top clock tree and hold | 0 | +0.043 ns, hold +0.071 / +0.046 ns; staging banks' A_CLK 0.57 to 0.88 ns ahead of their registers (fault against 0.4 ns) | T26 |
+| top global route | no overflow | 0; worst functional path +0.09 ns, flow-only scan_en -0.06 ns, hold +0.117 / +0.050 ns (route estimate) | T26 |
+| top detailed route | clean | 0 violations, antenna rounds of 74, 9 and 0 nets | T26 |
+| top routed timing before the ECO | 0 | -1.285 ns on 124 endpoints, 118 slew pins (flow extraction at sign-off's RC) | T26, ECO stage |
+| top GDS with the partition's | | written | T19 only |
 | top setup slack, every mode and corner | 0 | -1.778 ns at func slow, 102 of 9,152 endpoints (miss, signoff/pending); -2.221 ns in TS1 | TS2 on T19 |
 | top hold slack | 0 | +0.048 ns (fast) | TS2 |
 | top slew, capacitance, port buffers | Liberty and SDC limits | 249 pins over 1.5 ns, worst 2.141 ns (miss); loads and port buffers pass | TS2 |
@@ -191,14 +191,12 @@ runs/signoff.csv and the rows of signoff/pending only.
   (scan_en is 0 in func and shifts at 40 ns).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
-- Top, next: the detailed router's antenna reroute. After the first
+- Top: the detailed router's antenna reroute is slow. After the first
   detailed route T24, T25 and T26 had 63, 73 and 74 nets over the antenna
-  ratio; the flow removes the filler, inserts diodes, puts the filler back
-  and runs the detailed router again, which at the top starts from about
-  6,500 violations and then stalls in the tens (T26: 6,504, 1,004, 856,
-  102, 37, 28, 28). The partition's rounds converge in four passes. The
-  hard region and the cause were not found, since the router writes its
-  report only at the end of the stage.
+  ratio; the reroute after the diodes starts from about 6,500 violations,
+  and in T26 two of its passes stood at 28 violations for 20 minutes each
+  on one region before it ended clean (T24 and T25 were stopped in it). The
+  region was not identified, since the router writes its report at the end.
 - Top: global route and the tree time the flow-only scan_en paths into the
   partitions at the func period (T26: -0.06 ns into `u_part3/scan_en`),
   which sign-off does not time in func.
