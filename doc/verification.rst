@@ -255,3 +255,14 @@ are listed, not judged.
 The trunk check's bad input takes the rule off one trunk net, which fails
 the rule for every trunk net. The 95% bar on its own has not been seen to
 fail, because one net moved the share only from 96.2% to 95.8%.
+
+The top's ECO stage first checks that the partition's final LEF abstract
+is the same file as the implementation abstract that the top was placed
+and routed on (``build/qru_top/views.match``, Timing constraints, section
+Partition views). It was seen to fail once at commit f76cd4f, by hand and
+not as a make target: with the final LEF of R9 and a copy whose outline
+read 1281 um instead of 1280 um, ``make -o <both LEFs>
+<folder>/qru_top/views.match`` stopped with "the partition's final LEF
+differs from the one the top was routed on"; with two equal files it
+passed. The hand-off's provenance list checks the same pair, and that
+check has not been seen to fail.
