@@ -9,16 +9,17 @@ on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
 Every measured figure names its run. The partition's last whole sign-off
-is S6 on its sixth pass R6: setup (+0.124 ns) and hold (+0.040 ns) pass in
-every mode and corner, and one bank input pin is 3.5 ps over its slew
-limit (Partition sign-off, section Sixth run). Tables below that name S2
-keep the figures of the second pass R2 where S6 has not replaced them.
-The top figures come from the top's second pass T19 and its sign-off run
-TS2, which will be replaced by a newer top run, so they are kept in tables
-with a run column. Note that T19 was built on the views and GDS of the
-partition's first pass R1 (Top clock tree and routing, section Second
-pass). Figures that rest on a timing model of
-the partition, on a typical corner alone or on zero-delay activity are
+is S9 on its ninth pass R9, which says SIGNOFF PASS: setup +0.115 ns and
+hold +0.064 ns in every mode and corner, no slew pin, DRC, LVS and routing
+clean, 51.3 mW at the workload (Partition sign-off, section Ninth run).
+Tables below that name S2 keep the figures of the second pass R2 where no
+later run has replaced them. The top of the same build, T26, is routed
+clean but not repaired or signed off (Top clock tree and routing, section
+Fifth pass); the top figures in the tables come from the top's second pass
+T19 and its sign-off run TS2, built on the views and GDS of the
+partition's first pass R1, and are kept with a run column until a top
+sign-off of one build replaces them. Figures that rest on a timing model
+of the partition, on a typical corner alone or on zero-delay activity are
 marked as estimates.
 
 Outline
@@ -367,14 +368,15 @@ Open items
 item                                                                status       run
 =================================================================== ============ ============
 setup in func at slow, -1.778 ns on 102 paths in the top's spine    open         TS2
-setup in func at slow in the partition, +0.124 ns                   closed       S6
-slew at slow with maximum RC, 249 pins in the top; in the           open         TS2, S6
-partition 1 bank pin 3.5 ps over
+setup in func at slow in the partition, +0.115 ns                   closed       S9
+slew at slow with maximum RC, 249 pins in the top (118 on T26's     open         TS2, T26
+route before its ECO); none in the partition (S9)
 VSS Metal1 rail short into the obstruction of ``u_part2``           open         TS2
 flat hold of -0.092 ns from a top register into ``u_part3``, which  open         T19 with R1
 the partition's timing view does not show
 trunk share of 93.00% against 95% for ``u_part2`` and ``u_part3``   open         T19 with R1
-top built on the partition views and GDS of R1, not R6              open         T19
+top signed off on the partition views and GDS of R1, not R9;       open         TS2, T26
+T26 on R9's views is routed, not yet signed off
 partition views written before the abstract stage scaled RC by      open         R2
 corner and derated the input checks, so the slow and fast SPEF
 hold nominal RC
