@@ -129,6 +129,18 @@ Results go to `build/`, which may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes. `THREADS` sets the thread count
 (8 by default), pinned to the CPUs in `FLOW_CPUS`.
 
+The top is placed and routed on views of the partition's routed database
+and needs the final views only from its ECO stage on, so the two levels can
+run side by side on separate cores, as R9 and T26 did:
+
+    make flow-part THREADS=12 FLOW_CPUS=0-11
+    # once build/qru_part/route.done exists, in a second shell:
+    make qru_top-route THREADS=8 FLOW_CPUS=7-14
+    # once both have ended:
+    make flow-top THREADS=8 FLOW_CPUS=7-14
+
+A plain `make flow` runs the same stages one after the other.
+
 ## Continuous integration
 
 `.ci/run` runs `make ci`, which runs, each step whether or not the one before
