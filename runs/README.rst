@@ -635,7 +635,7 @@ clock tree and routing, and read n/a.
      - qru_part-route.rst, section Fourth pass (end)
    * - T26
      - qru_top on R9's implementation views, 6fb8cfe, ``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` (one build with R9)
-     - detailed route clean after antenna rounds of 74, 9 and 0 nets (10,801 s); ECO running at the end of the session
+     - detailed route clean after antenna rounds of 74, 9 and 0 nets (10,801 s); ECO round 1 routing at 57 violations in its eighth pass when the session ended
      - +0.165 (placement), +0.043 (tree), -0.06 (route estimate, flow-only scan_en; functional +0.09), -1.285 (routed, flow extraction at sign-off's RC, 124 endpoints)
      - n/a
      - +0.071 / +0.046 (tree), +0.117 / +0.050 (route estimate)

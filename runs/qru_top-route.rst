@@ -472,3 +472,12 @@ same nets. The fixes at the cause are copies of the select register near
 the lookup and a floorplan step that keeps the flags and their lookup near
 their source; no run has taken them up yet, and the ECO repairs the path
 by sizing and buffering.
+
+The ECO's first round sized 51 cells and buffered 177 nets for slew and
+load, then repaired setup on 153 endpoints; 277 cells changed and the
+wires of 351 nets were removed. Its incremental route read 12,543, 1,718,
+1,427, 243, 103, 65, 57 and 57 violations, stalling as the antenna reroute
+had, when the session ended at 00:00 with the stage in that route, so the
+round's result, T26's GDS and the top's sign-off do not exist. The
+partition's ECO rounds touch 448 and 71 nets and start from a few hundred
+violations; the top's first round starts from 12,543.

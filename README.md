@@ -29,8 +29,10 @@ The design is **not signed off**: the partition is, the top is not.
   9 and 0 nets in 10,801 s, the first top of one build to do so. On the
   route's own extraction it read -1.285 ns on 124 endpoints and 118 slew
   pins, led by the same flag-lookup path as TS2 (probe P4, Top clock tree
-  and routing, section Fifth pass). T26 has no sign-off: `qru_top` stays
-  open in signoff/pending. The last top with a whole sign-off is T19 with
+  and routing, section Fifth pass). Its ECO's first round (277 cells
+  changed, 351 nets rerouted) stood at 57 routing violations in its
+  eighth pass when the session ended, so T26 has no GDS and no sign-off:
+  `qru_top` stays open in signoff/pending. The last top with a whole sign-off is T19 with
   TS2, built on R1's views; the top rows of the table come from it unless
   named, and are out of date.
 
