@@ -166,8 +166,9 @@ Mutants.
 A CI run took 20 minutes (1,180 s) in a fresh clone of commit e0a34d7
 with an empty HOME and the default eight flow threads, at low priority
 beside the top's routing and the partition's sign-off S8: 6 of 6 steps
-passed. The commits after e0a34d7 change run records, documents,
-runs/signoff.csv and the rows of signoff/pending only.
+passed. Commit 6fb8cfe changed the top's make rules (implementation views), which
+no CI step builds; CI was not run by hand after it, and `make -n ci` in a
+fresh clone of e7610ea plans the same six steps.
 
 ## Open items
 
