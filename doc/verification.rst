@@ -174,6 +174,21 @@ from the wrong zero test and passes only if the proof finds a
 counterexample. Both run in CI. A missing marker, a Yosys error or a log
 without a verdict fails the proof.
 
+Assertions
+----------
+
+Three concurrent assertions run in every bench run (Verilator) and are
+left out of synthesis: ``loop_bound`` in ``qru_part`` (the generator loop's
+length, Specification, section Generator loop), ``single_rotation`` in
+``qru_seq`` (one rotation in flight, its inputs held), and ``tone_copies``
+in ``qru_stage``. The last holds each of the eight copies of the beat's tone,
+which select the flag rows of one row bit each (Top clock tree and routing,
+section Sixth pass), equal to the input buffer's own tone register whenever
+the buffer holds a beat. It was seen to fail once: with the copies loaded
+only when the buffer gives a beat, and not also while it is empty, the
+workload run stopped at 128,792 ns on ``tone_copies`` (RTL of run T27,
+by hand in a copy of the tree; not part of CI).
+
 Own checks
 ----------
 
@@ -216,7 +231,7 @@ and plays the loads, start and joining beats of tone 0 from the case
 
 Icarus 13 does not read the RTL as written, so the check rewrites 11 lines
 of ``qru_seq.sv`` and one of ``qru_part.sv`` in a copy, each rewrite matched
-by an exact count, and leaves out the two concurrent assertions. Only one
+by an exact count, and leaves out the three concurrent assertions. Only one
 tone of partition 0 runs, for about 500 cycles, and both resets are applied
 together.
 

@@ -65,6 +65,57 @@ module qru_stage (
     .out_data  ({beat_tone, beat_kind, beat_index, beat_data})
   );
 
+  // copies of the beat's tone for the flag lookup
+  // The lookup selects one of 256 flag rows by the beat's tone. From the
+  // single tone register of the input buffer that select reached the 2,048
+  // flags of all eight row bits through a tree of fanout buffers: on the
+  // routed top of run T26 the register drove 0.208 pF at 1.27 ns and the
+  // select reached the first multiplexer 5.3 ns after the clock (probe P4,
+  // as in sign-off run TS2). Each row bit has a copy of the tone register of
+  // its own, loaded on the same condition and from the same source as the
+  // buffer's output register (the buffer's spare entry is mirrored here for
+  // that), so each copy selects among 256 flags. keep stops synthesis from
+  // merging the copies into one register again; the assertion below holds
+  // each copy equal to the buffer's tone.
+  logic            mirror_spare_valid;
+  logic [7:0]      mirror_spare_tone;
+  logic            mirror_take;
+  logic            mirror_give;
+  logic            mirror_load;
+  logic [7:0]      mirror_next;
+  logic [7:0][7:0] tone_copy;
+
+  assign mirror_take = join_valid && join_ready;
+  assign mirror_give = beat_valid && beat_ready;
+  assign mirror_load = mirror_give || !beat_valid;
+  assign mirror_next = mirror_spare_valid ? mirror_spare_tone : join_tone;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mirror_spare_valid <= 1'b0;
+    end else if (mirror_take && beat_valid && !mirror_give) begin
+      mirror_spare_valid <= 1'b1;
+    end else if (mirror_give) begin
+      mirror_spare_valid <= mirror_spare_valid && mirror_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mirror_take && (mirror_spare_valid ? mirror_give : (beat_valid && !mirror_give))) begin
+      mirror_spare_tone <= join_tone;
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_tone_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (mirror_load) begin
+        tone_copy[s] <= mirror_next;
+      end
+    end
+  end
+
+  tone_copies: assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> tone_copy == {8{beat_tone}});
+
   // classify register
   logic        held_valid;
   logic        held_in_join;
@@ -157,6 +208,7 @@ module qru_stage (
     .slot      ({held_kind[0], held_index[1:0]}),
     .next_take (take),
     .next_tone (beat_tone),
+    .next_tone_copy (tone_copy),
     .seen      (seen),
     .complete  (tone_complete)
   );

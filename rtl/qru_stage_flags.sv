@@ -8,6 +8,8 @@ module qru_stage_flags (
   input  logic [2:0]   slot,
   input  logic         next_take,
   input  logic [7:0]   next_tone,
+  // one copy of next_tone for each row bit, each selecting that bit's flag
+  input  logic [7:0][7:0] next_tone_copy,
   output logic         seen,
   output logic [255:0] complete
 );
@@ -77,7 +79,17 @@ module qru_stage_flags (
   assign slot_select = 8'd1 << slot;
   assign pending_bits = update && update_tone == next_tone ? update_slot_select : 8'd0;
   assign store_bits = set && tone == next_tone ? slot_select : 8'd0;
-  assign next_row = missing[next_tone] & ~pending_bits & ~store_bits;
+  logic [7:0][255:0] column;
+  logic [7:0]        looked_up;
+
+  for (genvar s = 0; s < 8; s++) begin : gen_lookup
+    for (genvar t = 0; t < 256; t++) begin : gen_column
+      assign column[s][t] = missing[t][s];
+    end
+    assign looked_up[s] = column[s][next_tone_copy[s]];
+  end
+
+  assign next_row = looked_up & ~pending_bits & ~store_bits;
 
   always_ff @(posedge clk) begin
     if (clear) begin

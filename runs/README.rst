@@ -642,6 +642,7 @@ clock tree and routing, and read n/a.
      - 0
      - 26,463 after the first pass, 0 after the fourteenth; 0 after the antenna rounds
      - 24,205 placed, 21.4%; bank A_CLK leads 0.57 to 0.88 ns (fault); 118 slew pins routed
+     - qru_top-route.rst, section Fifth pass
    * - S9
      - qru_part sign-off of R9, 6fb8cfe (``signoff run signoff/qru_part.toml --record -j 6``)
      - signoff run, whole (5,104 s), recorded; SIGNOFF PASS (29 pass)
@@ -652,7 +653,16 @@ clock tree and routing, and read n/a.
      - DRC, LVS, routing, antennas pass
      - 0 slew pins; power 51.305 mW; S8's figures and survivors
      - qru_part-signoff.rst, section Ninth run
-     - qru_top-route.rst, section Fifth pass
+   * - T27
+     - qru_top with eight copies of the flag-lookup select, commit that adds them (flow inputs of the partition as R9, partition stages copied from R9's folder), ``make qru_top-route THREADS=7 FLOW_CPUS=8-14``, ``/var/cache/qru/build-t27``
+     - global route; detailed route started
+     - +0.123 (placement), -0.101 (tree), -0.018 (route estimate, flow-only scan_en; functional +0.05)
+     - n/a
+     - +0.067 / +0.047 (tree), +0.050 / +0.045 (route estimate)
+     - 18 gcells over by one track, under the staging banks
+     - n/a
+     - 24,675 placed, 21.7%; bank A_CLK leads 0.63 to 0.88 ns (fault)
+     - qru_top-route.rst, section Sixth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -465,8 +465,10 @@ SPEF, func mode, one thread, not a make target) read the worst path::
 
 It is TS2's path: the tone select of ``u_stage.u_input`` fans out through
 a tree of buf_2 to the 256-way row lookup of ``u_stage.u_flags``. Its
-launch clock arrives at 4.304 ns and the capture clock at 3.684 ns, 0.62 ns
-of skew against the path. 123 pins read over the 1.5 ns slew limit, the
+launch clock arrives at 4.304 ns (late) and the capture clock at 3.684 ns
+(early, derated); 0.449 ns of that difference is the common path that
+reconvergence pessimism removal gives back, so the clock costs the path
+0.171 ns, not 0.62 ns as first read. 123 pins read over the 1.5 ns slew limit, the
 worst 2.304 ns at ``fanout6740/A``, several on antenna diode pins of the
 same nets. The fixes at the cause are copies of the select register near
 the lookup and a floorplan step that keeps the flags and their lookup near
@@ -481,3 +483,79 @@ had, when the session ended at 00:00 with the stage in that route, so the
 round's result, T26's GDS and the top's sign-off do not exist. The
 partition's ECO rounds touch 448 and 71 nets and start from a few hundred
 violations; the top's first round starts from 12,543.
+
+Sixth pass: copies of the lookup select
+---------------------------------------
+
+The select of the flag lookup is the tone field of the input buffer's
+output register, and in T26 that one register drove the 256-way lookups of
+all eight row bits. The RTL of run T27 (``rtl/qru_stage.sv``,
+``rtl/qru_stage_flags.sv``; reason: probe P4 on T26 and sign-off TS2) gives
+each row bit a copy of that register of its own, loaded on the same
+condition and from the same source as the buffer's register, with the
+buffer's spare entry mirrored for that; ``keep`` on the copies' process
+stops synthesis from merging them (a Yosys test of two equal registers with
+and without it kept 16 and 8 flops), and the assertion ``tone_copies``
+holds every copy equal to the buffer's tone (Verification, section
+Assertions). Synthesis kept the 64 copies and the 9 mirror flops. The bench
+(all eleven runs) and ``make xcheck`` pass at that commit. Only top-level
+RTL changed, so R9's partition stages stand: T27 ran in a folder of its own
+with R9's partition folders copied in, and make reran no partition stage.
+
+T27 is ``make qru_top-route THREADS=7 FLOW_CPUS=8-14`` beside T26's ECO
+(cores 0 to 7):
+
+=============================== ========= ==========================================
+stage                           time (s)  result
+=============================== ========= ==========================================
+synthesis                       10        64 copies and 9 mirror flops kept
+placement                       156       24,675 cells, 21.7%, +0.123 ns
+clock tree                      154       -0.101 ns (within the stage's 0.15 ns
+                                          tolerance), hold +0.067 / +0.047 ns, 670
+                                          hold buffers; A_CLK 0.631 to 0.668 ns
+                                          (``u_stage_col``) and 0.832 to 0.878 ns
+                                          (``u_stage_row``) ahead (fault)
+global route                    246       18 gcells over by one track, all in the
+                                          strip under the staging banks
+                                          (y 1,519 to 1,526 um, under the banks'
+                                          pin edge); worst functional path
+                                          +0.05 ns (``u_part3/rst_n``), flow-only
+                                          ``u_part2/scan_en`` -0.02 ns; hold
+                                          +0.050 / +0.045 ns (route estimate)
+=============================== ========= ==========================================
+
+A first T27 synthesis, with the lookup written as ``missing[copy[s]][s]``,
+was stopped in its detailed route: Icarus 13 (``make xcheck``) rejects that
+form, and the RTL now indexes a 256-bit column per row bit, which gave a
+netlist 8 cells different, so T27 was started again from synthesis.
+
+Probe P5 (OpenROAD sessions on the ``grt.odb`` of T26 and T27, func mode,
+placement estimates at the nominal layer RC, one thread, not a make
+target) compared the flag lookup:
+
+=============================== ============ ============
+                                T26          T27
+=============================== ============ ============
+worst ``held_row`` endpoint     +0.38 ns     +0.46 ns
+select register's load          0.208 pF     0.102 pF
+fanout buffers to the lookup    six buf_2    buf_4, buf_2, buf_4
+=============================== ============ ============
+
+The copies shorten the fanout tree but gain only 0.08 ns, because the
+flags are spread over the whole spine: in both runs the 2,048 flag
+registers lie between x = 600 and 4,000 um, 8,000 to 14,000 um2 of flag
+cells in every 200 um column, and one row bit's lookup spans all of them.
+The probe tested the cause first suspected, a pull of each tone's flag
+towards the partition that reads it (``u_distrib`` looks up
+``tone_complete`` by tone mod 4 near each partition's port window). It is
+not the cause: the flags of each residue have the same mean x within
+120 um (2,068 to 2,182 um in T26) and the same share west of the centre.
+The placer spreads the flags at the target density (0.40, padded) because
+nothing holds them together. Probe P5 also grouped the flag cells into a
+placement region under the banks (``dbRegion`` and ``dbGroup``) and ran
+global placement on T27's ``pdn.odb``: the group was placed on its own but
+its 2,324 cells ended on one point after the placer fell back to a
+snapshot (overflow 0.248), so a region is not a usable floorplan step with
+this placer as installed. A compact flag block needs floor space that the
+spine does not have beside the banks; that is open.
+

@@ -27,6 +27,7 @@ CONTROL_PORTS = [
 ICARUS_REWRITES = [
     ("qru_part.sv", r"^(\s*)(\w+:\s*assert property\b.*)$", r"\1// \2", 1),
     ("qru_seq.sv", r"^(\s*)(\w+:\s*assert property\b.*)$", r"\1// \2", 1),
+    ("qru_stage.sv", r"^(\s*)(\w+:\s*assert property\b.*)$", r"\1// \2", 1),
     ("qru_seq.sv", r"'\{valid: (![rq]_request_write), dest: (\w+), word: ([rq]_request_word)\}", r"{\1, \2, \3}", 2),
     ("qru_seq.sv", r"^  logic \[1:0\]\[7:0\]\[31:0\] (fetched_row|fetched_column);$",
      r"  logic [31:0] \1 [1:0][7:0];", 2),

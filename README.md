@@ -230,3 +230,11 @@ a tree of zero tests instead of a priority loop, for the same function
 (`make prove`, Verification, section Proofs). Its reason is the partition's
 sign-off reports S2 to S5, whose failing setup endpoints all lay behind
 that loop's ripple.
+
+A second change is top-level only: `qru_stage` gives each of the eight row
+bits of the flag lookup its own copy of the beat's tone register, for the
+same function (assertion `tone_copies`, Verification, section Assertions).
+Its reason is the top's worst path in sign-off TS2 and in probe P4 on T26:
+one tone register drove the lookup of all 2,048 flags through six levels
+of fanout buffers. Run T27 builds it (Top clock tree and routing, section
+Sixth pass); the partition's RTL is unchanged.
