@@ -559,3 +559,45 @@ snapshot (overflow 0.248), so a region is not a usable floorplan step with
 this placer as installed. A compact flag block needs floor space that the
 spine does not have beside the banks; that is open.
 
+T26's ECO stall
+---------------
+
+The first round's incremental route of T26 is deterministic: started again
+in this session at eight threads it read the same 12,543, 1,718, 1,427, 243,
+103, 65 and 57 violations, and the router's reports after the seventh and
+eighth passes (``eco_1_drc.rpt-6.rpt`` and ``-7.rpt``) list the same 57
+violations at the same places. Probe P6 (OpenROAD sessions, one thread, not
+make targets) ran the round's repair and legalisation alone on T26's
+``route.odb`` and compared the cells before and after: 277 cells are new or
+changed, and none lies within 2 um of any of the 57. Of those, 51 are
+Metal2 shorts and spacing faults in one 25 x 20 um spot at x = 2,586 to
+2,600 um, y = 1,471 to 1,487 um, below the south-west corner of
+``u_stage_col``, between nets that the round rerouted and the buffers of
+the repair chains there (``wire*`` and ``load_slew*``, ten buf_8 in
+30 x 30 um); six are Metal5 shorts at the south-west corner of
+``u_stage_row``. The first route had solved that spot in its last passes;
+the incremental route, with the other wires in place, does not.
+
+The spot is the densest of the strip under the banks. P6 measured cell
+area in 30 x 30 um windows (fillers and diodes left out):
+
+============================== ============== ============== ===========
+database                       windows > 85%  windows > 70%  densest
+============================== ============== ============== ===========
+T26 ``place.odb``              11             43             1.01 at x 2,550, y 1,470
+T26 ``route.odb``              50             148            1.05 at x 1,350, y 1,500
+T27 ``place.odb``              12             41             0.93 at x 1,920, y 1,500
+T27 ``grt.odb``                53             148            1.07 at x 2,670, y 1,470
+============================== ============== ============== ===========
+
+(A share over 1 comes from counting each cell in the window of its
+centre.) The tree and global-route stages quadruple the full windows, all
+in the band y = 1,470 to 1,530 um right under the banks' pin edge, where
+the hold buffers of the bank inputs, the tie cells of the banks' test
+pins and the repair chains of the east-west buses meet. Padding cells by a
+site at legalisation would take a buf_8 window from 98% to about 90% only,
+so it was not run. Keeping that band below full needs room for it in the
+floorplan, which is open. Commit 1d96903 stops each incremental route of
+the top's ECO after eight passes, so that the stage ends and sign-off
+judges what is left instead of the router spending hours on it.
+
