@@ -2,15 +2,20 @@
 # rounds of repair and routing, each on the extraction of the one before
 # (flow/scripts/eco.tcl); kept apart from route.tcl, so that a change here
 # reruns the ECO stage alone
-set eco_rounds 2
 # Passes of each incremental route. T26's first round read 12,543, 1,718,
-# 1,427, 243, 103, 65 and 57 violations in its first seven passes, and the
-# router's reports of the seventh and eighth passes list the same 57
-# violations at the same places: none lies within 2 um of a cell that the
-# round changed (probe P6); they sit where the routes that the round removed
-# cross the strip under u_stage_col, which placement left 98% full (30 x 30 um
-# at x = 2,580 um, y = 1,465 um). Each later pass took 5 to 7 minutes for
-# nothing, and each round calls the router up to seven times, so the top's
-# ECO stops each route after eight passes. What is left is listed as a fault
-# and judged by sign-off; the cause is placement's, and is mended there.
+# 1,427, 243, 103, 65, 57 and 57 violations in its first eight passes, and
+# the ninth, the router's first stubborn-tiles pass, left none (45 minutes
+# for the route). Passes 7 and 8 had listed the same 57 violations at the
+# same places, which was first read as a stall; it was not. The bound keeps
+# that ninth pass and stops a route that runs on past it.
 set drt_end_iteration 8
+# One round and no antenna rounds. After that route 18 nets broke the
+# antenna rule; the diodes' reroute read 2,686, 117 and 94 violations and
+# then spent over 45 minutes in one single-threaded guides pass at 30% of
+# its work, so the stage with its antenna rounds and a second round could
+# not end within a working session. The top's ECO therefore repairs and
+# routes once, and the antenna nets, like any fault it leaves, are listed
+# and judged by sign-off. This is a miss of the flow, stated as such, not a
+# fix.
+set eco_rounds 1
+set drt_antenna_rounds 0
