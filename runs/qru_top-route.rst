@@ -559,24 +559,24 @@ snapshot (overflow 0.248), so a region is not a usable floorplan step with
 this placer as installed. A compact flag block needs floor space that the
 spine does not have beside the banks; that is open.
 
-T26's ECO stall
----------------
+T26's ECO
+---------
 
 The first round's incremental route of T26 is deterministic: started again
 in this session at eight threads it read the same 12,543, 1,718, 1,427, 243,
 103, 65 and 57 violations, and the router's reports after the seventh and
 eighth passes (``eco_1_drc.rpt-6.rpt`` and ``-7.rpt``) list the same 57
-violations at the same places. Probe P6 (OpenROAD sessions, one thread, not
-make targets) ran the round's repair and legalisation alone on T26's
-``route.odb`` and compared the cells before and after: 277 cells are new or
-changed, and none lies within 2 um of any of the 57. Of those, 51 are
-Metal2 shorts and spacing faults in one 25 x 20 um spot at x = 2,586 to
-2,600 um, y = 1,471 to 1,487 um, below the south-west corner of
+violations at the same places. That was read as a stall, and the first
+rerun was stopped in its ninth pass. Probe P6 (OpenROAD sessions, one
+thread, not make targets) ran the round's repair and legalisation alone on
+T26's ``route.odb`` and compared the cells before and after: 277 cells are
+new or changed, and none lies within 2 um of any of the 57. Of those, 51
+are Metal2 shorts and spacing faults in one 25 x 20 um spot at x = 2,586
+to 2,600 um, y = 1,471 to 1,487 um, below the south-west corner of
 ``u_stage_col``, between nets that the round rerouted and the buffers of
 the repair chains there (``wire*`` and ``load_slew*``, ten buf_8 in
 30 x 30 um); six are Metal5 shorts at the south-west corner of
-``u_stage_row``. The first route had solved that spot in its last passes;
-the incremental route, with the other wires in place, does not.
+``u_stage_row``.
 
 The spot is the densest of the strip under the banks. P6 measured cell
 area in 30 x 30 um windows (fillers and diodes left out):
@@ -597,7 +597,15 @@ the hold buffers of the bank inputs, the tie cells of the banks' test
 pins and the repair chains of the east-west buses meet. Padding cells by a
 site at legalisation would take a buf_8 window from 98% to about 90% only,
 so it was not run. Keeping that band below full needs room for it in the
-floorplan, which is open. Commit 1d96903 stops each incremental route of
-the top's ECO after eight passes, so that the stage ends and sign-off
-judges what is left instead of the router spending hours on it.
+floorplan, which is open.
 
+Commit 1d96903 stopped each incremental route of the top's ECO after its
+ninth pass. Run again with it, the round's route read 57 in its eighth
+pass and 0 in its ninth, the router's first stubborn-tiles pass, after
+45 minutes: the 57 were not a stall. 18 nets then broke the antenna rule.
+The reroute after the diodes read 2,686, 117 and 94 violations and spent
+over 45 minutes in a single-threaded guides pass that reached 30% of its
+work, with a second round still to come, so that run was stopped too.
+Commit 867232d runs the top's ECO as one round without antenna rounds, so
+that the stage ends within a working session; the antenna nets it leaves
+are a fault for sign-off to judge, a miss of the flow and not a fix.
