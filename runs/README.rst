@@ -655,12 +655,12 @@ clock tree and routing, and read n/a.
      - qru_part-signoff.rst, section Ninth run
    * - T27
      - qru_top with eight copies of the flag-lookup select, commit that adds them (flow inputs of the partition as R9, partition stages copied from R9's folder), ``make qru_top-route THREADS=7 FLOW_CPUS=8-14``, ``/var/cache/qru/build-t27``
-     - global route; detailed route started
+     - detailed route clean after antenna rounds of 83, 11 and 1 nets (8,280 s, 3,649,943 um); ECO with the settings of 867232d
      - +0.123 (placement), -0.101 (tree), -0.018 (route estimate, flow-only scan_en; functional +0.05)
      - n/a
      - +0.067 / +0.047 (tree), +0.050 / +0.045 (route estimate)
      - 18 gcells over by one track, under the staging banks
-     - n/a
+     - 29,945 after the first pass, 0 after the fourteenth; 0 after the antenna rounds
      - 24,675 placed, 21.7%; bank A_CLK leads 0.63 to 0.88 ns (fault)
      - qru_top-route.rst, section Sixth pass
 

@@ -522,7 +522,15 @@ global route                    246       18 gcells over by one track, all in th
                                           +0.05 ns (``u_part3/rst_n``), flow-only
                                           ``u_part2/scan_en`` -0.02 ns; hold
                                           +0.050 / +0.045 ns (route estimate)
+detailed route                  8,280     0 violations after 14 passes (29,945,
+                                          8,637, 7,746, 591, 134, 76, 76, 14, 14,
+                                          8, 7, 7, 3, 0); antenna rounds of 83, 11
+                                          and 1 nets, each rerouted to 0;
+                                          3,649,943 um
 =============================== ========= ==========================================
+
+T27's route took 2,521 s less than T26's. Its ECO runs with the settings
+of commit 867232d (one round, no antenna rounds).
 
 A first T27 synthesis, with the lookup written as ``missing[copy[s]][s]``,
 was stopped in its detailed route: Icarus 13 (``make xcheck``) rejects that
