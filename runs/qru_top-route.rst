@@ -617,3 +617,47 @@ work, with a second round still to come, so that run was stopped too.
 Commit 867232d runs the top's ECO as one round without antenna rounds, so
 that the stage ends within a working session; the antenna nets it leaves
 are a fault for sign-off to judge, a miss of the flow and not a fix.
+
+Seventh pass: one-round ECO of T26 and T27
+------------------------------------------
+
+Both tops then ran ``make flow-top`` with the ECO settings of commit
+867232d, T26 at eight threads (cores 0 to 7, in R9's folder, RTL without
+the copies, stages up to the route from 6fb8cfe) and T27 at seven (cores 8
+to 14, commit 867232d). Each ECO reads its route's extraction at sign-off's
+RC, repairs once, routes the changes, mends the nets whose wires fell
+apart, and checks the new extraction:
+
+=================================== ================== ==================
+                                    T26                T27
+=================================== ================== ==================
+routed, before the ECO (slow)       -1.285 ns, 124     -1.554 ns, 232
+                                    endpoints, 118     endpoints, 145
+                                    slew pins          slew pins
+repair                              51 sized, 154      66 sized, 189
+                                    buffers (slew);    buffers (slew);
+                                    28 sized, 6        21 sized, 9
+                                    buffers (setup);   buffers (setup);
+                                    62 hold buffers    43 hold buffers
+cells changed, nets rerouted        277, 351           305, 381
+incremental route                   0 after 9 passes   0
+open nets mended                    75, then 0         82, then 0
+after the ECO, slow setup           -0.661 ns, 56      -0.910 ns, 133
+                                    endpoints          endpoints
+after the ECO, fast hold            +0.038 ns          -0.056 ns, 72
+                                                       endpoints
+slew pins over the limit            7                  17
+antenna nets left                   18                 19
+stage time                          3,229 s            2,420 s
+=================================== ================== ==================
+
+The repair estimated the setup paths at +0.063 ns (T26) on placement
+wires for the nets it changed; routed and extracted they read -0.661 ns,
+the gap that the second round was there to close. T26's worst endpoints
+are ``u_distrib.tone_pointer[26]_reg`` (-0.66 ns), a flag clock gate's
+enable and ``held_row[7]`` (-0.51 ns); T27's are ``held_row[1]`` and
+``held_row[3]`` (-0.91 ns) and the input buffer's spare entry (-0.82 ns).
+The copies of the lookup select did not make T27's routed lookup faster
+than T26's: with the flags spread over the spine, the lookup's wires, not
+its fanout, set the path, as probe P5 found at global route.
+
