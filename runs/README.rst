@@ -655,14 +655,24 @@ clock tree and routing, and read n/a.
      - qru_part-signoff.rst, section Ninth run
    * - T27
      - qru_top with eight copies of the flag-lookup select, commit that adds them (flow inputs of the partition as R9, partition stages copied from R9's folder), ``make qru_top-route THREADS=7 FLOW_CPUS=8-14``, ``/var/cache/qru/build-t27``
-     - detailed route clean after antenna rounds of 83, 11 and 1 nets (8,280 s, 3,649,943 um); ECO with the settings of 867232d
+     - detailed route clean after antenna rounds of 83, 11 and 1 nets (8,280 s, 3,649,943 um); one-round ECO (settings of 867232d, 2,420 s): -0.910 ns, hold -0.056 ns, 17 slew pins, 19 antenna nets; GDS
      - +0.123 (placement), -0.101 (tree), -0.018 (route estimate, flow-only scan_en; functional +0.05)
      - n/a
      - +0.067 / +0.047 (tree), +0.050 / +0.045 (route estimate)
      - 18 gcells over by one track, under the staging banks
      - 29,945 after the first pass, 0 after the fourteenth; 0 after the antenna rounds
      - 24,675 placed, 21.7%; bank A_CLK leads 0.63 to 0.88 ns (fault)
-     - qru_top-route.rst, section Sixth pass
+     - qru_top-route.rst, sections Sixth and Seventh pass
+   * - TS3
+     - qru_top sign-off of T27 with S9, 6acc114 (``signoff run signoff/qru_top.toml --record -j 13``)
+     - signoff run, whole (2,290 s), recorded; SIGNOFF FAIL (25 pass; antenna failed; routing, slack, electrical, levels open)
+     - -0.7925 (func slow, max RC, 96 endpoints)
+     - -29.47
+     - +0.044 fast
+     - n/a
+     - DRC and LVS pass; 5 Metal4 clock-net shorts into partition obstructions; 19 antenna nets
+     - 17 slew pins (worst 1.773 ns); power 238.0 mW
+     - qru_top-signoff.rst, section Third run
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

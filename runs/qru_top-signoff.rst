@@ -125,3 +125,80 @@ come from electrical repair at placement, so keeping buf_1 out of repair at
 both levels (as trial G6 did for the partition) is the next step, with hold
 repair moved after the last electrical repair (trial G7). The short is the
 trunk gap's top row (Top level routing, section Second pass).
+
+Third run
+---------
+
+Run TS3 is ``signoff run signoff/qru_top.toml -j 13 --record`` on T27's
+final database (Top clock tree and routing, sections Sixth and Seventh
+pass), in T27's build folder with R9's partition stages and S9's sign-off
+report, from the repository at commit 6acc114 (flow inputs as at 867232d).
+It took 2,290 s (DRC last) and replaced the top's rows of
+runs/signoff.csv. The verdict::
+
+    SIGNOFF FAIL qru_top (not signed off): 25 passed; failed: antenna; open: routing, slack, electrical, levels
+
+    FAIL  antenna      0 of 1 items passed, 188 s
+            fail nets: 19 nets break an antenna rule: _09271_ on Metal3 at _25816_/A2 (ratio 247.64, at most 200.00), net6237 on Metal3 at _21112_/A2 (ratio 244.34, at most 200.00), net6598 on Metal3 at _27481_/B1 (ratio 278.28, at most 200.00) and 16 more
+    OPEN  electrical   15 of 19 items passed, 311 s
+            fail slew/func/slow_1p08V_125C: 17 pins over; worst _27026_/S1 1.773 ns (at most 1.5), _26950_/B1 1.767 ns (at most 1.5)
+    OPEN  slack        38 of 39 items passed, 314 s
+            fail setup/func/slow_1p08V_125C: -0.7925 ns (at least 0), u_stage.tone_copy[25]_reg/Q to u_stage.u_flags.held_row[3]_reg/D; 96 of 9298 endpoints miss, by 29.47 ns in all
+    OPEN  routing      5 of 6 items passed, 885 s
+            fail rules/Short/Metal4: 5: clknet_leaf_39_clk and inst:u_part1 at 3233.610 1287.535 um, clknet_leaf_39_clk and inst:u_part1 at 3233.910 1287.535 um, delaynet_109_clk and inst:u_part2 at 1604.490 1882.440 um and 2 more
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail qru_part: build/signoff/qru_part/report.json says PASS, but changed since: rtl/qru_stage.sv, rtl/qru_stage_flags.sv
+
+Bench, gate-level simulation (22 of 22), equivalence, RTL, power, IR,
+DRC, LVS, mutants, coverage, clocks, constraints and the rest passed.
+
+================================== ================== ==================
+figure                             TS2 (T19)          TS3 (T27)
+================================== ================== ==================
+setup, func, slow (max RC)         -1.778 ns, 102     -0.7925 ns, 96
+                                   endpoints          endpoints
+hold, worst corner                 +0.048 ns          +0.044 ns
+slew over 1.5 ns (slow, max RC)    249 pins, worst    17 pins, worst
+                                   2.141 ns           1.773 ns
+antenna nets                       0                  19 (the ECO ran no
+                                                      antenna round)
+routing                            1 VSS short into   5 Metal4 shorts of
+                                   ``u_part2``        two clock nets into
+                                                      ``u_part1`` and
+                                                      ``u_part2``
+power, workload (all levels)       232.2 mW           238.0 mW
+cell area (top)                    569,983 um2        630,304 um2
+wire                               2,994,410 um       3,711,740 um
+================================== ================== ==================
+
+The rail short of TS1 and TS2 is gone: the floorplan deletes the gap rows
+by query. The five new shorts are Metal4 wires of two clock nets at the
+edge of a partition's obstruction (y = 1,287.5 um at ``u_part1``'s north
+edge, y = 1,882.44 um at ``u_part2``'s south edge); their cause was not
+traced in this session. The levels check reads S9 as made before the two
+top-level RTL files changed; S9's partition inputs are unchanged (no
+partition stage reran), but the check asks for a partition run at the
+current commit, which was not run (about 5,100 s). The worst path is the
+flag lookup, now from a copy of the select (Top clock tree and routing,
+section Seventh pass).
+
+Own checks on T27 with R9 (``make scan-shift-top`` and ``make own-layout
+THREADS=2``, on TS3's and S9's netlists and SPEF):
+
+============================= =============================================
+check                         result
+============================= =============================================
+scan shift, top               PASS: 4 core chains (to 6,617 flops) and the
+                              ring chain of 78
+flat timing                   FAIL: setup -0.910 ns (slow func), hold
+                              -0.089 ns (fast func) and -0.090 ns (fast
+                              shift), 4 drivers without parasitics (16 in
+                              TS2)
+clock per instance            FAIL: trunk share 93.44 to 94.51% against
+                              95%; insertion 4.302 to 4.760 ns (5.1 ns
+                              bar), skew 0.440 ns (0.7 ns bar)
+utilization and channels      PASS: partition 53.09% placed (57.44%
+                              routed), channels 29.76 um
+IR drop summed                PASS: 0.148% (partition 0.060%, top 0.088%)
+============================= =============================================
+

@@ -11,7 +11,7 @@ single-port 1024x64 SRAMs.
 
 ![Routed partition after its two-round ECO, run R9 (R9 repeats R8 and R6 to the last figure)](runs/qru_part-route.png)
 
-![Routed top level, run T19 on the views of R1 (the last top with a GDS)](runs/qru_top-route.png)
+![Routed top level, run T27 on R9's views, after its one-round ECO](runs/qru_top-route.png)
 
 The design is **not signed off**: the partition is, the top is not.
 
@@ -19,22 +19,20 @@ The design is **not signed off**: the partition is, the top is not.
   folder (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 12,835 s of stages on
   this machine). Its whole `signoff run` S9, at commit 6fb8cfe, says
   **SIGNOFF PASS qru_part** (figures in the table below). R9 repeats R8 and
-  R6 to the last figure; S9 repeats S8.
-- Top: T26 is the top of commit 6fb8cfe in R9's build folder, placed,
-  clocked and routed on the views of R9's routed database while R9's ECO
-  ran (Timing constraints, section Partition views), then repaired by its
-  ECO on R9's final views. Placement, tree and global route met their
-  targets on estimates (worst functional path +0.09 ns at global route, no
-  overflow), and the detailed route ended clean after antenna rounds of 74,
-  9 and 0 nets in 10,801 s, the first top of one build to do so. On the
-  route's own extraction it read -1.285 ns on 124 endpoints and 118 slew
-  pins, led by the same flag-lookup path as TS2 (probe P4, Top clock tree
-  and routing, section Fifth pass). Its ECO's first round (277 cells
-  changed, 351 nets rerouted) stood at 57 routing violations in its
-  eighth pass when the session ended, so T26 has no GDS and no sign-off:
-  `qru_top` stays open in signoff/pending. The last top with a whole sign-off is T19 with
-  TS2, built on R1's views; the top rows of the table come from it unless
-  named, and are out of date.
+  R6 to the last figure; S9 repeats S8. No partition input has changed
+  since.
+- Top: T27 is the top of commit 867232d (eight copies of the flag-lookup
+  select, a one-round ECO) in a build folder with R9's partition stages,
+  placed, clocked and routed on the views of R9's routed database and
+  repaired by its ECO on R9's final views. Its whole `signoff run` TS3 says
+  **SIGNOFF FAIL qru_top**: 25 checks pass, among them gate-level
+  simulation, equivalence, DRC, LVS, IR and power; setup misses by
+  0.7925 ns on 96 endpoints (the flag lookup), 17 pins are over the slew
+  limit, 19 nets over the antenna ratio (the ECO ran no antenna round),
+  two clock nets short into partition obstructions on Metal4 in five
+  places, and the levels check reads S9 as older than the top's RTL. Each
+  stands in signoff/pending with its cause (Top sign-off, section Third
+  run). The top rows of the table come from TS3 and T27 unless named.
 
 ## Targets and results
 
@@ -59,25 +57,25 @@ up and down for the slow and fast corners.
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
-| top placement (8 threads, 600 um spine, density 0.40) | | 24,205 cells, 21.4%, WNS +0.165 ns (placement estimate) | T26 |
-| top clock tree and hold | 0 | +0.043 ns, hold +0.071 / +0.046 ns; staging banks' A_CLK 0.57 to 0.88 ns ahead of their registers (fault against 0.4 ns) | T26 |
-| top global route | no overflow | 0; worst functional path +0.09 ns, flow-only scan_en -0.06 ns, hold +0.117 / +0.050 ns (route estimate) | T26 |
-| top detailed route | clean | 0 violations, antenna rounds of 74, 9 and 0 nets | T26 |
-| top routed timing before the ECO | 0 | -1.285 ns on 124 endpoints, 118 slew pins (flow extraction at sign-off's RC) | T26, ECO stage |
-| top GDS with the partition's | | written | T19 only |
-| top setup slack, every mode and corner | 0 | -1.778 ns at func slow, 102 of 9,152 endpoints (miss, signoff/pending); -2.221 ns in TS1 | TS2 on T19 |
-| top hold slack | 0 | +0.048 ns (fast) | TS2 |
-| top slew, capacitance, port buffers | Liberty and SDC limits | 249 pins over 1.5 ns, worst 2.141 ns (miss); loads and port buffers pass | TS2 |
-| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; one VSS Metal1 short into `u_part2`'s obstruction (miss) | TS2 |
-| top gate-level simulation, equivalence | pass | pass (22 of 22 runs); TS1 on T18 failed both on staging banks clocked from gated clocks | TS2 |
-| power, workload, all levels | | 232.2 mW (each partition 50.6 mW) | TS2 |
-| top static IR drop | | 0.11% | TS2 |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -1.908 ns (slow func), hold -0.092 ns (fast, top register into `u_part3`), 16 partition tie outputs without parasitics (FAIL) | `make own-layout` on TS2 and S1 (T19 with R1) |
-| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 3.76 to 4.36 ns, 0.359 ns, 93.00 to 96.32% (FAIL for `u_part2` and `u_part3`) | same |
-| channels between partitions | 30 um | 29.76 um (pass) | `make own-layout` util-channels on T19, commit 990a42e |
-| IR drop of both levels added | 3% | 0.149% (partition 0.040%, top 0.109%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains of 6,594 to 6,599 flops and the ring chain of 78 pass (T18 and T19) | `make scan-shift` on the final netlists of R1 and T18, `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T19 with R1 |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5 and on R6's RTL (commit 0f2e528) |
+| top placement (7 threads, 600 um spine, density 0.40) | | 24,675 cells, 21.7%, WNS +0.123 ns (placement estimate) | T27 |
+| top clock tree and hold | 0 | -0.101 ns (stage tolerance 0.15 ns), hold +0.067 / +0.047 ns; staging banks' A_CLK 0.63 to 0.88 ns ahead of their registers (fault against 0.4 ns) | T27 |
+| top global route | no overflow | 18 gcells over by one track under the banks; worst functional path +0.05 ns, flow-only scan_en -0.02 ns, hold +0.050 / +0.045 ns (route estimate) | T27 |
+| top detailed route | clean | 0 violations after 14 passes, antenna rounds of 83, 11 and 1 nets, 8,280 s | T27 |
+| top routed timing before and after the ECO (one round) | 0 | -1.554 ns on 232 endpoints, 145 slew pins before; -0.910 ns, 17 slew pins, 19 antenna nets after (flow extraction at sign-off's RC); T26 -1.285 and -0.661 ns | T27, T26, ECO stage |
+| top GDS with the partition's | | written | T27 |
+| top setup slack, every mode and corner | 0 | -0.7925 ns at func slow, 96 of 9,298 endpoints (miss, signoff/pending); -1.778 ns in TS2 | TS3 on T27 |
+| top hold slack | 0 | +0.044 ns (fast) | TS3 |
+| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | 17 pins over 1.5 ns, worst 1.773 ns (miss); 19 nets over the antenna ratio (FAIL); loads and port buffers pass | TS3 |
+| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; 5 Metal4 shorts of two clock nets into `u_part1`'s and `u_part2`'s obstructions (miss) | TS3 |
+| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS3 |
+| power, workload, all levels | | 238.0 mW (each partition 51.3 mW from S9) | TS3 |
+| top static IR drop | | pass; 0.088% (own sum) | TS3, `make own-layout` |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -0.910 ns (slow func), hold -0.089 ns (fast func), 4 drivers without parasitics (FAIL) | `make own-layout` on TS3 and S9 (T27 with R9) |
+| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.302 to 4.760 ns, 0.440 ns, 93.44 to 94.51% (FAIL on trunk share) | same |
+| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed, 57.44% routed | same |
+| IR drop of both levels added | 3% | 0.148% (partition 0.060%, top 0.088%, pass) | same |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains to 6,617 flops and the ring chain of 78 pass (T27 with R9) | `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T27 with R9 |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5, on R6's RTL (commit 0f2e528) and on T27's RTL (commit 520cb83) |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
@@ -173,8 +171,8 @@ fresh clone of e7610ea plans the same six steps.
 ## Open items
 
 - The staging banks' A_CLK leads their capture and write registers by
-  0.57 to 0.66 ns (`u_stage_col.u_macro`) and 0.74 to 0.87 ns
-  (`u_stage_row.u_macro`) after the top's tree of T26, against the 0.4 ns
+  0.63 to 0.67 ns (`u_stage_col.u_macro`) and 0.83 to 0.88 ns
+  (`u_stage_row.u_macro`) after the top's tree of T27 (T26: 0.57 to 0.88 ns), against the 0.4 ns
   that the tree allows (settings of the tree stage; Design review, the finding
   on an SRAM's capture flops and A_CLK). The
   tree stage reports it as a fault and goes on. The tree hangs each bank's
@@ -207,18 +205,25 @@ fresh clone of e7610ea plans the same six steps.
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 - Top: the detailed router's antenna reroute is slow. After the first
-  detailed route T24, T25 and T26 had 63, 73 and 74 nets over the antenna
-  ratio; the reroute after the diodes starts from about 6,500 violations,
-  and in T26 two of its passes stood at 28 violations for 20 minutes each
-  on one region before it ended clean (T24 and T25 were stopped in it). The
-  region was not identified, since the router writes its report at the end.
+  detailed route T24 to T27 had 63 to 83 nets over the antenna ratio; the
+  reroute after the diodes starts from thousands of violations and some
+  of its passes run on one thread for 20 to 45 minutes. In the ECO that
+  cost led to the one-round ECO without antenna rounds, which leaves 18 to
+  19 antenna nets (signoff/pending, `qru_top:antenna`).
+- Top: the band under the staging banks' pin edge (y = 1,470 to 1,530 um)
+  is full after the tree and global route (53 windows of 30 x 30 um over
+  85% in T27, probe P6), and the 2,048 flags lie spread over 3.4 mm of
+  spine, which sets the lookup's wire length (probe P5). Both need floor
+  space beside the banks; a placement region for the flags collapsed the
+  group under this placer (P5).
 - Top: global route and the tree time the flow-only scan_en paths into the
   partitions at the func period (T26: -0.06 ns into `u_part3/scan_en`),
   which sign-off does not time in func.
-- Own checks on a current build (flat timing at both corners, trunk share,
-  insertion and skew per instance, utilization and channels, summed IR
-  drop, scan shift of the top) need the top's final database and were not
-  run since TS2; `make xcheck` and `make xcheck-bad` pass at commit 751de0e.
+- Own checks on T27 with R9: scan shift of the top, utilization and
+  channels and the summed IR drop pass; flat timing (setup -0.910 ns, hold
+  -0.089 ns, 4 drivers without parasitics) and the trunk share (93.44 to
+  94.51% against 95%) fail and stand in signoff/pending. `make xcheck`
+  passes at commit 520cb83.
 
 ## RTL freeze
 
