@@ -13,12 +13,14 @@ is S9 on its ninth pass R9, which says SIGNOFF PASS: setup +0.115 ns and
 hold +0.064 ns in every mode and corner, no slew pin, DRC, LVS and routing
 clean, 51.3 mW at the workload (Partition sign-off, section Ninth run).
 Tables below that name S2 keep the figures of the second pass R2 where no
-later run has replaced them. The top of the same build, T26, is routed
-clean but not repaired or signed off (Top clock tree and routing, section
-Fifth pass); the top figures in the tables come from the top's second pass
-T19 and its sign-off run TS2, built on the views and GDS of the
-partition's first pass R1, and are kept with a run column until a top
-sign-off of one build replaces them. Figures that rest on a timing model
+later run has replaced them. The top of the same build is T27, whose
+whole sign-off TS3 says SIGNOFF FAIL: setup -0.7925 ns on 96 endpoints, 17
+slew pins, 19 antenna nets and five Metal4 shorts of two clock nets into
+partition obstructions, with DRC, LVS, gate-level simulation, equivalence,
+power and IR passing (Top sign-off, section Third run). The top figures in
+the tables come from TS3 and T27 where named; those still marked TS2 come
+from the top's second pass T19 on the views of the partition's first pass
+R1, and are kept with a run column until a top run replaces them. Figures that rest on a timing model
 of the partition, on a typical corner alone or on zero-delay activity are
 marked as estimates.
 
@@ -119,15 +121,15 @@ straps from above.
 ================================== ========================= ========== =====
 figure                             value                     estimate   run
 ================================== ========================= ========== =====
-power, workload, all levels        232.2 mW at typical       yes        TS2
-current, workload                  193.5 mA at 1.20 V        yes        TS2
+power, workload, all levels        238.0 mW at typical       yes        TS3
+current, workload                  198.4 mA at 1.20 V        yes        TS3
 power, one partition               50.7 mW at typical        yes        S2
 ================================== ========================= ========== =====
 
 The power is the average over the ``test=workload`` bench run (356.2 us),
 timed at the typical corner only, with activity from a simulation without
-cell delays, so glitch power is left out. In TS2 each partition counted
-with the 50.57 mW of its own run on R1. The current is that power at the
+cell delays, so glitch power is left out. In TS3 each partition counted
+with the 51.3 mW of its own run S9 (50.57 mW of R1 in TS2). The current is that power at the
 typical corner's 1.20 V.
 
 Static IR drop is judged per level with ideal supplies on the level's own
@@ -136,9 +138,9 @@ supply pins, and the two drops are added by the project's layout check:
 ================================== ========== ================ =====
 drop                               limit      measured         run
 ================================== ========== ================ =====
-top, from its TopMetal2 pins       1%         0.109% (1.31 mV) TS2
-partition, from its TopMetal1 pins 2%         0.040% (0.48 mV) S2
-both levels added                  3%         0.149%           TS2, S1
+top, from its TopMetal2 pins       1%         0.088% (1.06 mV) TS3
+partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S9
+both levels added                  3%         0.148%           TS3, S9
 ================================== ========== ================ =====
 
 The 3% is thus split as 1% for the top's grid and 2% for the partition's.
@@ -172,20 +174,21 @@ figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
 
 The flat clock check links the top with the four partition netlists and
-measures each instance's flops at the slow corner. It ran on T19 with R1
-(sign-off runs TS2 and S1), and its summary is handed off with the views.
+measures each instance's flops at the slow corner. It ran on T27 with R9
+(sign-off runs TS3 and S9), and its summary is handed off with the views.
 
 =========== ================ ========== ============ ==========================
 instance    insertion (ns)   skew (ns)  trunk share  run
 =========== ================ ========== ============ ==========================
-u_part0     3.810            0.359      96.32%       T19 with R1 (TS2, S1)
-u_part1     3.757            0.359      96.22%       T19 with R1 (TS2, S1)
-u_part2     4.083            0.359      93.00%       T19 with R1 (TS2, S1)
-u_part3     4.363            0.359      93.00%       T19 with R1 (TS2, S1)
+u_part0     4.310            0.440      94.51%       T27 with R9 (TS3, S9)
+u_part1     4.372            0.440      93.95%       T27 with R9 (TS3, S9)
+u_part2     4.302            0.440      93.44%       T27 with R9 (TS3, S9)
+u_part3     4.760            0.441      93.95%       T27 with R9 (TS3, S9)
 =========== ================ ========== ============ ==========================
 
 The bars are 5.1 ns of insertion, 0.7 ns of skew and 95% of the trunk wire
-on the trunk rule. ``u_part2`` and ``u_part3`` miss the share.
+on the trunk rule. All four instances miss the share in T27 (in T19
+``u_part2`` and ``u_part3`` did).
 
 ``ring_clk`` enters on the west edge at y = 1625.40 um and clocks only the
 ring node and scan chain 4. It is asynchronous to ``clk``. Every path
