@@ -174,8 +174,13 @@ wire                               2,994,410 um       3,711,740 um
 The rail short of TS1 and TS2 is gone: the floorplan deletes the gap rows
 by query. The five new shorts are Metal4 wires of two clock nets at the
 edge of a partition's obstruction (y = 1,287.5 um at ``u_part1``'s north
-edge, y = 1,882.44 um at ``u_part2``'s south edge); their cause was not
-traced in this session. The levels check reads S9 as made before the two
+edge, y = 1,882.44 um at ``u_part2``'s south edge). Probe P7 (OpenROAD
+sessions on T27's ``route.odb``, ``eco.odb`` and ``final.odb``, not make
+targets) found both nets on the trunk rule and rewritten by the ECO's
+incremental route (28 and 104 wire elements before it, 31 and 107 after),
+and neither among the ECO's open nets; the route stage's own check had
+left its database with no violation. Why the incremental route put them
+on the obstructions was not traced in this session. The levels check reads S9 as made before the two
 top-level RTL files changed; S9's partition inputs are unchanged (no
 partition stage reran), but the check asks for a partition run at the
 current commit, which was not run (about 5,100 s). The worst path is the
