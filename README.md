@@ -161,12 +161,11 @@ Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
 caught, the survivors being those argued in Top-level testbench, section
 Mutants.
-A CI run took 20 minutes (1,180 s) in a fresh clone of commit e0a34d7
-with an empty HOME and the default eight flow threads, at low priority
-beside the top's routing and the partition's sign-off S8: 6 of 6 steps
-passed. Commit 6fb8cfe changed the top's make rules (implementation views), which
-no CI step builds; CI was not run by hand after it, and `make -n ci` in a
-fresh clone of e7610ea plans the same six steps.
+The last CI run took 874 s in a fresh clone of commit ecf3ef6 (T27's RTL
+and the one-round top ECO) with an empty HOME and the default eight flow
+threads, on an otherwise idle machine: 6 of 6 steps passed, and the top's
+mutants left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as
+sign-off TS3.
 
 ## Open items
 
