@@ -28,6 +28,37 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 source $constraints_dir/grade.tcl
 
+# flow margin for hold into the partitions
+# Flat timing of run T27 with R9 read hold into the partitions' inputs
+# 0.14 ns worse than the top's flow had read it on the partitions' timing
+# views: -0.089 ns at fast func (own check flat_timing, u_distrib channel 3
+# out_data[29] into u_part3's u_dist_skid), where the flow's hold repair had
+# left at least its 0.05 ns margin. On that path the partition's first
+# clock buffer, driven through the pin by the top's leaf buffer, takes
+# 0.662 ns at the fast corner; the views do not carry that. In the flow's
+# own mode the hold uncertainty at the partitions' clock pins is therefore
+# 0.20 ns, so that hold repair keeps 0.15 ns more on every check into a
+# partition. Sign-off's modes keep the clock's 0.05 ns.
+if {$mode eq "flow"} {
+    set_clock_uncertainty -hold 0.20 [get_pins u_part*/clk]
+}
+
+# flow margin for the flag lookup
+# The lookup from the select registers to the held row crosses the flag
+# array through trees of fanout buffers and single-size gates. In run T27
+# the flow read that path +0.46 ns at global route and -1.554 ns on the
+# routed extraction, where its nets carried two to three times the
+# estimated load (0.36 pF on a buf_2). With the flag array (T28) the path
+# read +0.98 ns after the tree, so a margin of 0.5 ns left its trees
+# unrepaired. Before routing, the flow's own mode therefore takes a setup
+# uncertainty of 1.5 ns at the held row's clock pins, which asks repair for
+# 1.2 ns to spare, 60% of T27's gap, on nets that the array made shorter.
+# The ECO repairs on the extraction, where the gap does not exist, and
+# leaves this margin out; sign-off's modes keep the clock's 0.3 ns.
+if {$mode eq "flow" && ![info exists ::env(ECO_STAGE)]} {
+    set_clock_uncertainty -setup 1.5 [get_pins u_stage.u_flags.held_row*_reg/CLK]
+}
+
 # test controls
 switch $mode {
     func {

@@ -139,6 +139,39 @@ partition run. The timing of the two sets differs by what the partition's
 ECO changed near its ports; the top's ECO repairs against the delivered
 views, so the top's sign-off times the same views that its last repair saw.
 
+Flow margins at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/qru_top.sdc`` has a third mode, ``flow``, which the flow's
+stages read and sign-off never sets. Two margins exist only in that mode.
+Neither is a timing exception: they raise the clock uncertainty at named
+clock pins, so that repair works with more to spare on paths whose figure
+the flow is known to misjudge, and sign-off's modes keep the clocks'
+0.3 ns setup and 0.05 ns hold uncertainty.
+
+* Hold into the partitions: 0.20 ns at the clock pins of ``u_part0`` to
+  ``u_part3``. Flat timing of run T27 with R9 read -0.089 ns at fast func
+  from ``u_distrib.gen_channel[3].u_channel.out_data[29]_reg`` into
+  ``u_part3``'s ``u_dist_skid``, where the top's hold repair, timing the
+  partition through its view, had left at least its 0.05 ns margin, so the
+  view reads such checks up to 0.14 ns better than flat timing. On that
+  path the partition's first clock buffer, driven through the pin by the
+  top's leaf buffer, takes 0.662 ns at the fast corner. The margin gives
+  hold repair 0.15 ns more on every check into a partition.
+* Setup into the flag lookup: 1.5 ns at the clock pins of
+  ``u_stage.u_flags.held_row``, before routing only. In run T27 the lookup
+  from the select registers to the held row read +0.46 ns at global route
+  and -1.554 ns on the routed extraction, where its fanout buffers carried
+  two to three times the estimated load (0.36 pF on a buf_2). With the flag
+  array (T28) the path read +0.98 ns after the tree, and a first margin of
+  0.5 ns left its trees as they were. The margin asks repair for 1.2 ns to
+  spare, 60% of T27's gap, on nets that the array made shorter. The ECO
+  repairs on the extraction, where that gap does not exist, so its
+  sessions (``ECO_STAGE`` set) leave this margin out.
+
+Both margins change only what the flow's repairs aim at; what they gained
+is read in sign-off's modes.
+
 Port budgets
 ------------
 

@@ -100,6 +100,42 @@ west and east partitions, so no partition port is covered. They have the
 same 15 um keep-out and 2 um halo as the partition banks, and every
 partition has a 2 um halo.
 
+Flag array
+~~~~~~~~~~
+
+The duplicate check of the stage keeps 2,048 flags, eight for each of 256
+tones, under 256 clock gates, and looks up the next beat's row of eight
+with a 256-way multiplexer for each row bit. Left to the placer, the flags
+lay spread over 3.4 mm of spine at the placement density (probe P5 on
+T27), the lookup's nets carried up to 0.6 pF, and the lookup was the top's
+worst path (-0.7925 ns in sign-off TS3). A placement region for the flags
+collapsed the group to one point under the installed placer (P5), so the
+floorplan places them by name (``flow/scripts/macros_qru_top.tcl``,
+settings in ``flow/settings/qru_top/floorplan.tcl``):
+
+* 16 x 16 clusters, one a tone, tone t in column t mod 16 and cluster row
+  t / 16, so that tones that share their upper bits, and with them a
+  branch of every lookup, stand together;
+* a cluster is nine rows high and 48 um wide: the clock gate in the middle
+  row, beside a column of the tone's eight flags, each flag with a 2.4 um
+  gap for its tie cell; the ninth row and the rest of the width are left
+  to the lookup's gates;
+* the 64 select registers of the lookup (eight copies of the tone, one
+  for each row bit) stand four to a cluster in the free columns of the
+  central 4 x 4 clusters;
+* the array spans the spine's height at its west end, from x = 265.5 to
+  1033.5 um, and ends 20 um west of the west partitions' port window, on
+  the side of the join ports that feed the stage.
+
+The cells are fixed for global placement only; the chain script releases
+them afterwards, so that legalisation and repair treat them as any cell.
+The first trial (T28a) stood the array against the west staging bank, over
+the west partitions' port window: it pushed the distributor's channels
+500 um west of their ports, and at a cluster pitch of 38.4 um the array's
+box held cells on 76% of its area after the tree. At the west end (T28b)
+the channels returned to their ports and the top's global-route wire
+length fell from 4.19 m (T27) to 3.96 m.
+
 Joining input, ring, reset and scan chain ports lie on the west edge and the
 coefficient output on the east edge, both within the spine's height less
 10 um at each end. ``clk``, ``scan_en`` and ``test_mode`` lie on the south

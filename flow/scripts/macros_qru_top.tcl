@@ -129,3 +129,119 @@ foreach {name place} $part_places {
 }
 puts "routing obstructions between partitions and the die edge: $strips strips"
 
+
+# flag array
+# Left to the placer, the flags of u_stage.u_flags lay spread over 3.4 mm
+# of spine at the placement density, and each row bit's 256-way lookup was
+# set by its wires (setup -0.7925 ns in run TS3 on T27, probe P5). A
+# placement region collapsed the group to one point under this placer (P5),
+# so the flags and their gates are placed here by name, as clusters of a
+# tone, and fixed for global placement with the lookup's select registers;
+# the lookup's gates stay free and settle among them. The chain script releases them after global placement,
+# so that legalisation and repair treat them as any cell.
+set flag_flops [dict create]
+set flag_gates [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_stage\.u_flags\.gen_tone\\?\[(\d+)\\?\]\.row\\?\[(\d)\\?\]_reg$} $name -> tone bit]} {
+    dict set flag_flops $tone $bit $inst
+  } elseif {[regexp {^u_stage\.u_flags\.gen_tone\\?\[(\d+)\\?\]\.u_gate\.u_cell$} $name -> tone]} {
+    dict set flag_gates $tone $inst
+  }
+}
+lassign $flag_array_grid flag_columns flag_rows
+set flag_tones [expr {$flag_columns * $flag_rows}]
+if {[dict size $flag_gates] != $flag_tones || [dict size $flag_flops] != $flag_tones} {
+  error "flag array: [dict size $flag_flops] tones of flags and [dict size $flag_gates] gates, not $flag_tones"
+}
+set flag_bits [dict size [dict get $flag_flops 0]]
+dict for {tone bits} $flag_flops {
+  if {[dict size $bits] != $flag_bits} {
+    error "flag array: tone $tone has [dict size $bits] flags, not $flag_bits"
+  }
+}
+if {$flag_bits + 1 > $flag_cluster_rows} {
+  error "flag array: $flag_bits flags do not fit a cluster of $flag_cluster_rows rows"
+}
+set gate_width [ord::dbu_to_microns [[[dict get $flag_gates 0] getMaster] getWidth]]
+set flop_width [ord::dbu_to_microns [[[dict get $flag_flops 0 0] getMaster] getWidth]]
+set cluster_width [expr {$gate_width + $site_width + $flop_width + $flag_tie_gap}]
+if {$cluster_width > $flag_cluster_pitch_x} {
+  error "flag array: a cluster is $cluster_width um wide, over its pitch of $flag_cluster_pitch_x um"
+}
+# east edge: the port window of the west partitions, whose ports the
+# distributor's and merger's channels meet
+set window_x0 1e9
+foreach {name place} $part_places {
+  if {[lindex $place 0] ne "west"} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set window_x0 [expr {min($window_x0, [ord::dbu_to_microns [[$iterm getBBox] xMin]])}]
+  }
+}
+set array_x1 [expr {$window_x0 - $flag_array_gap}]
+set array_x0 [expr {$array_x1 - $flag_columns * $flag_cluster_pitch_x}]
+# rows that span the array, from south to north
+set array_rows {}
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+  if {$row_x0 <= $array_x0 && $row_x1 >= $array_x1 && $row_y0 >= $spine_y0 && $row_y1 <= $spine_y1} {
+    lappend array_rows [list $row_y0 $row]
+  }
+}
+set array_rows [lsort -real -index 0 $array_rows]
+set rows_needed [expr {$flag_rows * $flag_cluster_rows}]
+if {[llength $array_rows] < $rows_needed} {
+  error "flag array: [llength $array_rows] rows across the spine, $rows_needed needed"
+}
+set first_row [expr {([llength $array_rows] - $rows_needed) / 2}]
+proc place_in_row {inst row x} {
+  lassign [box_um [$row getBBox]] row_x0 row_y0
+  set x [expr {$row_x0 + round(($x - $row_x0) / $::site_width) * $::site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y0]
+  $inst setPlacementStatus FIRM
+}
+# tone t in column t mod 16 and cluster row t / 16, so that tones that share
+# their upper bits, and with them a branch of each lookup, stand together
+set gate_row [expr {$flag_bits / 2}]
+for {set tone 0} {$tone < $flag_tones} {incr tone} {
+  set x [expr {$array_x0 + ($tone % $flag_columns) * $flag_cluster_pitch_x}]
+  set base [expr {$first_row + ($tone / $flag_columns) * $flag_cluster_rows}]
+  place_in_row [dict get $flag_gates $tone] [lindex $array_rows [expr {$base + $gate_row}] 1] $x
+  for {set bit 0} {$bit < $flag_bits} {incr bit} {
+    place_in_row [dict get $flag_flops $tone $bit] [lindex $array_rows [expr {$base + $bit}] 1] \
+      [expr {$x + $gate_width + $site_width}]
+  }
+}
+# the lookup's select registers in the free columns of the central clusters
+set selects {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stage\.tone_copy\\?\[(\d+)\\?\]_reg$} [$inst getName] -> index]} {
+    lappend selects [list $index $inst]
+  }
+}
+set selects [lsort -integer -index 0 $selects]
+set centre_first_column [expr {($flag_columns - $flag_select_clusters) / 2}]
+set centre_first_row [expr {($flag_rows - $flag_select_clusters) / 2}]
+if {[llength $selects] != $flag_select_clusters * $flag_select_clusters * $flag_select_per_cluster} {
+  error "flag array: [llength $selects] select registers, not [expr {$flag_select_clusters * $flag_select_clusters * $flag_select_per_cluster}]"
+}
+set select_width [ord::dbu_to_microns [[[lindex $selects 0 1] getMaster] getWidth]]
+if {$cluster_width + $site_width + $select_width > $flag_cluster_pitch_x} {
+  error "flag array: no room for a select register beside a cluster"
+}
+set slot 0
+foreach entry $selects {
+  set cluster [expr {$slot / $flag_select_per_cluster}]
+  set column [expr {$centre_first_column + $cluster % $flag_select_clusters}]
+  set cluster_row [expr {$centre_first_row + $cluster / $flag_select_clusters}]
+  set row_index [expr {$first_row + $cluster_row * $flag_cluster_rows + 2 * ($slot % $flag_select_per_cluster)}]
+  place_in_row [lindex $entry 1] [lindex $array_rows $row_index 1] \
+    [expr {$array_x0 + $column * $flag_cluster_pitch_x + $cluster_width + $site_width}]
+  incr slot
+}
+set array_y0 [lindex $array_rows $first_row 0]
+set array_y1 [expr {[lindex $array_rows [expr {$first_row + $rows_needed - 1}] 0] + $row_height}]
+puts [format "flag array: %d flags, %d gates and %d select registers in %.2f %.2f %.2f %.2f" \
+  [expr {$flag_tones * $flag_bits}] $flag_tones [llength $selects] $array_x0 $array_y0 $array_x1 $array_y1]

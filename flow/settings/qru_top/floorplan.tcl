@@ -36,3 +36,28 @@ set pin_groups {
 }
 set pin_vertical_layer Metal4
 set pin_horizontal_layer Metal3
+
+# flag array
+# The 2,048 flags of the stage's duplicate check and their 256 clock gates
+# stand as 16 x 16 clusters, one a tone: its gate beside a column of its
+# eight flags, each flag with a gap for its tie cell. A cluster takes nine
+# rows, the ninth and the columns between clusters left to the lookup's
+# gates. The array stands on the spine's full height at its west end, on
+# the side of the join ports that feed the stage, and ends 20 um west of
+# the west partitions' port window, which the distributor's and merger's
+# channels meet (floorplan notes, section Flag array). Placed against the
+# west staging bank, over that window, it pushed those channels 500 um
+# west, off their ports (trial T28a). At a pitch of 38.4 um the array's box
+# held cells on 76% of its area after the tree, the clock buffers of the
+# 256 gated branches included (T28a), so the clusters stand 48 um apart.
+# The 64 select registers of the lookup (eight copies of the tone) stand
+# four to a cluster in the free columns of the central 4 x 4 clusters: left
+# free they settled outside the array, and their fanout trees took 2.2 ns
+# (T28a).
+set flag_array_grid {16 16}
+set flag_cluster_pitch_x 48.0
+set flag_select_clusters 4
+set flag_select_per_cluster 4
+set flag_cluster_rows 9
+set flag_tie_gap 2.4
+set flag_array_gap 20.0
