@@ -673,6 +673,16 @@ clock tree and routing, and read n/a.
      - DRC and LVS pass; 5 Metal4 clock-net shorts into partition obstructions; 19 antenna nets
      - 17 slew pins (worst 1.773 ns); power 238.0 mW
      - qru_top-signoff.rst, section Third run
+   * - S10
+     - qru_part sign-off of R9, 96320b7 (``signoff run signoff/qru_part.toml --record -j 6``, R9's stages copied to ``/var/cache/qru/build-t28``)
+     - signoff run, whole (5,144 s), recorded; SIGNOFF PASS (29 pass)
+     - +0.115 (func slow, max RC)
+     - 0
+     - +0.064 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 0 slew pins; power 51.305 mW; S9's figures and survivors
+     - qru_part-signoff.rst, section Tenth run
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -381,3 +381,28 @@ cells, 4,099,300 um of wire, and the same four mutant survivors (10, 21,
 31, 111), so the rows that it wrote to runs/signoff.csv are unchanged.
 ``make scan-shift-part`` on R9's final netlist passed its four chains of
 1,392 to 1,393 flops.
+
+Tenth run
+---------
+
+S10 is ``signoff run signoff/qru_part.toml --record -j 6`` at commit
+96320b7 on R9 (build folder ``/var/cache/qru/build-t28``, which holds a
+copy of R9's partition stages; no partition input changed after R9), beside
+the top T28's placement trials and route. It was run because the top's
+``levels`` check read S9 as older than the top's RTL files of commit
+520cb83 (sign-off TS3). It took 5,144 s, most of it the DRC deck on one
+core::
+
+    PASS  electrical   19 of 19 items passed, 448 s
+    PASS  slack        42 of 42 items passed, 450 s
+    PASS  routing      6 of 6 items passed, 1288 s
+    PASS  lvs          10 of 10 items passed, 1655 s
+    PASS  gatesim      22 of 22 items passed, 1677 s
+    PASS  mutants      2 of 2 items passed, 2313 s
+    PASS  drc          3 of 3 items passed, 5144 s
+    SIGNOFF PASS qru_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are S9's to the last digit (setup +0.11541 ns, hold
++0.064011 ns, 24,362 timed endpoints, power 51.305 mW, 70,423 synthesised
+cells, 4,099,300 um of wire) with the same mutant survivors (10, 21, 31,
+111), so runs/signoff.csv is unchanged.

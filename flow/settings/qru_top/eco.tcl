@@ -9,13 +9,15 @@
 # same places, which was first read as a stall; it was not. The bound keeps
 # that ninth pass and stops a route that runs on past it.
 set drt_end_iteration 8
-# One round and no antenna rounds. After that route 18 nets broke the
-# antenna rule; the diodes' reroute read 2,686, 117 and 94 violations and
-# then spent over 45 minutes in one single-threaded guides pass at 30% of
-# its work, so the stage with its antenna rounds and a second round could
-# not end within a working session. The top's ECO therefore repairs and
-# routes once, and the antenna nets, like any fault it leaves, are listed
-# and judged by sign-off. This is a miss of the flow, stated as such, not a
-# fix.
-set eco_rounds 1
+# Two rounds and no antenna rounds. After T26's first round 18 nets broke
+# the antenna rule; the diodes' reroute read 2,686, 117 and 94 violations
+# and then spent over 45 minutes in one single-threaded guides pass at 30%
+# of its work, so the stage with its antenna rounds could not end within a
+# working session. T27 then ran one round: its repair timed its own new
+# buffers without wires and left 17 slew pins and -0.910 ns, which a second
+# round, timing them routed and extracted, is there to mend. The top's ECO
+# therefore runs two rounds without antenna rounds, and the antenna nets,
+# like any fault it leaves, are listed and judged by sign-off. Leaving the
+# antenna rounds out is a miss of the flow, stated as such, not a fix.
+set eco_rounds 2
 set drt_antenna_rounds 0
