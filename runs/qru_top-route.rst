@@ -661,3 +661,70 @@ The copies of the lookup select did not make T27's routed lookup faster
 than T26's: with the flags spread over the spine, the lookup's wires, not
 its fanout, set the path, as probe P5 found at global route.
 
+
+Eighth pass: flag array (T28)
+-----------------------------
+
+T28 places the 2,048 flags of the stage's duplicate check, their 256 clock
+gates and the lookup's 64 select registers by name as an array of 16 x 16
+tone clusters (Floorplan, section Flag array), and reads two flow-only
+margins in the top's SDC (Timing constraints, section Flow margins at the
+top). Every run here is in ``/var/cache/qru/build-t28``, which holds a
+copy of R9's partition stages, at eight threads on cores 7 to 14. Probe P8
+(``where.tcl``, ``inbox.tcl``, the flag-path report of P5) read the
+placements.
+
+Trials, each from the floorplan to global route:
+
+=========================== =============== =============== ===============
+                            T28a            T28b            T28
+=========================== =============== =============== ===============
+array                       against the     west end, x =   as T28b
+                            west bank, x =  265.5 to 1033.5
+                            987.8 to 1602.2 um, 48 um pitch
+                            um, 38.4 um
+                            pitch
+select registers            free            fixed, central  as T28b
+                                            clusters
+flow margins in the SDC     none            hold 0.20 ns at hold as T28b,
+                                            partition clock setup 1.5 ns at
+                                            pins            the held row
+distributor channels 0, 2   x 660 um, 500   x 1,190 um, at  as T28b
+(median)                    um west of      their ports
+                            their ports
+array box filled after the  76%             65%             65%
+tree
+flag lookup after the tree  +0.35 ns        +0.32 ns        +1.26 ns
+(func, placement wires)
+hold cells of the tree      439             869             869
+stage
+flow setup WNS, tree        +0.039 ns       +0.078 ns       +0.062 ns
+flow setup WNS, global      +0.051 ns       +0.052 ns       +0.052 ns
+route
+global-route overflow       0               0               0
+global-route wire length    4.29 m          3.96 m          3.96 m
+=========================== =============== =============== ===============
+
+T27 had read 4.19 m of wire, 18 gcells over by one track under the staging
+banks, -0.101 ns after the tree and 670 hold cells. With the array at the
+west end the distributor's and merger's channels sit at their ports again,
+the strip under the staging banks holds less (about 17,000 um2 of cells
+in each 200 um of its length, against 21,000 in T27), and the flags no
+longer cross the spine. In T28b hold repair had put a delay cell (0.70 ns) on a select register's
+output; a rerun with a setup margin of 0.5 ns at the held row read the
+lookup at +0.98 ns after the tree with its fanout trees unchanged, so the
+margin went to 1.5 ns (T28), where placement's repair sized one gate of the
+lookup and global route's repair works on the rest. The extra hold cells come from the 0.15 ns more
+that hold repair keeps on checks into the partitions. The staging banks'
+A_CLK still leads its registers by 0.54 to 0.75 ns (the tree stage's
+fault, as in T27).
+
+The route (``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` at commit
+f79f1a2) was clean after twelve passes (19,786 violations after the first,
+T27 29,945), with antenna rounds of 70, 5 and 1 nets and none left, and
+3,410,806 um of wire (T27 3,649,943 um). The stage took 5,801 s. A route
+of trial T28b, taken for stopped when T28b was set aside, ran on beside it
+on the same cores until 07:22 and wrote into the same folder; T28's route
+rewrote every route output when it ended (route.odb, its log and reports
+at 07:50), so the figures above are T28's, and its time is longer than
+the route alone would have taken.
