@@ -9,20 +9,21 @@ on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
 Every measured figure names its run. The partition's last whole sign-off
-is S9 on its ninth pass R9, which says SIGNOFF PASS: setup +0.115 ns and
+is S10 on its ninth pass R9, which says SIGNOFF PASS: setup +0.115 ns and
 hold +0.064 ns in every mode and corner, no slew pin, DRC, LVS and routing
-clean, 51.3 mW at the workload (Partition sign-off, section Ninth run).
+clean, 51.3 mW at the workload (Partition sign-off, section Tenth run).
 Tables below that name S2 keep the figures of the second pass R2 where no
-later run has replaced them. The top of the same build is T27, whose
-whole sign-off TS3 says SIGNOFF FAIL: setup -0.7925 ns on 96 endpoints, 17
-slew pins, 19 antenna nets and five Metal4 shorts of two clock nets into
-partition obstructions, with DRC, LVS, gate-level simulation, equivalence,
-power and IR passing (Top sign-off, section Third run). The top figures in
-the tables come from TS3 and T27 where named; those still marked TS2 come
-from the top's second pass T19 on the views of the partition's first pass
-R1, and are kept with a run column until a top run replaces them. Figures that rest on a timing model
-of the partition, on a typical corner alone or on zero-delay activity are
-marked as estimates.
+later run has replaced them. The top of the same build is T28, whose
+whole sign-off TS4 says SIGNOFF FAIL: setup +0.2418 ns and hold
++0.0939 ns pass, as do DRC, LVS, gate-level simulation, equivalence, power,
+IR and the levels check, while ten Metal4 shorts at the partitions' clock
+pins, three staging-bank data outputs over their load limit and two
+antenna nets stay open (Top sign-off, section Fourth run). The top figures
+in the tables come from TS4 and T28 where named; those still marked TS2
+come from the top's second pass T19 on the views of the partition's first
+pass R1, and are kept with a run column until a top run replaces them.
+Figures that rest on a timing model of the partition, on a typical corner
+alone or on zero-delay activity are marked as estimates.
 
 Outline
 -------
@@ -121,15 +122,15 @@ straps from above.
 ================================== ========================= ========== =====
 figure                             value                     estimate   run
 ================================== ========================= ========== =====
-power, workload, all levels        238.0 mW at typical       yes        TS3
-current, workload                  198.4 mA at 1.20 V        yes        TS3
+power, workload, all levels        236.3 mW at typical       yes        TS4
+current, workload                  196.9 mA at 1.20 V        yes        TS4
 power, one partition               50.7 mW at typical        yes        S2
 ================================== ========================= ========== =====
 
 The power is the average over the ``test=workload`` bench run (356.2 us),
 timed at the typical corner only, with activity from a simulation without
-cell delays, so glitch power is left out. In TS3 each partition counted
-with the 51.3 mW of its own run S9 (50.57 mW of R1 in TS2). The current is that power at the
+cell delays, so glitch power is left out. In TS4 each partition counted
+with the 51.3 mW of its own run S10 (50.57 mW of R1 in TS2). The current is that power at the
 typical corner's 1.20 V.
 
 Static IR drop is judged per level with ideal supplies on the level's own
@@ -138,9 +139,9 @@ supply pins, and the two drops are added by the project's layout check:
 ================================== ========== ================ =====
 drop                               limit      measured         run
 ================================== ========== ================ =====
-top, from its TopMetal2 pins       1%         0.088% (1.06 mV) TS3
-partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S9
-both levels added                  3%         0.148%           TS3, S9
+top, from its TopMetal2 pins       1%         0.117% (1.41 mV) TS4
+partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S10
+both levels added                  3%         0.177%           TS4, S10
 ================================== ========== ================ =====
 
 The 3% is thus split as 1% for the top's grid and 2% for the partition's.
@@ -174,20 +175,20 @@ figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
 
 The flat clock check links the top with the four partition netlists and
-measures each instance's flops at the slow corner. It ran on T27 with R9
-(sign-off runs TS3 and S9), and its summary is handed off with the views.
+measures each instance's flops at the slow corner. It ran on T28 with R9
+(sign-off runs TS4 and S10), and its summary is handed off with the views.
 
 =========== ================ ========== ============ ==========================
 instance    insertion (ns)   skew (ns)  trunk share  run
 =========== ================ ========== ============ ==========================
-u_part0     4.310            0.440      94.51%       T27 with R9 (TS3, S9)
-u_part1     4.372            0.440      93.95%       T27 with R9 (TS3, S9)
-u_part2     4.302            0.440      93.44%       T27 with R9 (TS3, S9)
-u_part3     4.760            0.441      93.95%       T27 with R9 (TS3, S9)
+u_part0     4.235            0.440      94.46%       T28 with R9 (TS4, S10)
+u_part1     4.381            0.440      94.02%       T28 with R9 (TS4, S10)
+u_part2     4.413            0.440      93.73%       T28 with R9 (TS4, S10)
+u_part3     4.398            0.440      94.02%       T28 with R9 (TS4, S10)
 =========== ================ ========== ============ ==========================
 
 The bars are 5.1 ns of insertion, 0.7 ns of skew and 95% of the trunk wire
-on the trunk rule. All four instances miss the share in T27 (in T19
+on the trunk rule. All four instances miss the share in T28 and T27 (in T19
 ``u_part2`` and ``u_part3`` did).
 
 ``ring_clk`` enters on the west edge at y = 1625.40 um and clocks only the
@@ -376,19 +377,22 @@ Open items
 =================================================================== ============ ============
 item                                                                status       run
 =================================================================== ============ ============
-setup in func at slow, -1.778 ns on 102 paths in the top's spine    open         TS2
-setup in func at slow in the partition, +0.115 ns                   closed       S9
-slew at slow with maximum RC, 249 pins in the top (118 on T26's     open         TS2, T26
-route before its ECO); none in the partition (S9)
-VSS Metal1 rail short into the obstruction of ``u_part2``           open         TS2
-flat hold of -0.092 ns from a top register into ``u_part3``, which  open         T19 with R1
-the partition's timing view does not show
-trunk share of 93.00% against 95% for ``u_part2`` and ``u_part3``   open         T19 with R1
-top signed off on the partition views and GDS of R1, not R9;       open         TS2, T26
-T26 on R9's views is routed, not yet signed off
-partition views written before the abstract stage scaled RC by      open         R2
-corner and derated the input checks, so the slow and fast SPEF
-hold nominal RC
+setup in func at slow in the top, +0.2418 ns (-1.778 ns in TS2)   closed       TS4
+setup in func at slow in the partition, +0.115 ns                   closed       S10
+slew at slow with maximum RC: no pin over in either level           closed       TS4, S10
+load of three staging-bank data outputs, worst 71.24 fF against     open         TS4
+64 fF
+ten Metal4 shorts where the trunk-rule wire meets the partitions'   open         TS4
+0.20 um clock pins (the VSS rail short of TS2 is gone)
+two nets over the antenna ratio, left by the ECO's rounds           open         TS4
+flat hold into the partitions, +0.054 ns (-0.092 ns with R1)        closed       T28 with R9
+flat setup -0.016 ns inside ``u_part1``, which the partition's own  open         T28 with R9
+sign-off reads at +0.115 ns
+trunk share of 93.73 to 94.46% against 95% for all four instances   open         T28 with R9
+top signed off on R9's views, GDS and sign-off report (S10); TS4    open         TS4
+says SIGNOFF FAIL on the three open items above
+partition views written from an extraction scaled by corner, with   closed       R4 on
+derated input checks
 the chip's share of the supply drop up to the TopMetal2 pins        not set
 top timing across the partition boundary, and the top's views,      estimate     TS2
 rest on the partition's timing view, not its netlist

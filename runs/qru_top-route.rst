@@ -728,3 +728,38 @@ on the same cores until 07:22 and wrote into the same folder; T28's route
 rewrote every route output when it ended (route.odb, its log and reports
 at 07:50), so the figures above are T28's, and its time is longer than
 the route alone would have taken.
+
+``make flow-top THREADS=14 FLOW_CPUS=1-14`` at commit 2426403 then ran
+the ECO with two rounds and no antenna rounds (``flow/settings/qru_top/
+eco.tcl``) and the final stage (85 s), at fourteen threads where T27's
+ECO had seven:
+
+=================================== ================== ==================
+                                    T27 (one round)    T28 (two rounds)
+=================================== ================== ==================
+routed, before the ECO (slow)       -1.554 ns, 232     -0.279 ns, 38
+                                    endpoints, 145     endpoints, 26
+                                    slew pins          slew pins
+round 1 repair                      66 sized, 189      20 sized, 110
+                                    buffers (slew)     buffers (slew);
+                                                       3 sized (setup);
+                                                       13 hold buffers
+round 1 cells changed, nets         305, 381           145, 202
+rerouted
+round 1 open nets mended            82                 109
+after round 1 (slow setup, fast     -0.910 ns, -0.056  +0.026 ns, +0.032
+hold, flow mode)                    ns                 ns
+round 2 cells changed, open nets    n/a                7, 78
+after the ECO (slow setup, fast     -0.910 ns, -0.056  +0.120 ns, +0.047
+hold, flow mode)                    ns                 ns
+slew pins over the limit            17                 0
+antenna nets left                   19                 2
+stage time                          2,420 s            2,212 s
+=================================== ================== ==================
+
+The routed lookup no longer leads: before the ECO the worst endpoint was
+``u_distrib.gen_channel[1].u_channel.out_data[23]_reg`` (-0.279 ns). The
+ECO's last check still lists one clock leaf buffer with nine loads
+against the limit of eight, the load of four staging-bank data outputs
+(0.07 pF against 0.06 pF) and two antenna nets, which it passes on to
+sign-off (run TS4, Top-level sign-off, section Fourth run).

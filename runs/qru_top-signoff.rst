@@ -207,3 +207,99 @@ utilization and channels      PASS: partition 53.09% placed (57.44%
 IR drop summed                PASS: 0.148% (partition 0.060%, top 0.088%)
 ============================= =============================================
 
+
+Fourth run
+----------
+
+Run TS4 is ``signoff run signoff/qru_top.toml -j 13 --record`` on T28's
+final database (Top clock tree and routing, section Eighth pass), in
+T28's build folder with R9's partition stages and S10's sign-off report,
+from the repository at commit 2426403. It took 2,191 s (DRC last) and
+replaced the top's rows of runs/signoff.csv. The verdict::
+
+    SIGNOFF FAIL qru_top (not signed off): 25 passed; failed: slack, levels; open: routing, antenna, electrical
+
+    OPEN  antenna      0 of 1 items passed, 84 s
+            fail nets: 2 nets break an antenna rule: net5851 on Metal4 at fanout10296/A (ratio 405.41, at most 200.00), net10313 on Metal3 at _27026_/A2 (ratio 210.35, at most 200.00)
+    OPEN  electrical   15 of 19 items passed, 323 s
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_stage_col.u_macro/A_DOUT[59] 71.24 fF (at most 64), u_stage_row.u_macro/A_DOUT[55] 65.6 fF (at most 64)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_stage_col.u_macro/A_DOUT[59] 64.06 fF (at most 64)
+            (the same two lines in shift mode)
+    FAIL  slack        39 of 40 items passed, 326 s
+            fail pending/*: nothing fails under the pending row qru_top:slack: remove the row
+    OPEN  routing      5 of 6 items passed, 867 s
+            fail rules/Short/Metal4: 10: clknet_leaf_57_clk and inst:u_part2 at 1604.490 1882.440 um, ... and 7 more
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row qru_top:levels: remove the row
+
+Slack and levels failed only on their stale pending rows: setup passes at
+every corner and mode (+0.2418 ns at func slow with maximum RC,
+``u_distrib.capture_valid_reg`` to
+``u_distrib.gen_channel[1].u_channel.out_data[23]_reg``), and levels reads
+S10 as a PASS on the same RTL and GDS. Both rows are removed. Bench,
+gate-level simulation (22 of 22), equivalence, RTL, power, IR, DRC, LVS,
+mutants, coverage, clocks, constraints and the rest passed.
+
+================================== ================== ==================
+figure                             TS3 (T27)          TS4 (T28)
+================================== ================== ==================
+setup, func, slow (max RC)         -0.7925 ns, 96     +0.2418 ns
+                                   endpoints
+hold, worst corner                 +0.044 ns          +0.0939 ns (fast)
+slew over 1.5 ns (slow, max RC)    17 pins, worst     0
+                                   1.773 ns
+load over the pin limit            0                  3 staging-bank data
+                                                      outputs, worst 71.24
+                                                      fF against 64 fF
+antenna nets                       19                 2
+routing                            5 Metal4 shorts    10 Metal4 shorts, at
+                                   (two clock nets)   the clock pins of all
+                                                      four partitions
+power, workload (all levels)       238.0 mW           236.3 mW
+cell area (top)                    630,304 um2        611,143 um2
+wire                               3,711,740 um       3,418,200 um
+================================== ================== ==================
+
+The shorts are now traced to their cause. Each is a Metal4 wire of the
+net into a partition's ``clk`` pin, on the clock trunk rule (0.40 um
+wide), where the pin is 0.20 um wide at the partition's edge (for
+``u_part2``, x = 1604.54 to 1604.74 um at y = 1882.44 um): the wire end
+overhangs the partition's obstruction by 0.10 um on each side of the pin.
+The detailed router reports no violation there. TS3 had found two such
+nets, both rewritten by T27's ECO; in T28 all four clock pins show it. The
+trunk rule comes from ``assign_clock_trunk_rule`` in
+``constraints/grade.tcl``, which treats a net into a partition's clock pin
+as trunk, and the pin's width from the partition's pin script; either fix
+changes files that both levels' stages hash, so it needs a partition run.
+
+The staging banks' data outputs each drive one distributor capture
+register, placed 200 to 235 um along the strip from the pin
+(``u_distrib.col_capture[59]_reg`` at x = 2932.8 um for the pin at
+x = 3168.0 um). The ECO's repair_design judges those nets by its own wire
+model, which puts them under the limit.
+
+Own checks on T28 with R9 (``make scan-shift-top``, ``make own-layout
+THREADS=2 LAYOUT_CPUS=13-14 FLAT_JOBS=2``, on TS4's and S10's netlists and
+SPEF; ``ir-sum`` was run again after TS4 had written its report, since the
+first call came before it):
+
+============================= =============================================
+check                         result
+============================= =============================================
+flat timing                   FAIL: setup -0.016 ns at slow func inside
+                              ``u_part1`` (``u_rotgen.y1_7[6]_reg`` to
+                              ``u_rotgen.s_i_low_8[31]_reg``; S10 reads
+                              the partition at +0.115 ns alone), hold
+                              +0.054 ns at fast (was -0.089 ns), 4 drivers
+                              without parasitics
+clock per instance            FAIL: trunk share 93.73 to 94.46% against
+                              95%; insertion 4.235 to 4.413 ns (5.1 ns
+                              bar), skew 0.440 ns (0.7 ns bar)
+utilization and channels      PASS: partition 53.09% placed (57.44%
+                              routed), channels 29.76 um
+IR drop summed                PASS: 0.177% (partition 0.060%, top 0.117%)
+============================= =============================================
+
+``make scan-shift-top`` on T28's final netlist with R9's passed all five
+chains: four core chains of 6,612 to 6,617 flops and the ring chain of 78
+(trace 25 s, compile 93 s, shift 629 s).

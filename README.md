@@ -11,28 +11,33 @@ single-port 1024x64 SRAMs.
 
 ![Routed partition after its two-round ECO, run R9 (R9 repeats R8 and R6 to the last figure)](runs/qru_part-route.png)
 
-![Routed top level, run T27 on R9's views, after its one-round ECO](runs/qru_top-route.png)
+![Routed top level, run T28 on R9's views, after its two-round ECO](runs/qru_top-route.png)
+
+![Placed top level, run T28: the flag array of 16 x 16 tone clusters at the spine's west end](runs/qru_top-place.png)
 
 The design is **not signed off**: the partition is, the top is not.
 
 - Partition: R9 is the partition of commit 751de0e built from an empty
   folder (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 12,835 s of stages on
-  this machine). Its whole `signoff run` S9, at commit 6fb8cfe, says
-  **SIGNOFF PASS qru_part** (figures in the table below). R9 repeats R8 and
-  R6 to the last figure; S9 repeats S8. No partition input has changed
-  since.
-- Top: T27 is the top of commit 867232d (eight copies of the flag-lookup
-  select, a one-round ECO) in a build folder with R9's partition stages,
-  placed, clocked and routed on the views of R9's routed database and
-  repaired by its ECO on R9's final views. Its whole `signoff run` TS3 says
-  **SIGNOFF FAIL qru_top**: 25 checks pass, among them gate-level
-  simulation, equivalence, DRC, LVS, IR and power; setup misses by
-  0.7925 ns on 96 endpoints (the flag lookup), 17 pins are over the slew
-  limit, 19 nets over the antenna ratio (the ECO ran no antenna round),
-  two clock nets short into partition obstructions on Metal4 in five
-  places, and the levels check reads S9 as older than the top's RTL. Each
-  stands in signoff/pending with its cause (Top sign-off, section Third
-  run). The top rows of the table come from TS3 and T27 unless named.
+  this machine). Its whole `signoff run` S10, at commit 96320b7, says
+  **SIGNOFF PASS qru_part** (figures in the table below); S10 repeats S9
+  and S8 to the last figure. No partition input has changed since R9.
+- Top: T28 is the top of commit 2426403 (the flag array placed by the
+  floorplan, flow-only margins for hold into the partitions and for the
+  flag lookup, a two-round ECO) in a build folder with R9's partition
+  stages, placed, clocked and routed on the views of R9's routed database
+  and repaired by its ECO on R9's final views. Its whole `signoff run` TS4
+  says **SIGNOFF FAIL qru_top**: 25 checks pass, among them gate-level
+  simulation, equivalence, DRC, LVS, IR and power, and setup (+0.2418 ns)
+  and levels pass as well but failed only on their stale pending rows,
+  which are removed. Three items stay open, each in signoff/pending with
+  its cause (Top sign-off, section Fourth run): ten Metal4 shorts where
+  the trunk-rule wire (0.40 um) meets each partition's 0.20 um clock pin,
+  three staging-bank data outputs over their 64 fF load limit (worst
+  71.24 fF), and two nets over the antenna ratio (the ECO runs no antenna
+  round). A run of the slack, levels, electrical, antenna and routing
+  checks with the updated rows is recorded in the same section. The top
+  rows of the table come from TS4 and T28 unless named.
 
 ## Targets and results
 
@@ -45,36 +50,37 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | +0.115 ns (pass) | S9 on R9 (S8 on R8 the same) |
-| partition hold slack | 0 | +0.064 ns (pass) | S9 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S9 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S9 |
+| partition setup slack, every mode and corner | 0 | +0.115 ns (pass) | S10 on R9 (S9 and S8 the same) |
+| partition hold slack | 0 | +0.064 ns (pass) | S10 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S10 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S10 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S9 (`ir`), S6 |
-| partition power, workload | | 51.3 mW | S9 |
+| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S10 (`ir`), S6 |
+| partition power, workload | | 51.3 mW | S10 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
-| top placement (7 threads, 600 um spine, density 0.40) | | 24,675 cells, 21.7%, WNS +0.123 ns (placement estimate) | T27 |
-| top clock tree and hold | 0 | -0.101 ns (stage tolerance 0.15 ns), hold +0.067 / +0.047 ns; staging banks' A_CLK 0.63 to 0.88 ns ahead of their registers (fault against 0.4 ns) | T27 |
-| top global route | no overflow | 18 gcells over by one track under the banks; worst functional path +0.05 ns, flow-only scan_en -0.02 ns, hold +0.050 / +0.045 ns (route estimate) | T27 |
-| top detailed route | clean | 0 violations after 14 passes, antenna rounds of 83, 11 and 1 nets, 8,280 s | T27 |
-| top routed timing before and after the ECO (one round) | 0 | -1.554 ns on 232 endpoints, 145 slew pins before; -0.910 ns, 17 slew pins, 19 antenna nets after (flow extraction at sign-off's RC); T26 -1.285 and -0.661 ns | T27, T26, ECO stage |
-| top GDS with the partition's | | written | T27 |
-| top setup slack, every mode and corner | 0 | -0.7925 ns at func slow, 96 of 9,298 endpoints (miss, signoff/pending); -1.778 ns in TS2 | TS3 on T27 |
-| top hold slack | 0 | +0.044 ns (fast) | TS3 |
-| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | 17 pins over 1.5 ns, worst 1.773 ns (miss); 19 nets over the antenna ratio (FAIL); loads and port buffers pass | TS3 |
-| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; 5 Metal4 shorts of two clock nets into `u_part1`'s and `u_part2`'s obstructions (miss) | TS3 |
-| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS3 |
-| power, workload, all levels | | 238.0 mW (each partition 51.3 mW from S9) | TS3 |
-| top static IR drop | | pass; 0.088% (own sum) | TS3, `make own-layout` |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -0.910 ns (slow func), hold -0.089 ns (fast func), 4 drivers without parasitics (FAIL) | `make own-layout` on TS3 and S9 (T27 with R9) |
-| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.302 to 4.760 ns, 0.440 ns, 93.44 to 94.51% (FAIL on trunk share) | same |
+| top placement (8 threads, 600 um spine, density 0.40, flag array fixed) | | 24,332 cells, 21.3%, WNS +0.138 ns (placement estimate) | T28 |
+| top clock tree and hold | 0 | +0.062 ns (flow mode), hold +0.117 / +0.042 ns, 869 hold cells; staging banks' A_CLK 0.54 to 0.75 ns ahead of their registers (fault against 0.4 ns) | T28 |
+| top global route | no overflow | 0 overflow, 3.96 m of wire; flow setup +0.052 ns, hold +0.051 / +0.049 ns (route estimate, flow mode) | T28 |
+| top detailed route | clean | 0 violations after 12 passes, antenna rounds of 70, 5 and 1 nets, 3.41 m of wire, 5,801 s (beside a stray route of trial T28b) | T28 |
+| top routed timing before and after the ECO (two rounds) | 0 | -0.279 ns on 38 endpoints, 26 slew pins before; +0.120 ns, hold +0.047 ns, 0 slew pins, 2 antenna nets after (flow extraction at sign-off's RC, flow mode) | T28, ECO stage |
+| top GDS with the partition's | | written | T28 |
+| top setup slack, every mode and corner | 0 | +0.2418 ns at func slow (pass); -0.7925 ns in TS3 | TS4 on T28 |
+| top hold slack | 0 | +0.0939 ns (fast, pass) | TS4 |
+| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | 0 pins over the slew limit; 3 staging-bank data outputs over their 64 fF load limit, worst 71.24 fF (miss); 2 nets over the antenna ratio, worst 405.41 (miss); port buffers pass | TS4 |
+| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; 10 Metal4 shorts where the trunk-rule wire meets the four partitions' clock pins (miss) | TS4 |
+| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS4 |
+| levels (the partition's run on the same RTL and GDS) | PASS | pass (S10) | TS4 |
+| power, workload, all levels | | 236.3 mW (each partition 51.3 mW from S10) | TS4 |
+| top static IR drop | | pass; 0.117% (own sum) | TS4, `make own-layout` |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -0.016 ns (slow func, inside `u_part1`), hold +0.054 ns (fast), 4 drivers without parasitics (FAIL) | `make own-layout` on TS4 and S10 (T28 with R9) |
+| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.235 to 4.413 ns, 0.440 ns, 93.73 to 94.46% (FAIL on trunk share) | same |
 | channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed, 57.44% routed | same |
-| IR drop of both levels added | 3% | 0.148% (partition 0.060%, top 0.088%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains to 6,617 flops and the ring chain of 78 pass (T27 with R9) | `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T27 with R9 |
+| IR drop of both levels added | 3% | 0.177% (partition 0.060%, top 0.117%, pass) | same |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass (T28 with R9) | `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T28 with R9 |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5, on R6's RTL (commit 0f2e528) and on T27's RTL (commit 520cb83) |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
@@ -170,8 +176,8 @@ sign-off TS3.
 ## Open items
 
 - The staging banks' A_CLK leads their capture and write registers by
-  0.63 to 0.67 ns (`u_stage_col.u_macro`) and 0.83 to 0.88 ns
-  (`u_stage_row.u_macro`) after the top's tree of T27 (T26: 0.57 to 0.88 ns), against the 0.4 ns
+  0.64 to 0.75 ns (`u_stage_col.u_macro`) and 0.54 to 0.66 ns
+  (`u_stage_row.u_macro`) after the top's tree of T28 (T27: 0.63 to 0.88 ns), against the 0.4 ns
   that the tree allows (settings of the tree stage; Design review, the finding
   on an SRAM's capture flops and A_CLK). The
   tree stage reports it as a fault and goes on. The tree hangs each bank's
@@ -204,25 +210,38 @@ sign-off TS3.
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
 - Top: the detailed router's antenna reroute is slow. After the first
-  detailed route T24 to T27 had 63 to 83 nets over the antenna ratio; the
+  detailed route T24 to T28 had 63 to 83 nets over the antenna ratio; the
   reroute after the diodes starts from thousands of violations and some
   of its passes run on one thread for 20 to 45 minutes. In the ECO that
-  cost led to the one-round ECO without antenna rounds, which leaves 18 to
-  19 antenna nets (signoff/pending, `qru_top:antenna`).
-- Top: the band under the staging banks' pin edge (y = 1,470 to 1,530 um)
-  is full after the tree and global route (53 windows of 30 x 30 um over
-  85% in T27, probe P6), and the 2,048 flags lie spread over 3.4 mm of
-  spine, which sets the lookup's wire length (probe P5). Both need floor
-  space beside the banks; a placement region for the flags collapsed the
-  group under this placer (P5).
+  cost led to ECO rounds without antenna rounds, which leave 2 antenna
+  nets after T28's two rounds (signoff/pending, `qru_top:antenna`).
+- Top: the net into each partition's `clk` pin is on the clock trunk rule
+  (0.40 um on Metal4) and the pin is 0.20 um wide at the partition's edge,
+  so the wire overhangs the partition's obstruction: ten Metal4 shorts in
+  TS4 (signoff/pending, `qru_top:routing`). The rule's assignment
+  (`constraints/grade.tcl`) and the pin's width (the partition's pin
+  script) are hashed by both levels, so the fix needs a partition run.
+- Top: the staging banks' data outputs drive capture registers placed up
+  to 235 um along the strip, and three of those nets are over the pins'
+  64 fF limit in TS4 (signoff/pending, `qru_top:electrical`). The fix is
+  a floorplan step that stands each capture register under its data pin,
+  as the flag array does for the flags.
+- Top: the flag array (Floorplan, section Flag array) took the lookup off
+  the worst path (+0.2418 ns in TS4, against -0.7925 ns in TS3) and the
+  strip under the staging banks out of overflow (0 gcells at global
+  route, against 18 in T27). Its box still holds cells on 65% of its area
+  after the tree, most of them the 256 gated branches' clock buffers.
 - Top: global route and the tree time the flow-only scan_en paths into the
-  partitions at the func period (T26: -0.06 ns into `u_part3/scan_en`),
-  which sign-off does not time in func.
-- Own checks on T27 with R9: scan shift of the top, utilization and
-  channels and the summed IR drop pass; flat timing (setup -0.910 ns, hold
-  -0.089 ns, 4 drivers without parasitics) and the trunk share (93.44 to
-  94.51% against 95%) fail and stand in signoff/pending. `make xcheck`
-  passes at commit 520cb83.
+  partitions at the func period, which sign-off does not time in func.
+- Top: a route of trial T28b kept running after the trial was set aside
+  and shared T28's cores and build folder until it ended; T28's route
+  rewrote every route output after it (Top clock tree and routing,
+  section Eighth pass).
+- Own checks on T28 with R9: utilization and channels and the summed IR
+  drop pass; flat timing (setup -0.016 ns inside `u_part1`, 4 drivers
+  without parasitics; hold now +0.054 ns) and the trunk share (93.73 to
+  94.46% against 95%) fail and stand in signoff/pending. `make xcheck`
+  passes at commit 520cb83 (the RTL is unchanged since).
 
 ## RTL freeze
 
