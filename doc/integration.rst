@@ -365,11 +365,12 @@ an extraction is not scaled by 1.12 and 0.88 against the typical one. With
 ``ACCEPT_MISMATCH=1`` such a set is handed off, and the mismatches are
 listed in ``provenance.txt`` and ``spef_scale.txt``.
 
-``make handoff THREADS=4`` ran at commit 95a31e5 on T27 with R9 (sign-off
-runs TS3 and S9) and wrote 74 files with every provenance claim passing,
-among them the top routed on the implementation views and repaired on the
+``make handoff`` ran at commit c625652 (its tree held TS4's figures and
+pictures, not yet committed) on T28 with R9 (sign-off runs TS4 and S10)
+and wrote 74 files with every provenance claim passing (16 checks), among
+them the top routed on the implementation views and repaired on the
 delivered partition views, whose two LEF abstracts are one file. That set
-is the views of a top that is not signed off (TS3 says SIGNOFF FAIL).
+is the views of a top that is not signed off (TS4 says SIGNOFF FAIL).
 
 Open items
 ----------

@@ -683,6 +683,36 @@ clock tree and routing, and read n/a.
      - DRC, LVS, routing, antennas pass
      - 0 slew pins; power 51.305 mW; S9's figures and survivors
      - qru_part-signoff.rst, section Tenth run
+   * - T28
+     - qru_top with the flag array placed by the floorplan and the flow-only margins, f79f1a2 (route) and 2426403 (ECO settings), partition stages copied from R9's folder, ``make qru_top-route THREADS=8 FLOW_CPUS=7-14`` then ``make flow-top THREADS=14 FLOW_CPUS=1-14``, ``/var/cache/qru/build-t28``; trials T28a and T28b before it
+     - detailed route clean after antenna rounds of 70, 5 and 1 nets (5,801 s beside a stray route of T28b, 3,410,806 um); two-round ECO (2,212 s): +0.120 ns, hold +0.047 ns (flow mode), 0 slew pins, 2 antenna nets; GDS
+     - +0.138 (placement), +0.062 (tree, flow mode), +0.052 (route estimate, flow mode), -0.279 (routed, before the ECO)
+     - n/a
+     - +0.117 / +0.042 (tree), +0.051 / +0.049 (route estimate)
+     - 0
+     - 19,786 after the first pass, 0 after the twelfth; 0 after the antenna rounds
+     - 24,332 placed, 21.3%; flag array box 65% after the tree; bank A_CLK leads 0.54 to 0.75 ns (fault)
+     - qru_top-route.rst, section Eighth pass
+   * - TS4
+     - qru_top sign-off of T28 with S10, 2426403 (``signoff run signoff/qru_top.toml --record -j 13``)
+     - signoff run, whole (2,191 s), recorded; SIGNOFF FAIL (25 pass; slack and levels failed on stale pending rows only; routing, antenna, electrical open)
+     - +0.2418 (func slow, max RC)
+     - 0
+     - +0.0939 fast
+     - n/a
+     - DRC and LVS pass; 10 Metal4 shorts at the partitions' clock pins; 2 antenna nets
+     - 0 slew pins; 3 bank data outputs over 64 fF (worst 71.24 fF); power 236.3 mW
+     - qru_top-signoff.rst, section Fourth run
+   * - TS4b
+     - slack, levels, electrical, antenna and routing of T28 again with the updated signoff/pending, ``--out /var/cache/qru/build-t28/signoff-ts4b``
+     - not a sign-off; slack and levels PASS, the other three OPEN under their rows
+     - +0.2418
+     - 0
+     - +0.0939 fast
+     - n/a
+     - as TS4
+     - as TS4
+     - qru_top-signoff.rst, section Fourth run
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

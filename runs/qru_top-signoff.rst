@@ -236,7 +236,12 @@ Slack and levels failed only on their stale pending rows: setup passes at
 every corner and mode (+0.2418 ns at func slow with maximum RC,
 ``u_distrib.capture_valid_reg`` to
 ``u_distrib.gen_channel[1].u_channel.out_data[23]_reg``), and levels reads
-S10 as a PASS on the same RTL and GDS. Both rows are removed. Bench,
+S10 as a PASS on the same RTL and GDS. Both rows are removed. With the updated signoff/pending,
+``signoff run signoff/qru_top.toml --only slack,levels,electrical,antenna,routing
+--out /var/cache/qru/build-t28/signoff-ts4b -j 6`` (run TS4b, same
+commit and database, not a sign-off) gave ``PASS slack`` (39 of 39),
+``PASS levels``, and ``OPEN`` for routing, antenna and electrical, each
+under its pending row. Bench,
 gate-level simulation (22 of 22), equivalence, RTL, power, IR, DRC, LVS,
 mutants, coverage, clocks, constraints and the rest passed.
 
