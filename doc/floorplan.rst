@@ -136,6 +136,23 @@ box held cells on 76% of its area after the tree. At the west end (T28b)
 the channels returned to their ports and the top's global-route wire
 length fell from 4.19 m (T27) to 3.96 m.
 
+Bank capture registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each data output of a staging bank (``A_DOUT``, 64 a bank) drives one
+capture register of the distributor (``u_distrib.row_capture`` and
+``col_capture``), clocked behind its own gate. Left to the placer, those
+registers stood 100 um from their pins on average and up to 266 um
+(T28), and three outputs carried more than the pins' 64 fF at slow with
+maximum RC (sign-off TS4). The floorplan therefore stands each register
+under its pin (``flow/scripts/macros_qru_top.tcl``): pins are taken from
+west to east, and each register goes into the first of the four rows
+below the 15 um pin keep-out where it fits within its own width of the
+pin's centre, beside the one before it with a 2.4 um gap for its tie cell.
+Like the flag array, the registers are fixed for global placement only.
+In trial T29a (floorplan to global route) the outputs' loads stood 25.9 um
+from their pins on average and 31.4 um at most; the trial was not routed.
+
 Joining input, ring, reset and scan chain ports lie on the west edge and the
 coefficient output on the east edge, both within the spine's height less
 10 um at each end. ``clk``, ``scan_en`` and ``test_mode`` lie on the south

@@ -763,3 +763,26 @@ ECO's last check still lists one clock leaf buffer with nine loads
 against the limit of eight, the load of four staging-bank data outputs
 (0.07 pF against 0.06 pF) and two antenna nets, which it passes on to
 sign-off (run TS4, Top-level sign-off, section Fourth run).
+
+Ninth pass: bank capture registers (trial T29a)
+-----------------------------------------------
+
+T29a adds the placement of the staging banks' capture registers under
+their data pins (Floorplan, section Bank capture registers) to T28's
+inputs and ran ``make qru_top-grt THREADS=6 FLOW_CPUS=9-14`` in
+``/var/cache/qru/build-t29`` (R9's partition stages copied), beside TS4's
+follow-up runs and the hand-off. It was not routed in this session.
+
+===================================== ================ ================
+                                      T28              T29a
+===================================== ================ ================
+data output to its register, mean     100.6 um (final) 25.9 um (tree)
+data output to its register, worst    265.7 um (final) 31.4 um (tree)
+placement WNS (estimate)              +0.138 ns        +0.262 ns
+flow setup WNS, tree                  +0.062 ns        +0.083 ns
+hold cells of the tree stage          869              743
+staging banks' A_CLK lead (fault)     0.54 to 0.75 ns  0.66 to 0.74 ns
+global-route overflow                 0                0
+global-route wire length              3.96 m           3.94 m
+flow setup WNS, global route          +0.052 ns        +0.044 ns
+===================================== ================ ================

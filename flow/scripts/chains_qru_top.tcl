@@ -2,20 +2,20 @@
 # the top's own clk flops ahead of scan_out; the ring chain alone on ring_clk
 set block [ord::get_db_block]
 
-# the flag array and its select registers, fixed for global placement by
-# the floorplan (macros_qru_top.tcl), are legalised and repaired from here
-# on as any cell
+# the flag array, its select registers and the bank capture registers,
+# fixed for global placement by the floorplan (macros_qru_top.tcl), are
+# legalised and repaired from here on as any cell
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] getType] ne "CORE"} continue
-  if {![regexp {^u_stage\.(u_flags\.gen_tone\\?\[\d+\\?\]\.(row\\?\[\d\\?\]_reg|u_gate\.u_cell)|tone_copy\\?\[\d+\\?\]_reg)$} [$inst getName]]} {
+  if {![regexp {^u_stage\.(u_flags\.gen_tone\\?\[\d+\\?\]\.(row\\?\[\d\\?\]_reg|u_gate\.u_cell)|tone_copy\\?\[\d+\\?\]_reg)$|^u_distrib\.(row|col)_capture\\?\[\d+\\?\]_reg$} [$inst getName]]} {
     error "flag array: [$inst getName] is fixed, but no part of the array"
   }
   $inst setPlacementStatus PLACED
   incr released
 }
-if {$released != 2368} {
-  error "flag array: $released cells released, not 2,368"
+if {$released != 2496} {
+  error "flag array: $released cells released, not 2,496"
 }
 puts "flag array: $released cells released after global placement"
 set heads {}

@@ -245,3 +245,65 @@ set array_y0 [lindex $array_rows $first_row 0]
 set array_y1 [expr {[lindex $array_rows [expr {$first_row + $rows_needed - 1}] 0] + $row_height}]
 puts [format "flag array: %d flags, %d gates and %d select registers in %.2f %.2f %.2f %.2f" \
   [expr {$flag_tones * $flag_bits}] $flag_tones [llength $selects] $array_x0 $array_y0 $array_x1 $array_y1]
+
+# bank capture registers
+# The register that a staging bank's data output drives stands under the
+# pin, just below the pin keep-out, so that the output's net is a few
+# microns long (sign-off TS4 on T28: 71.24 fF against 64 fF on a net to a
+# register 235 um away). Pins are taken from west to east; each register
+# goes into the first of the rows under the bank where it fits beside the
+# one before it, a tie-cell gap included.
+set captures 0
+foreach bank $stage_banks {
+  set inst [find_macro $sram_master $bank]
+  lassign [box_um [$inst getBBox]] bank_x0 bank_y0 bank_x1 bank_y1
+  set under {}
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] row_x0 row_y0 row_x1 row_y1
+    if {$row_y1 <= $bank_y0 - $pin_keepout + 0.001 && $row_x0 <= $bank_x0 && $row_x1 >= $bank_x1} {
+      lappend under [list $row_y0 $row]
+    }
+  }
+  set under [lrange [lsort -real -decreasing -index 0 $under] 0 [expr {$capture_rows - 1}]]
+  if {[llength $under] < $capture_rows} {
+    error "capture registers: [llength $under] rows under [$inst getName], $capture_rows needed"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} {
+        lappend loads [$other getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^u_distrib\.(row|col)_capture\\?\[\d+\\?\]_reg$} [[lindex $loads 0] getName]]} {
+      error "capture registers: [$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] loads, not one capture register"
+    }
+    lassign [box_um [$iterm getBBox]] pin_x0 pin_y0 pin_x1
+    lappend pins [list [expr {($pin_x0 + $pin_x1) / 2}] [lindex $loads 0]]
+  }
+  set ends [lrepeat $capture_rows -1e9]
+  foreach entry [lsort -real -index 0 $pins] {
+    lassign $entry centre register
+    set width [ord::dbu_to_microns [[$register getMaster] getWidth]]
+    set x [expr {$centre - $width / 2}]
+    set placed 0
+    for {set r 0} {$r < $capture_rows} {incr r} {
+      set at [expr {max($x, [lindex $ends $r])}]
+      if {$at - $x > $width} continue
+      place_in_row $register [lindex $under $r 1] $at
+      lassign [box_um [$register getBBox]] reg_x0 reg_y0 reg_x1
+      lset ends $r [expr {$reg_x1 + $flag_tie_gap}]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "capture registers: no room under [$inst getName] for [$register getName]"
+    }
+    incr captures
+  }
+}
+puts "capture registers: $captures under their banks' data pins"

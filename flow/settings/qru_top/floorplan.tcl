@@ -61,3 +61,12 @@ set flag_select_per_cluster 4
 set flag_cluster_rows 9
 set flag_tie_gap 2.4
 set flag_array_gap 20.0
+
+# bank capture registers
+# Each staging bank's data output drives one capture register. Left to the
+# placer, those registers stood up to 235 um along the strip from their
+# pins, and three data outputs carried more than the pins' 64 fF at slow
+# with maximum RC (sign-off TS4 on T28). Each capture register stands under
+# its pin, below the pin keep-out, in the first of up to four rows in
+# which it fits (floorplan notes, section Bank capture registers).
+set capture_rows 4
