@@ -713,6 +713,16 @@ clock tree and routing, and read n/a.
      - as TS4
      - as TS4
      - qru_top-signoff.rst, section Fourth run
+   * - T29a
+     - qru_top trial with the bank capture registers under their data pins, 46c82f6, R9's partition stages copied, ``make qru_top-grt THREADS=6 FLOW_CPUS=9-14``, ``/var/cache/qru/build-t29``
+     - floorplan to global route; not routed
+     - +0.262 (placement), +0.083 (tree, flow mode), +0.044 (route estimate, flow mode)
+     - n/a
+     - +0.124 / +0.044 (tree), +0.060 / +0.037 (route estimate)
+     - 0
+     - n/a
+     - 24,217 placed, 21.2%; data outputs' registers 31.4 um from their pins at most; bank A_CLK leads 0.66 to 0.74 ns (fault)
+     - qru_top-route.rst, section Ninth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
