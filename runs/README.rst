@@ -714,7 +714,7 @@ clock tree and routing, and read n/a.
      - as TS4
      - qru_top-signoff.rst, section Fourth run
    * - T29a
-     - qru_top trial with the bank capture registers under their data pins, 46c82f6, R9's partition stages copied, ``make qru_top-grt THREADS=6 FLOW_CPUS=9-14``, ``/var/cache/qru/build-t29``
+     - qru_top trial with the bank capture registers under their data pins, cd641f3, R9's partition stages copied, ``make qru_top-grt THREADS=6 FLOW_CPUS=9-14``, ``/var/cache/qru/build-t29``
      - floorplan to global route; not routed
      - +0.262 (placement), +0.083 (tree, flow mode), +0.044 (route estimate, flow mode)
      - n/a

@@ -38,7 +38,7 @@ The design is **not signed off**: the partition is, the top is not.
   round). A run of the slack, levels, electrical, antenna and routing
   checks with the updated rows is recorded in the same section. The top
   rows of the table come from TS4 and T28 unless named.
-- Flow at the head of the repository: after T28, commit 46c82f6 added one
+- Flow at the head of the repository: after T28, commit cd641f3 added one
   top floorplan step, the staging banks' capture registers under their
   data pins, for the load miss above. Trial T29a judged it at global route
   (Top clock tree and routing, section Ninth pass); it was not routed or
@@ -230,7 +230,7 @@ sign-off TS3.
   to 235 um along the strip, and three of those nets are over the pins'
   64 fF limit in TS4 (signoff/pending, `qru_top:electrical`). The
   floorplan now stands each capture register under its data pin (commit
-  46c82f6, Floorplan, section Bank capture registers); trial T29a put
+  cd641f3, Floorplan, section Bank capture registers); trial T29a put
   them 31.4 um from their pins at most at global route. Not yet routed.
 - Top: the flag array (Floorplan, section Flag array) took the lookup off
   the worst path (+0.2418 ns in TS4, against -0.7925 ns in TS3) and the
