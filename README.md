@@ -172,11 +172,12 @@ Step 1 also runs coverage and the mutants. In the CI run below they gave
 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20 mutants
 caught, the survivors being those argued in Top-level testbench, section
 Mutants.
-The last CI run took 874 s in a fresh clone of commit ecf3ef6 (T27's RTL
-and the one-round top ECO) with an empty HOME and the default eight flow
-threads, on an otherwise idle machine: 6 of 6 steps passed, and the top's
-mutants left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as
-sign-off TS3.
+The last CI run took 859 s in a fresh clone of commit 50c9aef (T28's flow
+with the capture-register step, and TS4's records) with an empty HOME and
+the default eight flow threads, on an otherwise idle machine: 6 of 6
+steps passed, and the top's mutants left the same seven survivors (16,
+26, 27; 91, 94, 97, 100) as sign-off TS4. A run at commit 2426403 (T28's
+flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
 
 ## Open items
 
