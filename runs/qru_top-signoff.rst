@@ -274,8 +274,8 @@ The detailed router reports no violation there. TS3 had found two such
 nets, both rewritten by T27's ECO; in T28 all four clock pins show it. The
 trunk rule comes from ``assign_clock_trunk_rule`` in
 ``constraints/grade.tcl``, which treats a net into a partition's clock pin
-as trunk, and the pin's width from the partition's pin script; either fix
-changes files that both levels' stages hash, so it needs a partition run.
+as trunk, and the pin's width from the partition's pin script
+(``flow/scripts/pins_qru_part.tcl``); either fix reruns the partition.
 
 The staging banks' data outputs each drive one distributor capture
 register, placed 200 to 235 um along the strip from the pin

@@ -224,9 +224,10 @@ flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
 - Top: the net into each partition's `clk` pin is on the clock trunk rule
   (0.40 um on Metal4) and the pin is 0.20 um wide at the partition's edge,
   so the wire overhangs the partition's obstruction: ten Metal4 shorts in
-  TS4 (signoff/pending, `qru_top:routing`). The rule's assignment
-  (`constraints/grade.tcl`) and the pin's width (the partition's pin
-  script) are hashed by both levels, so the fix needs a partition run.
+  TS4 (signoff/pending, `qru_top:routing`). The fix is a clock pin as
+  wide as the rule (`flow/scripts/pins_qru_part.tcl`) or the default rule
+  on the net's last segment into the pin (`constraints/grade.tcl`, which
+  both levels hash); either reruns the partition.
 - Top: the staging banks' data outputs drive capture registers placed up
   to 235 um along the strip, and three of those nets are over the pins'
   64 fF limit in TS4 (signoff/pending, `qru_top:electrical`). The
