@@ -177,7 +177,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.done
 
 # The ECO stage repairs the routed database; final reads FINAL_SOURCE_<level>.
 $(eval $(call flow_stage,$(1),eco,$(BUILD)/$(1)/route.odb $(2) $(call constraint_files,$(1)) \
-  flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)) flow/settings/$(1)/eco.tcl,\
+  flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,$(1)) flow/settings/$(1)/eco.tcl,\
   $(OPENROAD) flow/scripts/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.done
 

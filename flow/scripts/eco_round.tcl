@@ -81,6 +81,42 @@ extract_corners $eco_source $out/$eco_source.odb
 # estimates at the layer RC above stand for them until the next extraction.
 est::set_parasitics_src placement
 timing_summary "$eco_source"
+
+# estimates scaled to this database's extraction
+# Every net that repair touches, even by a pin swap, is estimated again. On
+# T29's round-2 input the extraction read 1.20 times the estimate's
+# capacitance and 1.87 times its resistance on nets of 0.1 pF and more
+# (probe p10), and one pin swap on the load of u_distrib.issue_valid took
+# that net from its extracted 0.171 pF to an estimated 0.107 pF: repair read
+# -0.404 ns turn into +0.081 ns and stopped, and the routed round read
+# -0.467 ns. The estimate of the whole database is therefore compared with
+# its extraction (flow/scripts/spef_ratio.py, on the nets of 0.1 pF and
+# more, where wire delay counts) and the layer RC of the estimates is scaled
+# by the two ratios of each corner, on top of sign-off's RC scale.
+proc scale_estimates_to_extraction {} {
+  global out eco_source eco_stage wire_rc signoff_rc_scale
+  exec env ESTIMATE_DB=$out/$eco_source.odb ESTIMATE_SPEF=$out/${eco_stage}_estimate.spef \
+    openroad -no_init -exit $::env(FLOW_SCRIPTS)/eco_estimate.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_ratio.py \
+      $out/${eco_stage}_estimate_$corner.spef $out/${eco_source}_$corner.spef --min-cap 0.1} result]
+    if {$status || [lindex $result 0] ne "ratio" || [llength $result] != 4} {
+      error "eco: estimate and extraction at $corner did not compare: $result"
+    }
+    lassign $result -> cap_ratio res_ratio nets
+    puts [format "eco: at %s the extraction reads %.3f times the estimate's capacitance and %.3f times its resistance on %d nets" \
+      $corner $cap_ratio $res_ratio $nets]
+    set scale [dict get $signoff_rc_scale $corner]
+    foreach {layer resistance capacitance} $wire_rc {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * $res_ratio}] \
+        -capacitance [expr {$capacitance * $scale * $cap_ratio}] -corner $corner
+    }
+    set_wire_rc -signal -layers {Metal2 Metal3} -corner $corner
+    set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
+    file delete $out/${eco_stage}_estimate_$corner.spef
+  }
+}
+scale_estimates_to_extraction
 puts "eco: extracted, [elapsed] min"
 report_tns
 
@@ -171,17 +207,72 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_signature $net]
 }
 
+# the repair's view made honest again
+# After each repair the nets whose pins are as extracted take their
+# extraction back (flow/scripts/spef_drop.py writes the extraction without
+# the others), and the nets that repair changed are estimated at the scaled
+# layer RC. Setup repair runs again while this view improves: in probe p10
+# the first pass stopped at a view that the extraction did not share.
+proc rejudge {label} {
+  global block nets_before out eco_source eco_stage
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+      lappend changed $name
+    }
+  }
+  set list_file $out/${eco_stage}_changed.txt
+  set channel [open $list_file w]
+  puts $channel [join $changed \n]
+  close $channel
+  foreach corner {slow fast} {
+    set kept $out/${eco_stage}_kept_$corner.spef
+    if {[catch {exec python3 $::env(FLOW_SCRIPTS)/spef_drop.py $out/${eco_source}_$corner.spef \
+      $kept --drop $list_file} result]} {
+      error "eco: extraction without the changed nets not written: $result"
+    }
+    puts $result
+    read_spef -corner $corner $kept
+    file delete $kept
+  }
+  set estimated 0
+  foreach name $changed {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  puts "eco: $label, [llength $changed] nets changed, $estimated estimated"
+  timing_summary "$label, extraction and estimates"
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+}
+
 # repair
 remove_fillers
 global_route -start_incremental
 repair_design {*}$repair_options
 size_macro_input_drivers
+set slack [rejudge "electrical repair"]
 # Buffer removal merges the global routes of the two nets it joins, and the
 # nets that repair_design has just buffered have none, so the first removal
 # stopped the round (GRT-0703, first start of run R7). Setup and hold repair
 # therefore size, swap pins and buffer, but remove no buffer.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+if {![info exists eco_setup_passes]} {
+  set eco_setup_passes 4
+}
+for {set pass 1} {$pass <= $eco_setup_passes && $slack < $eco_setup_margin} {incr pass} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  set before $slack
+  set slack [rejudge "setup pass $pass"]
+  if {$slack < $before + 0.001} {
+    puts [format "eco: setup pass %d gained %.3f ns, no further pass" $pass [expr {$slack - $before}]]
+    break
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
+rejudge "hold repair"
 # Only new and resized cells move: the others are locked while the placer
 # legalises, so that no net is rerouted only because a neighbour made room
 # (run E10 changed 707 cells and rerouted 1,087 nets).
