@@ -94,6 +94,31 @@ top pass.
 * The ECO stage extracts once and writes a SPEF for each corner the same
   way.
 
+* The top's signal estimate (Metal2 and Metal3) is calibrated to its own
+  extraction from run T31 on. Probe p10 compared the placement estimate of
+  every net of T29's routed round-2 ECO input, at the ECO's layer RC, with
+  the extraction of the same database at the slow corner: the 1,241 nets
+  over 0.1 pF carried 1.205 times the estimated capacitance and 1.870
+  times the estimated resistance (``flow/scripts/spef_ratio.py``), and
+  each band from 0.005 pF up 1.17 to 1.25 times the capacitance. Top routes
+  go round the partitions' obstructions and change layer through vias
+  that a Steiner estimate leaves out, so the top's Metal2 and Metal3
+  figures are 9.16e-4 kohm/um and 1.90e-4 pF/um. Metal4 and Metal5 keep
+  the nominal figures, because the clock estimate is drawn from them and
+  the trunk runs at double width. In the partition the same comparison on
+  R10 read 1.065 times the capacitance and 2.215 times the resistance; its
+  estimate is not changed, because its sign-off passes on it and a change
+  reruns every partition stage (an estimate of the resistance that is two
+  times light is left for the next partition pass).
+* The ECO stage measures these ratios on each round's own extraction
+  (``flow/scripts/eco_estimate.tcl`` in a session of its own, then
+  ``flow/scripts/spef_ratio.py``) and scales its layer RC by them at each
+  corner. After each repair it reads the extraction again for every net
+  whose pins it left alone (``flow/scripts/spef_drop.py``) and estimates
+  only the nets it changed, so its repair is judged on routes where they
+  stand (probe p10: one pin swap had read -0.404 ns as +0.081 ns when
+  the repair's own estimate replaced a routed net's 0.171 pF by 0.107 pF).
+
 The slew and load margins in repair (20% at the top, 20% and 30% in the
 partition) then cover what the estimate cannot see: detours of the detailed
 router and the coupling that the extraction adds. On R2 the estimate ran

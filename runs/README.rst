@@ -764,6 +764,27 @@ clock tree and routing, and read n/a.
      - 24,217 placed, 21.2%; 3.95 m of global route; bank A_CLK leads 0.66 to 0.74 ns (fault)
      - this table
 
+   * - T30
+     - qru_top, T30a continued, 2c62218 (the route stage's inputs are the same to 163dbce), ``make qru_top-route THREADS=7 FLOW_CPUS=0-6``, ``/var/cache/qru/build-r10``
+     - detailed route clean (5,178 s), antenna rounds of 56, 4 and 0 nets; ECO not started (it needs R11's final views); build lost with the machine
+     - as T30a to global route; routed timing not measured
+     - n/a
+     - as T30a
+     - 0
+     - 0 violations; own extraction of the routed database (probe p10, ``/var/cache/qru/probe10/t30x``): 0 open nets of 27,260 and no RCX-0114, so the 0.40 um clock port removed TS5a's open of ``clk``
+     - n/a
+     - this table
+   * - R11 (first start)
+     - qru_part ECO and views on R10's routed database, 163dbce (the ECO's estimates scaled to its own extraction and its view re-read after each repair), ``make flow-part THREADS=8 FLOW_CPUS=7-14``, ``/var/cache/qru/build-r10``
+     - ECO round 1 routing when the machine stopped; build lost
+     - round 1: electrical -0.565; setup passes -0.019, +0.011, +0.033 (repair's view re-read from the extraction after each pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - extraction over estimate 1.079 (C) and 2.208 (R) on nets over 0.1 pF
+     - this table
+
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
 T8 differs from T7 by the partition views (F4r against the views of commit

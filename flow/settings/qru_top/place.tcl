@@ -3,9 +3,19 @@
 # fitted to the extraction: on 300 long nets of the routed partition the
 # extracted wire capacitance was 0.928 times the placement estimate at
 # 1.7e-4 pF/um (Constraints, section Wire model).
+# At the top those figures read light on the signal layers. On T29's
+# routed and extracted round-2 ECO input (probe p10), the 1,241 nets over
+# 0.1 pF carried 1.205 times the capacitance and 1.870 times the
+# resistance that this estimate gave them, and every band of nets from
+# 0.005 pF up 1.17 to 1.25 times the capacitance: routes go round the
+# partitions and change layer through vias that the estimate leaves out.
+# The signal estimate (Metal2 and Metal3, averaged by set_wire_rc -signal)
+# is therefore 1.87 x 4.9e-4 kohm/um and 1.20 x 1.58e-4 pF/um. Metal4 and
+# Metal5 keep the nominal figures, since the clock estimate is drawn from
+# them and the clock trunk runs on its double-width rule.
 set wire_rc {
-  Metal2 4.9e-4 1.58e-4
-  Metal3 4.9e-4 1.58e-4
+  Metal2 9.16e-4 1.90e-4
+  Metal3 9.16e-4 1.90e-4
   Metal4 4.9e-4 1.58e-4
   Metal5 4.9e-4 1.58e-4
 }
