@@ -785,6 +785,27 @@ clock tree and routing, and read n/a.
      - extraction over estimate 1.079 (C) and 2.208 (R) on nets over 0.1 pF
      - this table
 
+   * - R11
+     - qru_part, 583cb4c (partition inputs as 919d7cb), ``make flow-part THREADS=12 FLOW_CPUS=0-11`` in an empty folder, ``/var/cache/qru/build-r11``
+     - final GDS and views (5,486 s of stages)
+     - -0.110 (placement), +0.064 (tree), -0.536 (global route), -0.638 (route, extracted); -0.130 after ECO round 1, -0.003 after round 2 on 1 endpoint (flow extraction and Liberty)
+     - n/a
+     - +0.149 / +0.051 after the ECO
+     - 0
+     - route 22,692 violations in the first pass, 0 after the sixth, antenna rounds of 20 and 1 nets; ECO antenna rounds 14 and 2; 0 slew pins after the ECO
+     - 76,536 placed, 53.1%; route 1,377 s, ECO 2,620 s (12 threads)
+     - qru_part-route.rst, section Fifth pass
+   * - S11
+     - qru_part sign-off of R11, 583cb4c (``signoff run signoff/qru_part.toml --record -j 12``)
+     - signoff run, whole (about 2,330 s), recorded; SIGNOFF PASS (29 pass)
+     - +0.11426 (func slow, max RC)
+     - 0
+     - +0.065639 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 0 slew pins; power 51.307 mW; mutant survivors 10, 21, 31, 111
+     - qru_part-signoff.rst, section Eleventh run
+
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
 T8 differs from T7 by the partition views (F4r against the views of commit

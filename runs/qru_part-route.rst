@@ -638,3 +638,54 @@ against R8's 5,203 s. The LEF abstract of the final database is the same
 file as that of the routed database (the implementation views, Timing
 constraints, section Partition views), on which the top T26 was built
 while R9's ECO ran.
+
+Fifth pass: the ECO judged on its own extraction (R11)
+------------------------------------------------------
+
+R11 is the partition of commit 583cb4c from an empty folder
+(``make flow-part THREADS=12 FLOW_CPUS=0-11``, build folder
+``/var/cache/qru/build-r11``), on a machine as fast as R8's. Its inputs
+to the detailed route are R10's (the clock pin 0.40 um wide), and so are
+its figures there: placement 76,536 cells at 53.1% and -0.110 ns, the
+tree +0.064 ns with hold +0.088 / +0.038 ns (1,797 hold buffers), global
+route -0.536 ns with hold +0.151 / +0.050 ns, the detailed route 22,692,
+5,629, 5,274, 103, 1 and 0 violations, and antenna rounds of 20, 1 and 0
+nets.
+
+The ECO stage is new (commit 919d7cb): each round measures its own
+extraction against its estimates in a session of its own and scales its
+layer RC by the ratios, and after each repair it reads the extraction
+again for the nets it left alone (Timing constraints, section Wire
+model). Its two rounds, on the flow's extraction and Liberty (slow, func
+and flow modes):
+
+=============================================== ============ ============
+step                                            round 1      round 2
+=============================================== ============ ============
+input, extracted (setup, slow)                  -0.638, 44   -0.130, 2
+                                                endpoints,   endpoints
+                                                45 slew pins
+extraction over estimate, C and R (slow)        1.079, 2.208 1.066, 2.210
+after electrical repair, repair's view          -0.565       -0.747
+setup passes, repair's view                     -0.019,      +0.031
+                                                +0.011,
+                                                +0.033
+after hold repair, repair's view (fast hold)    +0.046       +0.050
+cells changed                                   349          40
+antenna rounds (nets)                           14, 2, 0     0
+open nets mended                                87           69
+routed and extracted: setup, slow               -0.130 (2)   -0.003 (1)
+routed and extracted: hold, slow / fast         +0.108 /     +0.149 /
+                                                +0.022       +0.051
+slew pins                                       0            0
+=============================================== ============ ============
+
+Round 1's view missed the routed result by 0.163 ns and round 2's by
+0.034 ns: the repair's estimates of the nets it changes are still light,
+though scaled, because short nets carry more than twice the resistance
+of their estimate (2.7 to 3.7 times below 0.05 pF, probe p10) and the
+ratio is taken on nets over 0.1 pF. The endpoint left at -0.003 ns is on
+the flow's Liberty, which reads 2 to 4% slower cells than sign-off's.
+Stage times: synthesis 88 s, floorplan 6, grid 5, placement 225, tree
+253, global route 606, detailed route 1,377, ECO 2,620, final 65, views
+241; 5,486 s in all.

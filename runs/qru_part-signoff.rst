@@ -406,3 +406,29 @@ Its figures are S9's to the last digit (setup +0.11541 ns, hold
 +0.064011 ns, 24,362 timed endpoints, power 51.305 mW, 70,423 synthesised
 cells, 4,099,300 um of wire) with the same mutant survivors (10, 21, 31,
 111), so runs/signoff.csv is unchanged.
+
+Eleventh run
+------------
+
+S11 is ``signoff run signoff/qru_part.toml --record -j 12`` (pinned to
+cores 0 to 11) at commit 583cb4c on R11, the partition built from an
+empty folder with the ECO that judges its repairs on its own extraction
+(Partition clock tree and routing, section Fifth pass). The top T31's
+route ran beside it on three other cores. It took about 2,330 s, most of
+it the DRC deck::
+
+    PASS  electrical   19 of 19 items passed, 126 s
+    PASS  slack        42 of 42 items passed, 129 s
+    PASS  gatesim      22 of 22 items passed, 423 s
+    PASS  routing      6 of 6 items passed, 504 s
+    PASS  mutants      2 of 2 items passed, 505 s
+    PASS  lvs          10 of 10 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 2274 s
+    SIGNOFF PASS qru_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.11426 ns (S10 +0.11541), hold +0.065639 ns (+0.064011), 24,362
+timed endpoints, power 51.307 mW, 70,423 synthesised cells, 4,099,590 um
+of wire and 1,133,180 um2 of cells, with the same mutant survivors (10,
+21, 31, 111). The ECO's own figure, -0.003 ns on one endpoint on the
+flow's Liberty, reads +0.114 ns at sign-off, as R9's -0.016 ns read
++0.115 ns in S10. runs/signoff.csv holds S11's figures.
