@@ -156,7 +156,7 @@ clock-report-part: $(BUILD)/qru_part/cts.done
 # sign-off's RC and routes the changed nets again; the final views come from
 # its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
 FINAL_SOURCE_qru_part ?= eco
-FINAL_SOURCE_qru_top ?= eco
+FINAL_SOURCE_qru_top ?= pinwire
 
 # clock tree, global route, detailed route, ECO and GDS, both levels
 define route_level
@@ -195,3 +195,13 @@ KIT_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_
 # $(5) views of the tree and routes, $(6) what runs those stages' commands
 $(eval $(call route_level,qru_part,,,,,))
 $(eval $(call route_level,qru_top,$(part_views) $(BUILD)/qru_top/views.match,$(BUILD)/qru_part/final.gds,$(BUILD)/qru_part/qru_part.lef,$(impl_views),$(impl_run)))
+
+# The top's trunk-rule wires into its partitions' pins, moved onto the pins
+# (flow/scripts/pin_wires.tcl); FINAL_SOURCE_qru_top=eco leaves it out.
+$(eval $(call flow_stage,qru_top,pinwire,$(BUILD)/qru_top/eco.odb $(part_views) \
+  flow/scripts/pin_wires.tcl flow/scripts/pin_wires.py flow/scripts/util.tcl flow/settings/common.tcl,\
+  sh -c 'PIN_WIRES_MODE=write PIN_WIRES_SOURCE=eco $(OPENROAD) flow/scripts/pin_wires.tcl && \
+    python3 flow/scripts/pin_wires.py $(BUILD)/qru_top/pin_wires_in.def $(BUILD)/qru_top/pin_wires_out.def \
+      $(BUILD)/qru_top/pin_wires_pins.txt $(BUILD)/qru_top/pin_wires_moved.txt && \
+    PIN_WIRES_MODE=read PIN_WIRES_SOURCE=eco $(OPENROAD) flow/scripts/pin_wires.tcl'))
+$(BUILD)/qru_top/pinwire.odb: $(BUILD)/qru_top/pinwire.done
