@@ -806,6 +806,48 @@ clock tree and routing, and read n/a.
      - 0 slew pins; power 51.307 mW; mutant survivors 10, 21, 31, 111
      - qru_part-signoff.rst, section Eleventh run
 
+   * - T31
+     - qru_top, 583cb4c (calibrated signal estimate), R11's views in the same folder, ``make qru_top-grt`` and ``make qru_top-route`` at ``THREADS=3 FLOW_CPUS=12-14``, ``make flow-top THREADS=10 FLOW_CPUS=5-14``, ``/var/cache/qru/build-r11``
+     - final GDS; the pin-wire stage (8c666a1) then moved 2 wires and final ran again
+     - +0.159 (placement), +0.093 (tree), -0.120 (route estimate, 1 endpoint), -0.109 (routed, extracted, 34 endpoints), +0.043 after ECO round 1, +0.038 after round 2 (flow mode)
+     - n/a
+     - +0.180 / +0.041 (tree), +0.075 / +0.046 (route estimate); fast -0.083 after the ECO (flow, both corners loaded; -0.034 with the fast corner alone, probe p11)
+     - 0
+     - route clean after 28 passes, antenna rounds of 56, 8 and 0 nets; ECO antenna rounds 16 and 3 nets, 0 left; 0 slew pins
+     - 24,658 placed, 21.8%; 3.43 m of wire; route 4,444 s (3 threads), ECO 2,833 s (10 threads); bank A_CLK leads 0.65 to 0.75 ns (fault)
+     - qru_top-route.rst, section Eleventh pass
+   * - TS5
+     - qru_top sign-off of T31 with S11, 583cb4c (``signoff run signoff/qru_top.toml --record -j 5``)
+     - signoff run, whole (about 1,540 s), recorded; SIGNOFF FAIL (27 pass; slack and antenna failed on stale pending rows only; routing open)
+     - +0.22218 (func slow, max RC)
+     - 0
+     - +0.001369 fast
+     - n/a
+     - DRC and LVS pass; 2 Metal4 shorts where the trunk-rule wire meets the clk pin of u_part1 and u_part3; 0 antenna nets
+     - 0 slew pins; power 237.34 mW; levels pass
+     - qru_top-signoff.rst, section Sixth run
+   * - p11
+     - probe on T31's ECO databases, ``runs/probe-p11``
+     - fast-corner hold after the ECO, one corner loaded
+     - n/a
+     - n/a
+     - eco_1 +0.08, eco -0.034 (``u_stage.u_input.out_data[25]_reg``)
+     - n/a
+     - n/a
+     - cause: a diode on ``clknet_6_48__leaf_clk_regs`` in ECO round 2
+     - qru_top-route.rst, section Eleventh pass
+
+   * - TS6
+     - qru_top sign-off of T31 after the pin-wire stage, with S11, 8c666a1 (``signoff run signoff/qru_top.toml --record -j 14``)
+     - signoff run, whole (about 1,170 s), recorded; SIGNOFF PASS (30 pass)
+     - +0.22218 (func slow, max RC)
+     - 0
+     - +0.001369 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - 0 slew pins; power 237.34 mW; levels pass (S11)
+     - qru_top-signoff.rst, section Seventh run
+
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
 T8 differs from T7 by the partition views (F4r against the views of commit

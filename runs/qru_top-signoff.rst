@@ -344,3 +344,66 @@ with 28 checks not run).
   that this net "does not start from an iterm or a bterm" (RCX-0114);
   TS4 did not report it open. The port is 0.20 um wide and the net is on
   the 0.40 um trunk rule. Its cause is not traced further.
+
+Sixth run
+---------
+
+TS5 is ``signoff run signoff/qru_top.toml --record -j 5`` (pinned to cores
+0 to 4) at commit 583cb4c on T31 with S11: the top and the partition of
+one build folder (``/var/cache/qru/build-r11``), the partition signed off
+by S11 on the same RTL and GDS. It took about 1,540 s::
+
+    FAIL  antenna      1 of 2 items passed, 164 s
+            fail pending/*: nothing fails under the pending row qru_top:antenna: remove the row
+    PASS  electrical   19 of 19 items passed, 359 s
+            note: antenna diodes count as capacitance, and not as fanout
+    FAIL  slack        39 of 40 items passed, 360 s
+            fail pending/*: nothing fails under the pending row qru_top:slack: remove the row
+    OPEN  routing      5 of 6 items passed, 581 s
+            fail rules/Short/Metal4: 2 ...: clknet_leaf_58_clk and inst:u_part1 at 3233.512 1287.430 um, clknet_leaf_58_clk and inst:u_part3 at 3233.512 1882.650 um
+    PASS  lvs          11 of 11 items passed, 1108 s
+    PASS  drc          3 of 3 items passed, 1168 s
+    PASS  mutants      2 of 2 items passed, 1538 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL qru_top (not signed off): 27 passed; failed: antenna, slack; open: routing; not applicable: frozen, rebuilt, faults, record
+
+- Setup passes at +0.22218 ns (TS5a on T29: -0.32516 ns) and hold at
+  +0.001369 ns at the fast corner, on 19,320 timed endpoints. The hold
+  margin is thin; its cause is a diode that the ECO's last antenna round
+  put on a clock net (Top-level routing, section Eleventh pass).
+- No antenna net is left (TS4: 2, TS5a: 9), since the ECO runs an
+  antenna round in each round.
+- The 0.40 um clock port closed the open of ``clk``, and the 0.40 um
+  partition pin the shorts at the unmirrored ``u_part0`` and ``u_part2``.
+  Two shorts stay at the mirrored ``u_part1`` and ``u_part3``, mended by
+  the pin-wire stage (Top-level routing, section Eleventh pass).
+- ``levels`` passes: S11 is the partition's run on the same RTL and GDS.
+- Power 237.34 mW at the workload (each partition 51.31 mW from S11);
+  626,060 um2 of the top's own cells and 3,438,500 um of wire. The top's
+  mutants leave the same seven survivors (16, 26, 27; 91, 94, 97, 100).
+
+The pending rows ``qru_top:slack``, ``qru_top:antenna`` and
+``qru_top:routing`` are removed (commit 8c666a1).
+
+Seventh run
+-----------
+
+TS6 is ``signoff run signoff/qru_top.toml --record -j 14`` at commit
+8c666a1 on T31 after its pin-wire stage, with S11, in the same build
+folder. The pending rows of the top's slack, antenna and routing are gone
+at this commit. It took about 1,170 s::
+
+    PASS  antenna      1 of 1 items passed, 44 s
+    PASS  slack        39 of 39 items passed, 158 s
+    PASS  routing      6 of 6 items passed, 463 s
+    PASS  mutants      2 of 2 items passed, 906 s
+    PASS  lvs          11 of 11 items passed, 1118 s
+    PASS  drc          3 of 3 items passed, 1158 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS qru_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are TS5's to the last digit (setup +0.22218 ns, hold
++0.001369 ns, 19,320 timed endpoints, power 237.34 mW, 3,438,500 um of
+wire, the same seven mutant survivors), since the pin-wire stage moves
+two wire segments by 0.095 um and nothing else; the routing check finds
+no short.

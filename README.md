@@ -145,7 +145,7 @@ the views and the ECO read. The project's sign-off is the installed
 | `make cases`, `make model-test` | regenerate the vectors, test the model |
 | `make flow-part`, `make flow-top`, `make flow` | each level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing and the ECO to its GDS, and the partition's LEF and Liberty views from its final database |
 | `make flow-part-place` | the partition through placement, with its views from the placed database (what CI runs) |
-| `make qru_part-<stage>`, `make qru_top-<stage>` | one stage of one level: synth, floorplan, pdn, place, cts, grt, route, eco, final |
+| `make qru_part-<stage>`, `make qru_top-<stage>` | one stage of one level: synth, floorplan, pdn, place, cts, grt, route, eco, final; at the top also pinwire, between eco and final (the trunk-rule wires into the partitions' clock pins laid on the pins) |
 | `make flow-check` | the floorplan and scan check of both placed levels |
 | `make clock-report-part` | the partition's clock insertion, skew, slew and trunk-rule report after its tree |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
@@ -160,13 +160,13 @@ reruns when the content of its inputs changes. `THREADS` sets the thread count
 
 The top is placed and routed on views of the partition's routed database
 and needs the final views only from its ECO stage on, so the two levels can
-run side by side on separate cores, as R9 and T26 did:
+run side by side on separate cores, as R11 and T31 did:
 
     make flow-part THREADS=12 FLOW_CPUS=0-11
     # once build/qru_part/route.done exists, in a second shell:
-    make qru_top-route THREADS=8 FLOW_CPUS=7-14
+    make qru_top-route THREADS=3 FLOW_CPUS=12-14
     # once both have ended:
-    make flow-top THREADS=8 FLOW_CPUS=7-14
+    make flow-top THREADS=10 FLOW_CPUS=5-14
 
 A plain `make flow` runs the same stages one after the other.
 
@@ -204,90 +204,71 @@ flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
 ## Open items
 
 - The staging banks' A_CLK leads their capture and write registers by
-  0.64 to 0.75 ns (`u_stage_col.u_macro`) and 0.54 to 0.66 ns
-  (`u_stage_row.u_macro`) after the top's tree of T28 (T27: 0.63 to 0.88 ns), against the 0.4 ns
-  that the tree allows (settings of the tree stage; Design review, the finding
-  on an SRAM's capture flops and A_CLK). The
+  0.65 to 0.75 ns after the top's tree of T31 (T28: 0.54 to 0.75 ns),
+  against the 0.4 ns that the tree allows (settings of the tree stage;
+  Design review, the finding on an SRAM's capture flops and A_CLK). The
   tree stage reports it as a fault and goes on. The tree hangs each bank's
   clock buffer from a net with a free load, and the leaves and the level
   above them are full (eight loads) near those registers, so the nearest
   free net lies four or five levels up (trials T24, T25c). Sign-off times
-  the read and write paths with the early clock; the fix is a tree level
-  built for each bank feeder, which changes the tree script of both levels
-  and so needs a partition run.
+  the read and write paths with the early clock and passes them; the fix
+  is a tree level built for each bank feeder, which changes the tree
+  script of both levels and so needs a partition run.
+- Top hold is thin: +0.001369 ns at the fast corner in TS5. The ECO's
+  last antenna round put a diode on the clock net
+  `clknet_6_48__leaf_clk_regs`, whose rerouted wire grew from 0.116 to
+  0.140 pF and slowed a leaf buffer by 0.135 ns (probe p11; Top clock
+  tree and routing, section Eleventh pass). The fix, a last ECO round that
+  repairs hold after the antenna round, is not made. The route stage also
+  left a diode on a leaf net of eight registers (fanout 9 in the flow's
+  own check; sign-off counts diodes as capacitance, not fanout).
+- The ECO judges its repairs on its own extraction since commit 919d7cb,
+  and its view now lies within 0.04 ns of the routed result at the top
+  (T31 round 1: +0.081 ns in its view, +0.043 ns routed), but in the
+  partition it is still light: R11's first round read +0.033 ns and
+  routed at -0.130 ns, and its second +0.031 ns for -0.003 ns. Short nets
+  carry 2.7 to 3.7 times the resistance of their estimate (probe p10),
+  and the ECO scales by the ratio of nets over 0.1 pF.
+- The partition's pre-route estimates are light in resistance: its routed
+  nets over 0.1 pF carry 2.2 times the estimated resistance and 1.07 times
+  the capacitance (probe p10 on R10, R11's ECO). The top's signal
+  estimate is calibrated since commit 583cb4c (Timing constraints,
+  section Wire model), which took the routed top from -0.742 ns (T29) to
+  -0.109 ns (T31) before its ECO; the partition's is not, since a change
+  reruns every partition stage and its sign-off passes on it.
 - Partition, next: a registered decode of `u_seq.size` would remove at
   its cause the worst path before the ECO (`u_seq.size[1]_reg` to
   `u_seq.bank_write_data[200]_reg` through a seven-deep buffer tree, S2's
   worst path too), which the ECO mends today.
-- Four partition mutants survive (10, 21, 31, 111; 31 is the lost reset of
-  `lane_pipe`, drawn before as 30), each argued in Top-level testbench,
+- Four partition mutants survive (10, 21, 31, 111) and seven top mutants
+  (16, 26, 27; 91, 94, 97, 100), each argued in Top-level testbench,
   section Mutants.
-- The ECO stage finds clock-tree nets that its router writes back in
-  pieces on its own extraction (`flow/scripts/spef_opens.py`) and routes
-  them again (87 and 69 nets in R8's two rounds). The router's cause was
-  not found.
+- The ECO stage finds nets that its router writes back in pieces on its
+  own extraction (`flow/scripts/spef_opens.py`) and routes them again (87
+  and 69 nets in R11's two rounds, 112 and 79 in T31's). The router's cause
+  was not found.
 - The ECO's timer warns (STA-1652) on internal nodes of nets that share
   their names with the flow's own buffers when it reads the stage's SPEF,
   so the coupling capacitances to those nodes are not read. The flow reads
   the kit's Liberty files (revision 0.1.4) and sign-off the flow scripts'
   platform copies (0.1.3), whose cells are 2 to 4% faster; the flow is the
-  more pessimistic of the two (Timing constraints, section Wire model).
+  more pessimistic of the two (Timing constraints, section Wire model):
+  R11's ECO ended at -0.003 ns on the flow's Liberty, S11 read +0.114 ns.
 - The flow's placement, tree and global route time the flow mode, in which
   scan_en switches at the func period; sign-off never times those paths
   (scan_en is 0 in func and shifts at 40 ns).
 - The top's aspect ratio is 1.53:1 against about 1.6:1, since the spine
   was raised to 600 um for routing.
-- Top: the ECO's repair_timing works on its own placement estimates for
-  every net it tries, even one whose change it takes back, so it ends on
-  figures that the extraction does not confirm (probe p9 on T29's second
-  round: +0.081 ns in the repair's view, -0.395 ns on the extraction of
-  the same netlist), and the routed top of T29 ends its ECO at -0.467 ns
-  (TS5a: -0.325 ns, signoff/pending, `qru_top:slack`). The fix lies in
-  `flow/scripts/eco_round.tcl`, which both levels hash, so it reruns the
-  partition's ECO too; not made. The worst path starts at
-  `u_distrib.issue_valid_reg`, which global placement put 536 um from
-  its loads (T28: 180 um).
-- Top: the detailed router's antenna reroute was slow in T26 (passes on
-  one thread for 20 to 45 minutes), so T27 to T29 ran their ECO rounds
-  without antenna rounds and ended with 19, 2 and 9 antenna nets
-  (signoff/pending, `qru_top:antenna`). T29's route stage rerouted its
-  diodes' nets in minutes, and the top's ECO takes one antenna round in
-  each round since commit 579880a; not yet run.
-- Top: the net into each partition's `clk` pin is on the clock trunk rule
-  (0.40 um on Metal4) and R9's pin is 0.20 um wide at the partition's
-  edge, so the wire overhangs the partition's obstruction: ten Metal4
-  shorts in TS4 and TS5a (signoff/pending, `qru_top:routing`). The pin is
-  0.40 um wide since commit 814760a (Floorplan, section Partition); R10
-  carries it and is not yet under a routed top. TS5a also found the top's
-  `clk` net open from its 0.20 um port to `clkbuf_0_clk`, with RCX-0114
-  in every extraction; the port is 0.40 um wide since commit 2c62218, and
-  whether that closes the open is not shown.
-- Top: trunk share. The partition's own trunk is 94.79% on Metal4 and
-  Metal5 (about 10 um a net on Metal2 and Metal3 at the buffers' pins),
-  so no top can bring an instance to 95% alone, and at the top the nets
-  into the partitions' clock pins run mostly on Metal2 and Metal3, since
-  the global router keeps its clock layers only for nets that clock no
-  register pin (signoff/pending, `clock_flat`). No fix was tried.
-- Top: the staging banks' data outputs drove capture registers placed up
-  to 235 um along the strip (TS4: three over the 64 fF limit). With each
-  capture register under its data pin (commit cd641f3) TS5a on T29 finds
-  none over; the row is removed from signoff/pending.
-- Top: the flag array (Floorplan, section Flag array) took the lookup off
-  the worst path (+0.2418 ns in TS4, against -0.7925 ns in TS3) and the
-  strip under the staging banks out of overflow (0 gcells at global
-  route, against 18 in T27). Its box still holds cells on 65% of its area
-  after the tree, most of them the 256 gated branches' clock buffers.
-- Top: global route and the tree time the flow-only scan_en paths into the
-  partitions at the func period, which sign-off does not time in func.
-- Top: a route of trial T28b kept running after the trial was set aside
-  and shared T28's cores and build folder until it ended; T28's route
-  rewrote every route output after it (Top clock tree and routing,
-  section Eighth pass).
-- Own checks on T28 with R9: utilization and channels and the summed IR
-  drop pass; flat timing (setup -0.016 ns inside `u_part1`, 4 drivers
-  without parasitics; hold now +0.054 ns) and the trunk share (93.73 to
-  94.46% against 95%) fail and stand in signoff/pending. `make xcheck`
-  passes at commit 520cb83 (the RTL is unchanged since).
+- The router drew the trunk rule's wire into the clk pin of the mirrored
+  partitions (`u_part1`, `u_part3`) at the access point of a
+  minimum-width wire, 0.095 um over the partition's obstruction (TS5: two
+  Metal4 shorts). The top's pin-wire stage (commit 8c666a1) moves such
+  wires onto the pin after the ECO, by a DEF round trip that checks
+  itself; a pin twice the rule's width, or on the track grid of both
+  orientations, would remove the cause in the partition.
+- Top: the flag array (Floorplan, section Flag array) keeps the lookup off
+  the worst path, and its box still holds cells on 65% of its area after
+  the tree, most of them the 256 gated branches' clock buffers.
 
 ## RTL freeze
 
