@@ -9,19 +9,20 @@ on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
 Every measured figure names its run. The partition's last whole sign-off
-is S10 on its ninth pass R9, which says SIGNOFF PASS: setup +0.115 ns and
-hold +0.064 ns in every mode and corner, no slew pin, DRC, LVS and routing
-clean, 51.3 mW at the workload (Partition sign-off, section Tenth run).
-Tables below that name S2 keep the figures of the second pass R2 where no
-later run has replaced them. The top of the same build is T28, whose
-whole sign-off TS4 says SIGNOFF FAIL: setup +0.2418 ns and hold
-+0.0939 ns pass, as do DRC, LVS, gate-level simulation, equivalence, power,
-IR and the levels check, while ten Metal4 shorts at the partitions' clock
-pins, three staging-bank data outputs over their load limit and two
-antenna nets stay open (Top sign-off, section Fourth run). The top figures
-in the tables come from TS4 and T28 where named; those still marked TS2
-come from the top's second pass T19 on the views of the partition's first
-pass R1, and are kept with a run column until a top run replaces them.
+is S11 on its eleventh pass R11, which says SIGNOFF PASS: setup +0.11426 ns
+and hold +0.065639 ns in every mode and corner, no slew pin, DRC, LVS and
+routing clean, 51.307 mW at the workload (Partition sign-off, section
+Eleventh run). Tables below that name S2 keep the figures of the second
+pass R2 where no later run has replaced them. The top of the same build
+is T31, whose whole sign-off TS6 says SIGNOFF PASS: setup +0.22218 ns and
+hold +0.001369 ns, no slew, load or antenna miss, DRC, LVS, routing,
+gate-level simulation, equivalence, power, IR and the levels check clean
+(Top sign-off, section Seventh run). The hold margin is thin, and the
+project's own flat timing and trunk-share checks fail (Open items). The
+top figures in the tables come from TS6 and T31 where named; those still
+marked TS2 come from the top's second pass T19 on the views of the
+partition's first pass R1, and are kept with a run column until a top run
+replaces them.
 Figures that rest on a timing model of the partition, on a typical corner
 alone or on zero-delay activity are marked as estimates.
 
@@ -122,15 +123,15 @@ straps from above.
 ================================== ========================= ========== =====
 figure                             value                     estimate   run
 ================================== ========================= ========== =====
-power, workload, all levels        236.3 mW at typical       yes        TS4
-current, workload                  196.9 mA at 1.20 V        yes        TS4
+power, workload, all levels        237.34 mW at typical      yes        TS6
+current, workload                  197.8 mA at 1.20 V        yes        TS6
 power, one partition               50.7 mW at typical        yes        S2
 ================================== ========================= ========== =====
 
 The power is the average over the ``test=workload`` bench run (356.2 us),
 timed at the typical corner only, with activity from a simulation without
-cell delays, so glitch power is left out. In TS4 each partition counted
-with the 51.3 mW of its own run S10 (50.57 mW of R1 in TS2). The current is that power at the
+cell delays, so glitch power is left out. In TS6 each partition counted
+with the 51.31 mW of its own run S11 (50.57 mW of R1 in TS2). The current is that power at the
 typical corner's 1.20 V.
 
 Static IR drop is judged per level with ideal supplies on the level's own
@@ -139,9 +140,9 @@ supply pins, and the two drops are added by the project's layout check:
 ================================== ========== ================ =====
 drop                               limit      measured         run
 ================================== ========== ================ =====
-top, from its TopMetal2 pins       1%         0.117% (1.41 mV) TS4
-partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S10
-both levels added                  3%         0.177%           TS4, S10
+top, from its TopMetal2 pins       1%         0.108% (1.29 mV) TS6
+partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S11
+both levels added                  3%         0.168%           TS6, S11
 ================================== ========== ================ =====
 
 The 3% is thus split as 1% for the top's grid and 2% for the partition's.
@@ -175,21 +176,21 @@ figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
 
 The flat clock check links the top with the four partition netlists and
-measures each instance's flops at the slow corner. It ran on T28 with R9
-(sign-off runs TS4 and S10), and its summary is handed off with the views.
+measures each instance's flops at the slow corner. It ran on T31 with R11
+(sign-off runs TS6 and S11), and its summary is handed off with the views.
 
 =========== ================ ========== ============ ==========================
 instance    insertion (ns)   skew (ns)  trunk share  run
 =========== ================ ========== ============ ==========================
-u_part0     4.235            0.440      94.46%       T28 with R9 (TS4, S10)
-u_part1     4.381            0.440      94.02%       T28 with R9 (TS4, S10)
-u_part2     4.413            0.440      93.73%       T28 with R9 (TS4, S10)
-u_part3     4.398            0.440      94.02%       T28 with R9 (TS4, S10)
+u_part0     4.196            0.440      94.49%       T31 with R11 (TS6, S11)
+u_part1     4.166            0.440      94.41%       T31 with R11 (TS6, S11)
+u_part2     4.201            0.440      93.79%       T31 with R11 (TS6, S11)
+u_part3     4.183            0.440      94.41%       T31 with R11 (TS6, S11)
 =========== ================ ========== ============ ==========================
 
 The bars are 5.1 ns of insertion, 0.7 ns of skew and 95% of the trunk wire
-on the trunk rule. All four instances miss the share in T28 and T27 (in T19
-``u_part2`` and ``u_part3`` did).
+on the trunk rule. All four instances miss the share in T31, as in T28 and T27 (in
+T19 ``u_part2`` and ``u_part3`` did).
 
 ``ring_clk`` enters on the west edge at y = 1625.40 um and clocks only the
 ring node and scan chain 4. It is asynchronous to ``clk``. Every path

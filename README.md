@@ -9,58 +9,41 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed partition after its two-round ECO, run R9 (R9 repeats R8 and R6 to the last figure)](runs/qru_part-route.png)
+![Routed top level, run T31 on R11's partition, after its ECO and pin-wire stage](runs/qru_top-route.png)
 
-![Routed top level, run T28 on R9's views, after its two-round ECO](runs/qru_top-route.png)
+![Routed partition, run R11, after its two-round ECO](runs/qru_part-route.png)
 
 ![Placed top level, run T28: the flag array of 16 x 16 tone clusters at the spine's west end](runs/qru_top-place.png)
 
-The design is **not signed off**: the partition is, the top is not.
+**Both levels pass the project's sign-off** (`signoff run`): S11 says
+SIGNOFF PASS qru_part and TS6 says SIGNOFF PASS qru_top, on one build of
+the partition and the top at commit 8c666a1 (whose flow inputs are those
+of 583cb4c plus the top's pin-wire stage). The design is **not released**:
+two of the project's own checks of the whole chip fail, flat timing
+(hold -0.093 ns into the top's input register behind one slowed clock
+leaf, setup -0.003 ns inside a partition) and the clock trunk share
+(93.79 to 94.49% against 95%), each listed in signoff/pending with its
+cause, so no `--release` run was made.
 
-- Partition: R9 is the partition of commit 751de0e built from an empty
-  folder (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 12,835 s of stages on
-  this machine). Its whole `signoff run` S10, at commit 96320b7, says
-  **SIGNOFF PASS qru_part** (figures in the table below); S10 repeats S9
-  and S8 to the last figure. No partition input has changed since R9.
-- Top: T28 is the top of commit 2426403 (the flag array placed by the
-  floorplan, flow-only margins for hold into the partitions and for the
-  flag lookup, a two-round ECO) in a build folder with R9's partition
-  stages, placed, clocked and routed on the views of R9's routed database
-  and repaired by its ECO on R9's final views. Its whole `signoff run` TS4
-  says **SIGNOFF FAIL qru_top**: 25 checks pass, among them gate-level
-  simulation, equivalence, DRC, LVS, IR and power, and setup (+0.2418 ns)
-  and levels pass as well but failed only on their stale pending rows,
-  which are removed. Three items stay open, each in signoff/pending with
-  its cause (Top sign-off, section Fourth run): ten Metal4 shorts where
-  the trunk-rule wire (0.40 um) meets each partition's 0.20 um clock pin,
-  three staging-bank data outputs over their 64 fF load limit (worst
-  71.24 fF), and two nets over the antenna ratio (the ECO runs no antenna
-  round). A run of the slack, levels, electrical, antenna and routing
-  checks with the updated rows is recorded in the same section. The top
-  rows of the table come from TS4 and T28 unless named.
-- Flow at the head of the repository: after T28, commit cd641f3 added one
-  top floorplan step, the staging banks' capture registers under their
-  data pins, for the load miss above. T29 routed it on R9's views at
-  commit 49d2817 (Top clock tree and routing, section Tenth pass), and the
-  partial sign-off run TS5a (slack, electrical, antenna, routing; Top
-  sign-off, section Fifth run) finds electrical clean, so its pending row
-  is removed. T29 fails setup, though: -0.325 ns in TS5a on a distributor
-  register that global placement put 536 um from its loads, and the ECO
-  could not mend it because its repair_timing reads its own placement
-  estimates for every net it tries (probe p9: +0.081 ns in the repair's
-  view, -0.395 ns on the extraction of the same netlist). That fix lies in
-  `flow/scripts/eco_round.tcl` and is not made. TS5a also found the top's
-  `clk` net open between its port and the root buffer.
-- Since T29: commit 814760a makes the partition's clock pin as wide as
-  the trunk rule (the cause of the ten shorts), 2c62218 does the same for
-  the top's clock port, and 579880a gives the top's ECO one antenna round
-  in each round. Partition run R10 at commit 814760a is routed (5,504 s
-  for the route at 8 threads, no antenna net) and through its ECO
-  (-0.000 ns on one endpoint, 0 slew pins), final GDS and views, not yet
-  signed off (no S11), and trial T30a put the top
-  on R10's routed views through global route (0 overflow, 3.95 m, flow
-  setup +0.045 ns). Neither is signed off, so the table's top figures
-  stay T28's at commit 2426403, and the partition's stay R9's and S10's.
+- Partition: R11 is the partition built from an empty folder
+  (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 5,486 s of stages), with
+  the ECO that judges its repairs on its own extraction (commit 919d7cb).
+  Its whole `signoff run` S11 says **SIGNOFF PASS qru_part** (29 checks):
+  setup +0.11426 ns, hold +0.065639 ns, no slew or load miss, DRC, LVS,
+  routing and antennas clean.
+- Top: T31 is the top of the same build folder, placed, clocked and routed
+  on R11's routed views and repaired by its ECO on R11's final views. Its
+  signal wire estimate is calibrated to the top's own extraction (commit
+  583cb4c, probe p10), which took the routed top from -0.742 ns (T29) to
+  -0.109 ns before the ECO, and the ECO ended at +0.038 ns. Sign-off run
+  TS5 found two Metal4 shorts where the trunk-rule wire enters the clk
+  pin of the two mirrored partitions; the pin-wire stage (commit 8c666a1)
+  lays those wires on the pins, and the whole run TS6 says **SIGNOFF PASS
+  qru_top** (30 checks, `levels` on S11): setup +0.22218 ns, hold
+  +0.001369 ns, no slew, load or antenna miss, DRC, LVS and routing clean,
+  22 of 22 gate-level runs and equivalence passing.
+- The hold margin at the top is thin, and its cause is known (Open
+  items). The figures below come from R11, S11, T31 and TS6 unless named.
 
 ## Targets and results
 
@@ -73,37 +56,36 @@ up and down for the slow and fast corners.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | +0.115 ns (pass) | S10 on R9 (S9 and S8 the same) |
-| partition hold slack | 0 | +0.064 ns (pass) | S10 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S10 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S10 |
+| partition setup slack, every mode and corner | 0 | +0.11426 ns (pass) | S11 on R11 (S10 on R9: +0.115 ns) |
+| partition hold slack | 0 | +0.065639 ns (pass) | S11 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S11 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S11 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S10 (`ir`), S6 |
-| partition power, workload | | 51.3 mW | S10 |
+| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S11 (`ir`), S6 |
+| partition power, workload | | 51.307 mW (estimate: typical corner, activity without cell delays) | S11 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
 | top aspect ratio | about 1.6:1 | 1.53:1 (spine raised to 600 um, Floorplan, section Top level) | top floorplan |
-| top placement (8 threads, 600 um spine, density 0.40, flag array fixed) | | 24,332 cells, 21.3%, WNS +0.138 ns (placement estimate) | T28 |
-| top clock tree and hold | 0 | +0.062 ns (flow mode), hold +0.117 / +0.042 ns, 869 hold cells; staging banks' A_CLK 0.54 to 0.75 ns ahead of their registers (fault against 0.4 ns) | T28 |
-| top global route | no overflow | 0 overflow, 3.96 m of wire; flow setup +0.052 ns, hold +0.051 / +0.049 ns (route estimate, flow mode) | T28 |
-| top detailed route | clean | 0 violations after 12 passes, antenna rounds of 70, 5 and 1 nets, 3.41 m of wire, 5,801 s (beside a stray route of trial T28b) | T28 |
-| top routed timing before and after the ECO (two rounds) | 0 | -0.279 ns on 38 endpoints, 26 slew pins before; +0.120 ns, hold +0.047 ns, 0 slew pins, 2 antenna nets after (flow extraction at sign-off's RC, flow mode) | T28, ECO stage |
-| top GDS with the partition's | | written | T28 |
-| top setup slack, every mode and corner | 0 | +0.2418 ns at func slow (pass); -0.7925 ns in TS3 | TS4 on T28 |
-| top hold slack | 0 | +0.0939 ns (fast, pass) | TS4 |
-| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | 0 pins over the slew limit; 3 staging-bank data outputs over their 64 fF load limit, worst 71.24 fF (miss); 2 nets over the antenna ratio, worst 405.41 (miss); port buffers pass | TS4 |
-| top DRC (extra rules left out), LVS, routing | clean | DRC and LVS pass; 10 Metal4 shorts where the trunk-rule wire meets the four partitions' clock pins (miss) | TS4 |
-| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS4 |
-| levels (the partition's run on the same RTL and GDS) | PASS | pass (S10) | TS4 |
-| power, workload, all levels | | 236.3 mW (each partition 51.3 mW from S10) | TS4 |
-| top static IR drop | | pass; 0.117% (own sum) | TS4, `make own-layout` |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -0.016 ns (slow func, inside `u_part1`), hold +0.054 ns (fast), 4 drivers without parasitics (FAIL) | `make own-layout` on TS4 and S10 (T28 with R9) |
-| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.235 to 4.413 ns, 0.440 ns, 93.73 to 94.46% (FAIL on trunk share) | same |
-| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed, 57.44% routed | same |
-| IR drop of both levels added | 3% | 0.177% (partition 0.060%, top 0.117%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R1, R2, R4, E10 and R6); top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass (T28 with R9) | `make scan-shift-part` on R2, R4, E10 and R6, `make scan-shift-top` on T28 with R9 |
+| top placement (3 threads, 600 um spine, density 0.40, flag array fixed, calibrated signal estimate) | | 24,658 cells, 21.8%, WNS +0.159 ns (placement estimate) | T31 |
+| top clock tree and hold | 0 | +0.093 ns (flow mode), hold +0.180 / +0.041 ns, 701 hold cells; staging banks' A_CLK 0.65 to 0.75 ns ahead of their registers (fault against 0.4 ns) | T31 |
+| top global route | no overflow | 0 overflow, 3.98 m of wire; flow setup -0.120 ns on one flag-lookup endpoint, hold +0.075 / +0.046 ns (route estimate, flow mode) | T31 |
+| top detailed route | clean | 0 violations after 28 passes, antenna rounds of 56, 8 and 0 nets, 3.43 m of wire, 4,444 s at 3 threads | T31 |
+| top routed timing before and after the ECO (two rounds) | 0 | -0.109 ns on 34 endpoints, 0 slew pins before; +0.038 ns, 0 slew pins, 0 antenna nets after, fast hold -0.083 ns in the flow's view (flow extraction at sign-off's RC, flow mode) | T31, ECO stage |
+| top GDS with the partition's | | written, after the pin-wire stage | T31 |
+| top setup slack, every mode and corner | 0 | +0.22218 ns at func slow (pass) | TS6 on T31 (TS5 the same) |
+| top hold slack | 0 | +0.001369 ns (fast, pass; thin, Open items) | TS6 |
+| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | pass: 0 pins over any limit, 0 antenna nets | TS6 |
+| top DRC (extra rules left out), LVS, routing | clean | pass (TS5: 2 Metal4 shorts at the mirrored partitions' clk pins, mended by the pin-wire stage) | TS6 |
+| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS6 |
+| levels (the partition's run on the same RTL and GDS) | PASS | pass (S11) | TS6 |
+| power, workload, all levels | | 237.34 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S11) | TS6 |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -0.003 ns (slow func, inside `u_part0`), hold -0.093 ns (slow) and -0.056 ns (fast) from `join_data[28]` into `u_stage.u_input`, 4 drivers without parasitics (FAIL) | `make own-layout` on TS6 and S11 (T31 with R11) |
+| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.166 to 4.201 ns, 0.440 ns, 93.79 to 94.49%; 3 of 330 top trunk nets without the rule (FAIL on trunk share and rule) | same |
+| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed (plan 52%, within 3.5 points), 57.45% routed | same |
+| IR drop of both levels added | 3% | 0.168% (partition 0.060%, top 0.108%, pass) | same |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass | `make scan-shift-part` on R11, `make scan-shift-top` on T31 with R11 (before the pin-wire stage, which moves wires only) |
 | no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 182f5f5, on R6's RTL (commit 0f2e528) and on T27's RTL (commit 520cb83) |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
@@ -266,6 +248,19 @@ flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
   wires onto the pin after the ECO, by a DEF round trip that checks
   itself; a pin twice the rule's width, or on the track grid of both
   orientations, would remove the cause in the partition.
+- Own checks on TS6 with S11 (T31 with R11): scan shift, utilization and
+  channels and the summed IR drop pass. Flat timing fails: hold -0.093 ns
+  at slow and -0.056 ns at fast from `join_data[28]` into
+  `u_stage.u_input.spare_data[28]_reg`, whose clock runs through the leaf
+  buffer that the ECO's diode slowed (0.474 ns against about 0.11 ns; the
+  same cause as the thin sign-off hold), setup -0.003 ns inside
+  `u_part0` where the partition's own sign-off reads +0.114 ns (not
+  traced), and 4 partition drivers without parasitics. The trunk share
+  fails at 93.79 to 94.49% against 95%: the partition's own trunk is
+  94.81% on Metal4 and Metal5 (about 10 um a net on Metal2 and Metal3 at
+  the buffers' pins), so no top can lift an instance to 95% alone, and
+  3 of the top's 330 trunk nets lack the trunk rule (not traced). No fix
+  was tried for either; both stand in signoff/pending.
 - Top: the flag array (Floorplan, section Flag array) keeps the lookup off
   the worst path, and its box still holds cells on 65% of its area after
   the tree, most of them the 256 gated branches' clock buffers.
