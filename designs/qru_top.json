@@ -65,7 +65,8 @@
       "+test=ring_reset",
       "+test=early_beat",
       "+test=first_access",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=swap_b_zero"
     ]
   },
   "spec": "doc/specification.rst",

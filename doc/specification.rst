@@ -89,9 +89,11 @@ R(n, k) is then written as exactly zero.
 **3. Order moves.** For j = n-1 down to 0, with the joining line at
 position j+1, the swap test is made on A = |R(j, j)|^2, D = |R(j, j+1)|^2
 and B = |R(j+1, j+1)|^2, each the exact integer I^2 + Q^2. The columns are
-swapped when A > B + D and D > 0. This is exactly the condition under which
-the swap raises min(|R(j,j)|, |R(j+1,j+1)|): the swapped diagonal
-magnitudes are sqrt(B + D) and sqrt(A B / (B + D)). Equality (a tie) never
+swapped when A > B + D, B > 0 and D > 0. This is exactly the condition
+under which the swap raises min(|R(j,j)|, |R(j+1,j+1)|): the swapped
+diagonal magnitudes are sqrt(B + D) and sqrt(A B / (B + D)), so with B = 0
+the smaller magnitude is 0 before and after, and with D = 0 the two are
+only exchanged. Equality (a tie) never
 swaps. When the test fails, the phase ends. When it passes:
 
 * columns j and j+1 of R are exchanged in rows 0 to j+1, which leaves

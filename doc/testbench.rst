@@ -96,6 +96,7 @@ run                             case           checks beyond the common ones
 ``+test=short_reset``           two_joins      core resets shorter than a clock cycle in test mode, reload
                                                of the touched tones only, second join on the kept factors,
                                                ring resets shorter than a ring cycle during that join
+``+test=swap_b_zero``           swap_b_zero    swap test with B = 0, where no tone may swap
 =============================== ============== ===========================================================
 
 In ``out_of_order`` the testbench adds two bad loads of its own for every

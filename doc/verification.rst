@@ -106,6 +106,7 @@ out_of_order   line 0 into the group 7, 3                   13568  2384    13568
 load_in_join   line 5 into the group 6, 2                   13616  2048    13568    29232    0x01
 small          line 6 into the group 3                      13568  2048    13568    29184    0x00
 two_joins      lines 2 and then 7 into the group 4, 1, 6    13568  4096    27136    44800    0x00
+swap_b_zero    line 1 into the group 0, c(1) = r(0) = 0     13568  2048    13568    29184    0x00
 ============== ============================================ ====== ======= ======== ======== ======
 
 The starting factors of each group are made by the model's own joins from
@@ -119,6 +120,9 @@ four row words and then the four column words, except in out_of_order.
 The workload's joining line has a diagonal of 0.15 to 0.6, which spreads
 the swap counts (tones with 0 to 7 swaps: 33, 30, 28, 15, 20, 13, 18, 99).
 In every third normal tone r(L) carries a value that the join must ignore.
+In swap_b_zero the joining line has no direct gain and no row, so every
+tone meets the swap test with B = 0 and D > 0, and A > D (tone 0 has
+A = 67,059,721, D = 16,769,025). No tone swaps.
 
 The workload holds these special tones:
 
@@ -247,12 +251,17 @@ netlists and parasitics that sign-off writes.
   and fast corners, one OpenSTA session each, with the top SDC and
   propagated clocks. A negative setup or hold slack, or a driver without
   parasitics, fails it.
-* For each partition instance, from the slow func session, the flops'
-  insertion delay from ``clk`` must be at most 5.1 ns and their spread at
-  most 0.7 ns. In the routed databases at least 95% of the trunk wire from
-  ``clk`` to each instance's leaf buffers must be on Metal4 or Metal5 at the
-  width of ``clock_trunk``, and every trunk net at either level must carry
-  that rule.
+* From the slow func session, the clock insertion delay at every flop's
+  clock pin and every SRAM's ``A_CLK`` must be at most 5.1 ns, and the
+  spread of each clock's arrivals at most 0.7 ns. Both are judged for each
+  partition instance and for the top's own flops and staging banks. A pin
+  that no clock reaches fails the check. In the routed databases every
+  clock net above the leaf buffers, at either level and of any length, is
+  a trunk net and must carry ``clock_trunk``. At least 95% of the trunk
+  wire must lie on Metal4 or Metal5 at that rule's width, both for each
+  instance (the partition's trunk and the top's nets leading to it) and
+  for the top's own trunk (its other trunk nets, ``ring_clk``'s among
+  them).
 * The partition's placed utilization (standard cells without filler over
   the core less the banks) must lie within 3.5 points of the 52% plan
   (Floorplan, section Partition, derives the tolerance); the routed figure
@@ -263,13 +272,18 @@ netlists and parasitics that sign-off writes.
 
 In the flat session ``at_mean_arrival`` counts the partitions' registers as
 well, so a port budget's reference can differ from the one in the top's own
-sign-off run. Insertion and skew are measured on flops only, not on the
-banks' ``A_CLK`` pins. Gaps of 60 um or more count as placement regions and
+sign-off run. Insertion and skew are taken from the late arrival at each
+pin's active edge. The banks' ``A_BIST_CLK`` is tied to 0 in the wrapper
+and is not listed. Gaps of 60 um or more count as placement regions and
 are listed, not judged.
 
-The trunk check's bad input takes the rule off one trunk net, which fails
-the rule for every trunk net. The 95% bar on its own has not been seen to
-fail, because one net moved the share only from 96.2% to 95.8%.
+The clock check's bad inputs are four copies, each of which must fail it:
+the rule taken off the partition's trunk net with the most wire and off the
+top's trunk net of the shortest span, one ``A_CLK`` arrival in each
+instance and in the top's own logic raised 0.5 ns over the insertion bar,
+and one of the top's own flops left without an arrival. The 95% bar on its
+own has not been seen to fail, because one net moved the share only from
+96.2% to 95.8%.
 
 The top's ECO stage first checks that the partition's final LEF abstract
 is the same file as the implementation abstract that the top was placed

@@ -477,6 +477,41 @@ def make_two_joins():
     return case
 
 
+def make_swap_b_zero():
+    """Joining line with no direct gain and no row, so B = 0 at the swap test."""
+    rng = random.Random(7008)
+    case = Case("swap_b_zero", "1-to-2 join of line 1 on group 0 with c(1) = 0 and r(0) = 0")
+    states = []
+    beats = []
+    for tone in range(model.TONES):
+        if tone == 0:
+            diagonal, coupling = (8192, 0), (4096, 0)
+        else:
+            diagonal = element(rng, (6000, 9000))
+            coupling = element(rng, (1000, 5000))
+        state = model.ToneState()
+        state.q[0][0] = (model.ONE, 0)
+        state.r[0][0] = diagonal
+        states.append(state)
+        column = [model.ZERO] * model.LINES
+        column[0] = coupling
+        beats.extend(tone_beats(tone, [model.ZERO] * model.LINES, column))
+    case.load(states)
+    case.start(1, 1)
+    case.join_beats(beats)
+    case.op(OP_WAIT)
+    case.op(OP_END)
+    return case
+
+
+def check_no_swap(case):
+    replay(case)
+    for work in case.port.join_work[0]:
+        if work.swaps or not any(big_b == 0 and big_d > 0 and big_a > big_d
+                                 for _, big_a, big_b, big_d, _ in work.tests):
+            raise GenerationError(f"{case.name}: a tone swaps or misses B = 0")
+
+
 def check_unchanged(case):
     replay(case)
     got = [(tone, packet) for _, tone, packet in sorted(case.port.packets, key=lambda p: p[1])]
@@ -498,6 +533,7 @@ EXPECTED_ERRORS = {
     "load_in_join": model.ERROR_LOAD_IN_JOIN,
     "small": 0,
     "two_joins": 0,
+    "swap_b_zero": 0,
 }
 
 
@@ -526,6 +562,10 @@ def make_cases():
 
     cases.append(make_small())
     cases.append(make_two_joins())
+
+    case = make_swap_b_zero()
+    check_no_swap(case)
+    cases.append(case)
 
     for case in cases:
         if case.port is None:

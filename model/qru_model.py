@@ -146,7 +146,7 @@ def mac(q, v):
 
 
 def swap_test(big_a, big_b, big_d):
-    return big_a > big_b + big_d and big_d > 0
+    return big_a > big_b + big_d and big_b > 0 and big_d > 0
 
 
 # word packing

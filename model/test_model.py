@@ -180,6 +180,30 @@ def test_swap_tie():
     assert model.order_list(state.order, 2) == [1, 0]
 
 
+def test_swap_b_zero():
+    assert not model.swap_test(67059721, 0, 16769025)
+    state = model.ToneState()
+    state.q[0][0] = (model.ONE, 0)
+    state.r[0][0] = (8192, 0)
+    column = [(4096, 0)] + [model.ZERO] * 7
+    work = model.join_state(state, 1, 1, [model.ZERO] * 8, column)
+    assert work.tests == [(0, 67059721, 0, 16769025, False)], work.tests
+    assert model.order_list(state.order, 2) == [0, 1]
+    assert (state.r[0][0], state.r[0][1], state.r[1][1]) == ((8189, 0), (4095, 0), (0, 0))
+
+
+def test_swap_at_b_zero_is_caught():
+    original = model.swap_test
+    model.swap_test = lambda a, b, d: a > b + d and d > 0
+    try:
+        test_swap_b_zero()
+    except AssertionError:
+        return
+    finally:
+        model.swap_test = original
+    raise AssertionError("a swap at B = 0 went unnoticed")
+
+
 def test_out_of_number_order():
     lines = [5, 2, 0]
     h = gen_cases.channel(random.Random(5))

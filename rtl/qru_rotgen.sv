@@ -84,7 +84,7 @@ module qru_rotgen (
   always_ff @(posedge clk) begin
     zero_pivot_3 <= a_zero_1 && !b_zero_1;
     identity_3 <= a_zero_1 && b_zero_1;
-    swap_3 <= {1'b0, held} > mag_sum_2 && !a_zero_1;
+    swap_3 <= {1'b0, held} > mag_sum_2 && !a_zero_1 && !b_zero_1;
     if (a_zero_1) begin
       p_i_3 <= 33'(b_i) <<< 14;
       p_q_3 <= -(33'(b_q) <<< 14);

@@ -1144,7 +1144,7 @@ module qru_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "chained", "backpressure", "out_of_order", "load_in_join": case_name = test_name;
+      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "swap_b_zero": case_name = test_name;
       "short_reset": case_name = "two_joins";
       default: case_name = "small";
     endcase
@@ -1224,7 +1224,7 @@ module qru_tb;
         join
         ring_reset_idle();
       end
-      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "early_beat":
+      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "early_beat", "swap_b_zero":
         run_stim();
       default: report($sformatf("unknown test %s", test_name));
     endcase
