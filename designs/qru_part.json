@@ -55,7 +55,11 @@
       "+test=ring_reset",
       "+test=early_beat",
       "+test=first_access",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=join_end",
+      "+test=error_w1c",
+      "+test=reset_skew",
+      "+test=swap_b_zero"
     ]
   },
   "spec": "doc/specification.rst",

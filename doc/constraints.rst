@@ -315,7 +315,11 @@ acknowledge (``u_ring.u_port.acknowledge``) and the core's alive flag
 word is loaded with the request toggle and held until the acknowledge
 returns, and the status word (``u_ring.u_port.answer``) is captured in one
 core cycle before the acknowledge toggles. Both words are read only under
-their synchronised handshake, so they are listed as qualified. The
+their synchronised handshake, so they are listed as qualified. Neither word
+has a reset, so a reset of the domain that writes it cannot change it while
+the other domain reads it. Each carries a tag, the handshake level that it
+belongs to, and a word whose tag differs from the reader's level is not
+used: a reset toggles the request or the acknowledge without a new word. The
 resets are listed with the reset scheme in func mode. In shift mode they
 reach the flops straight from the pins and are listed as such.
 

@@ -99,14 +99,16 @@ module qru_merge (
   );
 
   // completed tones
+  // A tone counts at the edge that takes its last beat, so the join ends,
+  // and the joining input sees it idle, from the next cycle on.
   logic finished;
+
+  assign finished = coef_valid && coef_ready && coef_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finished <= 1'b0;
       tones_done <= 9'd0;
     end else begin
-      finished <= coef_valid && coef_ready && coef_last;
       if (join_start) begin
         tones_done <= 9'd0;
       end else if (finished) begin

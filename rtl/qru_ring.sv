@@ -9,7 +9,7 @@ module qru_ring (
   output logic       command_start,
   output logic [2:0] command_group,
   output logic [2:0] command_line,
-  output logic [3:0] command_clear,
+  output logic       status_taken,
   input  logic       status_busy,
   input  logic [8:0] status_tones,
   input  logic [3:0] status_error
@@ -104,14 +104,14 @@ module qru_ring (
 
   // handshake with the core
   logic        request;
+  logic        request_tag;
   logic        request_start;
   logic [2:0]  request_group;
   logic [2:0]  request_line;
-  logic [3:0]  request_clear;
   logic        request_rearm;
   logic        acknowledge;
   logic        acknowledge_seen;
-  logic [14:0] answer;
+  logic [15:0] answer;
   logic        alive;
   logic        alive_seen;
   logic        alive_before;
@@ -120,19 +120,19 @@ module qru_ring (
     .clk           (clk),
     .rst_n         (rst_n),
     .request       (request),
+    .request_tag   (request_tag),
     .request_start (request_start),
     .request_group (request_group),
     .request_line  (request_line),
-    .request_clear (request_clear),
     .request_rearm (request_rearm),
     .acknowledge   (acknowledge),
     .answer        (answer),
     .alive         (alive),
+    .status_taken  (status_taken),
     .command_valid (command_valid),
     .command_start (command_start),
     .command_group (command_group),
     .command_line  (command_line),
-    .command_clear (command_clear),
     .status_busy   (status_busy),
     .status_tones  (status_tones),
     .status_error  (status_error)
@@ -153,12 +153,13 @@ module qru_ring (
   );
 
   // status fields
+  logic       answer_tag;
   logic       answer_alive;
   logic       answer_busy;
   logic [8:0] answer_tones;
   logic [3:0] answer_error;
 
-  assign {answer_alive, answer_busy, answer_tones, answer_error} = answer;
+  assign {answer_tag, answer_alive, answer_busy, answer_tones, answer_error} = answer;
 
   logic       round_done;
   logic [1:0] discard;
@@ -166,39 +167,46 @@ module qru_ring (
   logic       start_pending;
   logic [2:0] start_group;
   logic [2:0] start_line;
-  logic [3:0] clear_pending;
   logic       start_write;
   logic       core_up;
   logic       core_lost;
   logic [4:0] error_set;
   logic [4:0] error_clear;
 
-  // the first two rounds after a ring reset may end on stale acknowledge levels
+  // The first two rounds after a ring reset may end on stale acknowledge
+  // levels. An answer whose tag differs from the request was left by a core
+  // reset and is not applied.
   assign round_done = acknowledge_seen == request;
-  assign apply = round_done && discard == 2'd0;
+  assign apply = round_done && discard == 2'd0 && answer_tag == request;
   assign start_write = register_write && address == 8'h01 && ring_in[0];
   // the core is lost when its alive flag falls, or when an answer shows it fell before the flag's synchroniser did
   assign core_lost = core_up && (!alive_seen || (apply && !answer_alive));
 
-  // status that crossed before a clear reached the core does not set the cleared bits again
-  assign error_set = {start_write && aborted, start_write && busy, 3'd0} | {1'b0, apply ? answer_error & ~clear_pending : 4'd0};
+  // the core reports each error once, so ERROR is kept here alone
+  assign error_set = {start_write && aborted, start_write && busy, 3'd0} | {1'b0, apply ? answer_error : 4'd0};
   assign error_clear = register_write && address == 8'h07 ? ring_in[4:0] : 5'd0;
+
+  // The command word has no reset, so a ring reset cannot change it while
+  // the core samples it. Its tag is the request level that it goes with.
+  always_ff @(posedge ring_clk) begin
+    if (round_done) begin
+      request_tag <= !request;
+      request_start <= start_pending && core_up;
+      request_group <= start_group;
+      request_line <= start_line;
+      request_rearm <= !alive_seen;
+    end
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
-      request_start <= 1'b0;
-      request_group <= 3'd0;
-      request_line <= 3'd0;
-      request_clear <= 4'd0;
-      request_rearm <= 1'b0;
       alive_before <= 1'b0;
       core_up <= 1'b0;
       discard <= 2'd2;
       start_pending <= 1'b0;
       start_group <= 3'd0;
       start_line <= 3'd0;
-      clear_pending <= 4'd0;
       group <= 3'd0;
       line <= 3'd0;
       busy <= 1'b1;
@@ -220,11 +228,6 @@ module qru_ring (
       // next request; a start waits until the core is known to be up
       if (round_done) begin
         request <= !request;
-        request_start <= start_pending && core_up;
-        request_group <= start_group;
-        request_line <= start_line;
-        request_clear <= clear_pending;
-        request_rearm <= !alive_seen;
         if (core_up) begin
           start_pending <= 1'b0;
         end
@@ -232,7 +235,6 @@ module qru_ring (
           discard <= discard - 2'd1;
         end
       end
-      clear_pending <= (round_done ? 4'd0 : clear_pending) | error_clear[3:0];
 
       // register writes
       if (register_write && address == 8'h02) begin

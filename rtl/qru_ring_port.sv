@@ -2,19 +2,19 @@ module qru_ring_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request,
+  input  logic        request_tag,
   input  logic        request_start,
   input  logic [2:0]  request_group,
   input  logic [2:0]  request_line,
-  input  logic [3:0]  request_clear,
   input  logic        request_rearm,
   output logic        acknowledge,
-  output logic [14:0] answer,
+  output logic [15:0] answer,
   output logic        alive,
+  output logic        status_taken,
   output logic        command_valid,
   output logic        command_start,
   output logic [2:0]  command_group,
   output logic [2:0]  command_line,
-  output logic [3:0]  command_clear,
   input  logic        status_busy,
   input  logic [8:0]  status_tones,
   input  logic [3:0]  status_error
@@ -22,6 +22,7 @@ module qru_ring_port (
 
   logic request_seen;
   logic take;
+  logic fresh;
   logic answering;
 
   qru_sync u_request_sync (
@@ -33,29 +34,40 @@ module qru_ring_port (
 
   assign take = request_seen != acknowledge && !answering;
 
+  // A ring reset toggles request but leaves the word and its tag as they
+  // were, so a word whose tag differs from the request is stale and is not
+  // run.
+  assign fresh = request_tag == request_seen;
+
   // after a core reset no command runs until a request sent after the ring saw the reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answering <= 1'b0;
       alive <= 1'b0;
       acknowledge <= 1'b0;
-      answer <= 15'd0;
     end else begin
       answering <= take;
-      if (take && request_rearm) begin
+      if (take && fresh && request_rearm) begin
         alive <= 1'b1;
       end
       if (answering) begin
         acknowledge <= !acknowledge;
-        answer <= {alive, status_busy, status_tones, status_error};
       end
     end
   end
 
-  assign command_valid = take && alive;
+  // The status word has no reset, so a core reset cannot change it while
+  // the ring samples it. Its tag is the acknowledge level that it answers.
+  always_ff @(posedge clk) begin
+    if (answering) begin
+      answer <= {!acknowledge, alive, status_busy, status_tones, status_error};
+    end
+  end
+
+  assign status_taken = answering;
+  assign command_valid = take && fresh && alive;
   assign command_start = request_start;
   assign command_group = request_group;
   assign command_line = request_line;
-  assign command_clear = request_clear;
 
 endmodule

@@ -5,7 +5,7 @@ module qru_stage_control (
   input  logic       command_start,
   input  logic [2:0] command_group,
   input  logic [2:0] command_line,
-  input  logic [3:0] command_clear,
+  input  logic       status_taken,
   input  logic       found_load_in_join,
   input  logic       found_duplicate,
   input  logic       found_bad_index,
@@ -23,11 +23,9 @@ module qru_stage_control (
   logic       start;
   logic       refused;
   logic [3:0] partition_idle;
-  logic [3:0] cleared;
 
   assign start = command_valid && command_start && !active;
   assign refused = command_valid && command_start && active;
-  assign cleared = command_valid ? command_clear : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +59,8 @@ module qru_stage_control (
         cfg_line <= command_line;
       end
 
-      error <= (error & ~cleared) | {refused, found_bad_index, found_duplicate, found_load_in_join};
+      // each error is reported once, in the status word that captures it
+      error <= (status_taken ? 4'd0 : error) | {refused, found_bad_index, found_duplicate, found_load_in_join};
     end
   end
 

@@ -49,7 +49,7 @@ module qru_top (
   logic       command_start;
   logic [2:0] command_group;
   logic [2:0] command_line;
-  logic [3:0] command_clear;
+  logic       status_taken;
   logic       active;
   logic [8:0] tones_done;
   logic [3:0] error;
@@ -65,7 +65,7 @@ module qru_top (
     .command_start (command_start),
     .command_group (command_group),
     .command_line  (command_line),
-    .command_clear (command_clear),
+    .status_taken  (status_taken),
     .status_busy   (active),
     .status_tones  (tones_done),
     .status_error  (error)
@@ -137,7 +137,7 @@ module qru_top (
     .command_start  (command_start),
     .command_group  (command_group),
     .command_line   (command_line),
-    .command_clear  (command_clear),
+    .status_taken   (status_taken),
     .tones_finished (tones_done[8]),
     .distrib_idle   (distrib_idle),
     .stat_idle      (stat_idle),

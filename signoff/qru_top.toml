@@ -56,13 +56,13 @@ reason = "request toggles once a round and the core answers by toggling acknowle
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.request_start*", "u_ring.request_group*", "u_ring.request_line*", "u_ring.request_clear*", "u_ring.request_rearm*"]
-reason = "the command word is loaded with the request toggle and held until the acknowledge returns. The core reads it only while its synchronised request differs from its acknowledge"
+from = ["u_ring.request_tag*", "u_ring.request_start*", "u_ring.request_group*", "u_ring.request_line*", "u_ring.request_rearm*"]
+reason = "the command word is loaded with the request toggle and held until the acknowledge returns, and has no reset, so a ring reset leaves it steady. The core reads it only while its synchronised request differs from its acknowledge, and runs it only when its tag equals that request, so a toggle made by a ring reset runs no stale command"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_port.answer*"]
-reason = "the status word is captured in one core cycle before the acknowledge toggles and held for the round. The ring reads it only once the synchronised acknowledge equals its request"
+reason = "the status word is captured in one core cycle before the acknowledge toggles and held for the round, and has no reset, so a core reset leaves it steady. The ring reads it only once the synchronised acknowledge equals its request, and applies it only when its tag equals that request, so a toggle made by a core reset applies no stale status"
 
 [[timing.port]]
 name = "*"

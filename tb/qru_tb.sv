@@ -108,8 +108,9 @@ module qru_tb;
   // clocks
 
   // halves rounded apart to the picosecond keep the period exact
+  realtime low_ns;
+
   initial begin
-    realtime low_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     quarter_ns = period_ns / 4.0;
     low_ns = $floor(period_ns * 500.0) / 1000.0;
@@ -120,9 +121,11 @@ module qru_tb;
   end
 
   // the ring clock starts off the core grid and stays off it
+  localparam realtime RING_HALF_NS = 20.0;
+
   initial begin
     #13.7;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
   end
 
   longint cycle = 0;
@@ -403,6 +406,11 @@ module qru_tb;
   int packet_beat = 0;
   int tones_previous = 0;
 
+  // joins of the bench's own are outside the expected file, so their packets
+  // are counted and their Q words kept, but not compared
+  bit free_join = 1'b0;
+  logic [63:0] free_q [TONES * 32];
+
   task automatic open_join(input int number);
     check_join = number;
     for (int tone = 0; tone < TONES; tone++) begin
@@ -476,6 +484,7 @@ module qru_tb;
                        tone, kind_name(kind), index));
       return;
     end
+    if (free_join && kind == 2'd0) free_q[int'(tone) * 32 + int'(index[4:0])] = data;
 
     if (packet_open && int'(tone) != packet_tone) begin
       report($sformatf("join %0d: packet of tone %0d cut off after %0d beats by tone %0d",
@@ -494,7 +503,7 @@ module qru_tb;
         report($sformatf("join %0d: partition %0d sends tone %0d after tone %0d",
                          check_join, part, tone, last_tone[part]));
       last_tone[part] = int'(tone);
-      if (expect_first[key] < 0)
+      if (expect_first[key] < 0 && !free_join)
         report($sformatf("join %0d: no packet expected for tone %0d", check_join, tone));
     end
 
@@ -1137,6 +1146,347 @@ module qru_tb;
     ring_expect(ADDR_TONES_LO, 8'h00, "TONES_LO after ring reset while idle");
   endtask
 
+  // joins of the bench's own
+
+  task automatic start_free_join(input int number, input logic [2:0] group, input logic [2:0] line);
+    open_join(number);
+    free_join = 1'b1;
+    join_group = group;
+    join_line = line;
+    join_open = 1'b1;
+    start_written = 1'b0;
+    ring_write(ADDR_GROUP, {5'd0, group});
+    ring_write(ADDR_LINE, {5'd0, line});
+    ring_write(ADDR_CONTROL, 8'h01);
+    start_written = 1'b1;
+  endtask
+
+  // tone order, rows before columns; the factors do not matter in these
+  // joins, so every joining word is zero
+  task automatic send_zero_beats(input int from);
+    for (int beat = from; beat < TONES * 8; beat++)
+      send_beat(2'((beat / 4) % 2), 8'(beat / 8), 6'(beat % 4), 64'd0);
+  endtask
+
+  // the wait is bounded, so a join that lost a beat ends the run with a
+  // mismatch and not at the watchdog
+  task automatic finish_free_join(input int number, output bit complete);
+    logic [7:0] value;
+    logic [7:0] high;
+    longint limit;
+    limit = cycle + JOIN_BOUND;
+    while (packets_done < TONES && cycle < limit) @(negedge clk);
+    complete = packets_done == TONES;
+    if (!complete) begin
+      report($sformatf("join %0d: %0d of %0d packets %0d cycles after its last joining beat",
+                       number, packets_done, TONES, JOIN_BOUND));
+      return;
+    end
+
+    poll_idle($sformatf("join %0d end", number), value);
+    if (value !== 8'h00) report($sformatf("join %0d: STATUS 0x%02h after the join", number, value));
+    join_open = 1'b0;
+    free_join = 1'b0;
+    ring_read(ADDR_TONES_LO, value);
+    ring_read(ADDR_TONES_HI, high);
+    if ({high, value} !== 16'h0100)
+      report($sformatf("join %0d: TONES reads 0x%02h%02h after the join", number, high, value));
+    ring_read(ADDR_ERROR, value);
+    if (value !== 8'h00) begin
+      report($sformatf("join %0d: ERROR 0x%02h, expected 0x00", number, value));
+      ring_write(ADDR_ERROR, 8'hFF);
+    end
+    $display("join %0d (n %0d, L %0d): %0d packets, %0d cycles from the first joining beat",
+             number, join_group, join_line, packets_done, last_coef_cycle - first_beat_cycle);
+  endtask
+
+  // exact transfers
+
+  // called on a falling edge; gives the value of cycle after the edge that
+  // takes the word
+  task automatic put_word(input logic [1:0] kind, input logic [7:0] tone, input logic [5:0] index,
+                          input logic [63:0] data, output longint taken);
+    bit ready_seen;
+    join_kind = kind;
+    join_tone = tone;
+    join_index = index;
+    join_data = data;
+    join_valid = 1'b1;
+    do begin
+      #(quarter_ns);
+      ready_seen = join_ready === 1'b1 && rst_n;
+      taken = cycle + 1;
+      @(negedge clk);
+    end while (!ready_seen);
+    join_valid = 1'b0;
+  endtask
+
+  // returns on the falling edge after the edge that takes the last beat of
+  // the 256th packet, and gives the value of cycle after that edge. The
+  // coefficient checker samples a quarter period after the falling edge, so
+  // the count is read 0.1 ns later.
+  task automatic after_last_packet(output longint last_edge);
+    do begin
+      @(negedge clk);
+      #(quarter_ns + 0.1);
+    end while (packets_done < TONES);
+    last_edge = cycle + 1;
+    @(negedge clk);
+  endtask
+
+  // test=join_end
+
+  task automatic join_end();
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    longint last_edge;
+    longint taken;
+    bit complete;
+    first_word = 64'h2a5c_13e7_d0b4_7f19;
+    second_word = 64'h5e21_0c3d_a7f4_1b86;
+
+    // loads one and two edges after join 0
+    fork
+      run_stim();
+      begin
+        after_last_packet(last_edge);
+        put_word(2'd2, 8'd37, 6'd13, first_word, taken);
+        if (taken != last_edge + 1)
+          report($sformatf("load of tone 37 taken %0d edges after the join, not 1", taken - last_edge));
+        put_word(2'd2, 8'd90, 6'd22, second_word, taken);
+        if (taken != last_edge + 2)
+          report($sformatf("load of tone 90 taken %0d edges after the join, not 2", taken - last_edge));
+        $display("Q loads of tone 37 (index 13) and tone 90 (index 22) taken 1 and 2 edges after join 0");
+      end
+    join
+
+    // an n = 0 join passes Q columns 1 to 7 through, so both loads must come out
+    start_free_join(1, 3'd0, 3'd2);
+    fork
+      begin
+        send_zero_beats(0);
+        finish_free_join(1, complete);
+      end
+      begin
+        after_last_packet(last_edge);
+        put_word(2'd0, 8'd0, 6'd0, 64'd0, taken);
+        if (taken != last_edge + 1)
+          report($sformatf("first beat of join 2 taken %0d edges after join 1, not 1", taken - last_edge));
+        $display("first joining beat of join 2 taken 1 edge after join 1, before its start");
+      end
+    join
+    if (free_q[37 * 32 + 13] !== first_word)
+      report($sformatf("join 1: tone 37 Q word 13 is %016h, the load one edge after join 0 was %016h",
+                       free_q[37 * 32 + 13], first_word));
+    if (free_q[90 * 32 + 22] !== second_word)
+      report($sformatf("join 1: tone 90 Q word 22 is %016h, the load two edges after join 0 was %016h",
+                       free_q[90 * 32 + 22], second_word));
+
+    // the beat taken early belongs to join 2
+    start_free_join(2, 3'd0, 3'd5);
+    beat_taken(2'd0, 8'd0, 6'd0);
+    send_zero_beats(1);
+    finish_free_join(2, complete);
+  endtask
+
+  // test=error_w1c
+
+  task automatic settle_status();
+    repeat (120) @(negedge clk);
+    repeat (7) @(negedge ring_clk);
+  endtask
+
+  // the delay sweeps 8 to 11 cycles and the idle ring cycles ahead of the
+  // clear move the write against the status rounds
+  task automatic error_w1c();
+    localparam int TRIALS = 60;
+    logic [7:0] value;
+    longint taken;
+    longint written;
+    int delay;
+    int idle;
+    int passed [4];
+    int failed [4];
+    int total;
+    poll_idle("after reset", value);
+    if (value !== 8'h00) report($sformatf("STATUS 0x%02h after reset", value));
+    foreach (passed[i]) begin
+      passed[i] = 0;
+      failed[i] = 0;
+    end
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      delay = 8 + trial % 4;
+      idle = (trial / 4) % 5;
+      @(negedge clk);
+      put_word(2'd2, 8'd9, 6'd40, 64'd0, taken);
+      settle_status();
+      ring_read(ADDR_ERROR, value);
+      if (value !== ERROR_BAD_INDEX)
+        report($sformatf("trial %0d: ERROR 0x%02h after the first bad index", trial, value));
+
+      repeat (idle) @(negedge ring_clk);
+      fork
+        ring_write(ADDR_ERROR, ERROR_BAD_INDEX);
+        begin
+          @(ring_data_taken);
+          written = cycle;
+          do @(negedge clk); while (cycle < written + delay - 1);
+          put_word(2'd2, 8'd9, 6'd40, 64'd0, taken);
+          if (taken != written + delay)
+            report($sformatf("trial %0d: bad index taken %0d cycles after the clear, not %0d",
+                             trial, taken - written, delay));
+        end
+      join
+      settle_status();
+      ring_read(ADDR_ERROR, value);
+      if (value === ERROR_BAD_INDEX) begin
+        passed[delay - 8]++;
+      end else begin
+        failed[delay - 8]++;
+        report($sformatf("trial %0d: ERROR 0x%02h with a bad index %0d cycles after the clear (%0d idle ring cycles), expected 0x04",
+                         trial, value, delay, idle));
+      end
+
+      ring_write(ADDR_ERROR, 8'hFF);
+      settle_status();
+      ring_read(ADDR_ERROR, value);
+      if (value !== 8'h00) report($sformatf("trial %0d: ERROR 0x%02h after clearing", trial, value));
+    end
+
+    total = 0;
+    foreach (passed[i]) begin
+      $display("error_w1c delay %0d: %0d of %0d trials read 0x04", i + 8, passed[i], passed[i] + failed[i]);
+      total += passed[i];
+    end
+    $display("error_w1c: %0d of %0d trials read 0x04", total, TRIALS);
+  endtask
+
+  // test=reset_skew
+
+  int join_starts = 0;
+  logic [2:0] started_group = '0;
+  logic [2:0] started_line = '0;
+
+  always @(negedge clk) begin
+    if (dut.u_stage.u_control.join_start === 1'b1) begin
+      join_starts++;
+      started_group = dut.u_stage.u_control.cfg_group;
+      started_line = dut.u_stage.u_control.cfg_line;
+    end
+  end
+
+  // Both cases hold one bit of a crossing word at its old value for 1 ns
+  // after its reset asserts, with force and release, the bench's only drives
+  // into the design. A released variable keeps its forced value until its
+  // flop assigns it again, so the bit is forced to its reset value until the
+  // next edge of its own clock.
+
+  // the ring takes answer when apply is high; bit 14 is alive, and the word
+  // may grow, so the bit is named by index. Verilator loses a force that sits
+  // in a branch, so the held value comes from a variable.
+  logic alive_held = 1'b0;
+
+  task automatic core_reset_skew();
+    logic [7:0] status;
+    while (packets_done < 100) @(negedge clk);
+    do @(negedge ring_clk); while (dut.u_ring.apply !== 1'b1);
+    #(RING_HALF_NS - 0.5);
+    $display("core reset 0.5 ns before a status edge after %0d packets, alive %b",
+             packets_done, dut.u_ring.u_port.answer[14]);
+    core_abort = 1'b1;
+    join_open = 1'b0;
+    alive_held = dut.u_ring.u_port.answer[14];
+    force dut.u_ring.u_port.answer[14] = alive_held;
+    rst_n = 1'b0;
+    #1.0;
+    force dut.u_ring.u_port.answer[14] = 1'b0;
+    @(posedge clk);
+    release dut.u_ring.u_port.answer[14];
+    repeat (20) @(negedge clk);
+    packet_open = 1'b0;
+    rst_n = 1'b1;
+
+    poll_idle("after core reset", status);
+    if (status !== STATUS_ABORTED)
+      report($sformatf("STATUS 0x%02h after a core reset at a status edge in a join, expected 0x02", status));
+    ring_write(ADDR_STATUS, STATUS_ABORTED);
+    ring_expect(ADDR_STATUS, 8'h00, "STATUS after clearing ABORTED");
+  endtask
+
+  // the core takes the start from request_start, request_group and
+  // request_line in the cycle in which take is high
+  task automatic ring_reset_skew();
+    logic [7:0] status;
+    int starts_before;
+    int started;
+    bit seen;
+    bit complete;
+    starts_before = join_starts;
+    fork
+      begin
+        ring_write(ADDR_GROUP, 8'h06);
+        ring_write(ADDR_LINE, 8'h03);
+        ring_write(ADDR_CONTROL, 8'h01);
+      end
+      begin
+        seen = 1'b0;
+        for (int i = 0; i < 2000 && !seen; i++) begin
+          @(negedge clk);
+          seen = dut.u_ring.u_port.take === 1'b1 && dut.u_ring.request_start === 1'b1;
+        end
+        if (!seen) report("the core never took the start command");
+        #(low_ns - 0.5);
+        $display("ring reset 0.5 ns before the core takes the start at %t", $realtime);
+        ring_lock = 1'b1;
+        force dut.u_ring.request_start = 1'b1;
+        ring_rst_n = 1'b0;
+        #1.0;
+        force dut.u_ring.request_start = 1'b0;
+        @(posedge ring_clk);
+        release dut.u_ring.request_start;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (2) @(negedge ring_clk);
+        ring_lock = 1'b0;
+      end
+    join
+
+    // reset values, and no start from the reset
+    ring_expect(ADDR_ID, ID_VALUE, "ID after a ring reset at the start");
+    ring_expect(ADDR_CONTROL, 8'h00, "CONTROL after a ring reset at the start");
+    ring_expect(ADDR_GROUP, 8'h00, "GROUP after a ring reset at the start");
+    ring_expect(ADDR_LINE, 8'h00, "LINE after a ring reset at the start");
+    ring_expect(ADDR_TONES_LO, 8'h00, "TONES_LO after a ring reset at the start");
+    ring_expect(ADDR_ERROR, 8'h00, "ERROR after a ring reset at the start");
+    repeat (40) @(negedge ring_clk);
+    started = join_starts - starts_before;
+    $display("ring reset at the start: %0d join starts, last with n %0d, L %0d", started,
+             started_group, started_line);
+    if (started > 1)
+      report($sformatf("%0d join starts from one start write and a ring reset", started));
+    if (started > 0 && (started_group != 3'd6 || started_line != 3'd3))
+      report($sformatf("join started with n %0d, L %0d after a ring reset as the core took the start, expected n 6, L 3 or no join",
+                       started_group, started_line));
+    ring_read(ADDR_STATUS, status);
+    if (status !== (started > 0 ? STATUS_BUSY : 8'h00))
+      report($sformatf("STATUS 0x%02h with %0d join starts after the ring reset", status, started));
+    if (started == 0) return;
+
+    // run out the join that did start
+    open_join(1);
+    free_join = 1'b1;
+    join_group = started_group;
+    join_line = started_line;
+    join_open = 1'b1;
+    start_written = 1'b1;
+    send_zero_beats(0);
+    finish_free_join(1, complete);
+    if (join_starts - starts_before != started)
+      report($sformatf("%0d join starts after the ring reset, %0d before the join ended",
+                       join_starts - starts_before, started));
+  endtask
+
   // main
 
   initial begin
@@ -1223,6 +1573,17 @@ module qru_tb;
           ring_reset_join();
         join
         ring_reset_idle();
+      end
+      "join_end": join_end();
+      "error_w1c": error_w1c();
+      "reset_skew": begin
+        fork
+          run_stim();
+          core_reset_skew();
+        join
+        core_abort = 1'b0;
+        predicted_error = '0;
+        ring_reset_skew();
       end
       "workload", "chained", "backpressure", "out_of_order", "load_in_join", "early_beat", "swap_b_zero":
         run_stim();
