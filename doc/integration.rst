@@ -213,26 +213,12 @@ active low, asserted asynchronously and released through a two-flop
 synchroniser in their own clock domain, so each clock must run for the
 release to take effect. In test mode the synchronisers are bypassed.
 
-================== ==========================================================================
-event              outcome
-================== ==========================================================================
-``rst_n`` alone    A running join is aborted and the banks keep partial factors.
-                   ``coef_valid`` and ``join_ready`` stay low while ``rst_n`` is low. The
-                   ring node sets ABORTED if BUSY was set, and refuses a start until software
-                   has reloaded the factors and cleared ABORTED.
-``ring_rst_n``     The ring registers return to their reset values and ``ring_out`` carries
-alone              idle symbols. A running join goes on. BUSY reads 1 until the first status
-                   from the core has arrived.
-both               both of the above
-================== ==========================================================================
+The outcome of each reset, and of both, is given in Interface, section
+Resets.
 
 The verified sequence asserts both resets together, then releases
 ``ring_rst_n`` first and ``rst_n`` on the next falling ``clk`` edge (Top-level
 testbench, section Clocks and resets).
-``join_ready`` rises no earlier than the second ``clk`` edge after ``rst_n``
-rises, and the ring node answers a frame whose header arrives in the first
-ring cycle after its reset is released. The full rules are in Interface,
-section Resets.
 
 Scan
 ----

@@ -68,18 +68,24 @@ been transferred on the coefficient output.
 * **Factor loads** (kinds 2 and 3) are taken while the block is idle and
   written straight into the banks of the owning partition. They set the
   group's starting factors after reset or after a line leaves. A factor
-  load while a join runs is taken, dropped, and sets ``LOAD_IN_JOIN``.
+  load while a join runs is taken, dropped, and sets ``LOAD_IN_JOIN`` alone,
+  whatever its index.
 * **Joining beats** (kinds 0 and 1) are taken while a join runs. While the
   block is idle, a joining beat waits in the input buffer, so
   ``join_ready`` falls and beats keep their order. It is taken once a start
   reaches the core. A source can therefore send its first joining beat
-  right after writing the start.
+  right after writing the start. A load behind a waiting joining beat waits
+  with it, so the loads for a join are sent before its joining beats.
 * Joining beats may arrive in any order across tones, kinds and pairs. A
   tone is processed once all eight of its beats have arrived. A second beat
   with the same tone, kind and index within one join is taken, dropped, and
   sets ``DUPLICATE``. The first beat's data is kept.
 * A beat with an index that is not valid for its kind is taken, dropped,
   and sets ``BAD_INDEX``. No beat stalls the port for being wrong.
+
+A word is classified as it leaves the input buffer. Every word transferred
+after the edge that takes the join's last beat is handled as in an idle
+block, the first one included.
 
 Partition p processes its tones (t mod 4 = p) in increasing tone order,
 each once all its beats are in.
@@ -102,8 +108,9 @@ Register ring
 Every ``ring_clk`` cycle the node passes ``ring_in`` to ``ring_out`` one
 cycle later, except where it answers a frame. A frame is three symbols in
 consecutive cycles: a header, an address and a data symbol. Between frames
-the ring carries idle symbols (0x00). A symbol with bit 7 set, outside a
-frame, is a header.
+the ring carries idle symbols (0x00). A header may follow the data symbol of
+the frame before it directly. A symbol with bit 7 set, outside a frame, is
+a header.
 
 ===== ======================================================
 bit   header symbol
@@ -137,6 +144,8 @@ address name        access reset   meaning
 0x07    ERROR       R/W1C  0x00    sticky errors, write 1 to clear
 ======= =========== ====== ======= =======================================================
 
+Other bits read 0 and ignore writes.
+
 ERROR bits: 0 ``LOAD_IN_JOIN``, 1 ``DUPLICATE``, 2 ``BAD_INDEX``,
 3 ``START_BUSY`` (a start written while BUSY), 4 ``START_ABORTED`` (a start
 written while ABORTED).
@@ -151,12 +160,30 @@ bit. The core also ignores a start while a join runs and reports it as
 ``START_BUSY``.
 
 Status crosses from the core as one word (busy, tones completed and the
-core's error bits), captured in a single core cycle and returned with the
-handshake's acknowledge, which repeats continuously. Reading TONES_LO
-captures the whole count, and TONES_HI returns bit 8 of that capture, so a
-two-byte read gives a count that was true at one moment. The count can lag
-the coefficient port by up to about six ring cycles, and never decreases
-within a join.
+errors found since the last status), captured in a single core cycle and
+returned with the handshake's acknowledge, which repeats continuously. A
+round takes three ring cycles, or up to five when a synchroniser resolves
+late. The core reports each error once, and ERROR is kept in the ring node.
+Reading TONES_LO captures the whole count, and TONES_HI returns bit 8 of
+that capture, so a two-byte read gives a count that was true at one moment.
+
+TONES never decreases within a join. After a start, TONES keeps the last
+join's count until the second status captured after the core took the start
+has arrived, since the first still carries the old count. The registers
+follow the core with these bounds:
+
+=============================================== ==========================================
+event in the core                               register shows it at most
+=============================================== ==========================================
+a tone's last beat transferred (TONES)          10 ring cycles later
+a join's last beat transferred (BUSY falls)     10 ring cycles later
+an error found                                  10 ring cycles later
+``rst_n`` asserted (ABORTED rises, BUSY falls)  4 ring cycles later
+=============================================== ==========================================
+
+An error found by the core after the data symbol of a W1C of its bit always
+reads 1 afterwards. One found up to 10 ring cycles before that data symbol
+may be seen before or after the W1C, so it reads 0 or 1.
 
 Resets
 ------
@@ -164,24 +191,41 @@ Resets
 =================== =================================================================================
 event               outcome
 =================== =================================================================================
-core reset alone    The join is aborted. Staging, the joining buffers and partial packets are dropped,
-                    ``coef_valid`` and ``join_ready`` are low while ``rst_n`` is low, and the banks keep
-                    their contents, so a tone caught in mid-update holds partial factors. The ring side
-                    sets ABORTED if BUSY was 1, clears BUSY, and refuses starts until ABORTED is cleared.
-                    Software reloads the factors before clearing it.
-ring reset alone    The ring registers return to their reset values and ``ring_out`` carries idle
-                    symbols. A running join goes on. BUSY reads 1 until the first status from the core
-                    has arrived, then follows the core, so a start is refused until the ring knows
-                    whether a join runs.
-both                As both rows above.
+core reset alone    The join is aborted. Staging, the joining buffers and partial packets are
+                    dropped, ``coef_valid`` and ``join_ready`` are low while ``rst_n`` is low, and
+                    the banks keep their contents. Only the tone that a partition was updating can
+                    hold partial factors, and it is one of the first three of that partition's tones
+                    whose packets were not sent in full. The other tones keep their loaded or their
+                    new factors. Load words still in the block are dropped, so a load taken in the
+                    last 4 ``clk`` cycles (probe p15) before ``rst_n`` falls may be lost, as may a
+                    load waiting behind a joining beat, and errors that the core has not yet reported
+                    are lost. The ring side sets ABORTED if BUSY was 1, clears BUSY, and refuses
+                    starts until ABORTED is cleared. A start written before the ring has seen the
+                    reset (up to 4 ring cycles after ``rst_n`` falls) sets BUSY and is then aborted
+                    with ABORTED. A start written after that waits and runs once the core has left
+                    reset. Software reloads the factors before clearing ABORTED, and the source sends
+                    no joining beat from the core reset until the factors are reloaded and the next
+                    start is written.
+ring reset alone    The ring registers return to their reset values, so ERROR reads 0x00, and
+                    ``ring_out`` carries idle symbols. A running join goes on with the n and L that the
+                    core took. BUSY reads 1 until the first status from the core has arrived, then
+                    follows the core, so a start is refused until the ring knows whether a join runs.
+                    A start that has not reached the core is cancelled, which can happen to a start
+                    whose data symbol was taken up to 7 ring cycles before ``ring_rst_n`` falls. BUSY
+                    then reads 0 once the first status has arrived. The first statuses after the reset
+                    are discarded, so errors that the core finds from 10 ring cycles before
+                    ``ring_rst_n`` falls until 15 ring cycles after it rises are not shown.
+both                The join is aborted and the ring registers return to their reset values, so
+                    ABORTED reads 0. Software reloads the factors after both resets in a join.
 =================== =================================================================================
 
 Each reset is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. ``join_ready`` rises no earlier than the
 second ``clk`` edge after ``rst_n`` rises, and a beat transferred on the
-first edge at which it is high is processed normally. The ring node answers
-a frame whose header arrives in the first ring cycle after its reset is
-released.
+first edge at which it is high is processed normally. Outside test mode,
+the ring node answers a frame whose header is taken at the third
+``ring_clk`` edge after ``ring_rst_n`` rises or later. Symbols taken before
+that edge are lost.
 
 Scan
 ----

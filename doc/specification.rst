@@ -161,9 +161,11 @@ y1 2^(z/2 - 47) approximates 1/sqrt(X), so in case 4 c approximates |a|/rho
 and s approximates (a/|a|) conj(b)/rho, both scaled by 2^14. The new R(q, p)
 is then near zero and is written as zero.
 
-Note that one Newton step from a six-bit seed always lands low, by up to
-3.7e-4 near f = 1, so each rotation shrinks the rows and columns it touches
-by up to that much (``rotation((8192, 0), (0, 0))`` gives c = 16378). Over
+Note that one Newton step from a six-bit seed lands within 3.7e-4 below and
+4.2e-5 above 1/sqrt(X), so a rotation can shrink the rows and columns it
+touches by up to 3.7e-4 (``rotation((8192, 0), (0, 0))`` gives c = 16378)
+and grow them by up to 4.2e-5 (``rotation((-8460, -6255), (0, 0))`` gives
+y1 = 39732, z = 10 and c = 16385). Over
 chains of joins from n = 0 to 7 the model's Q stays unitary to 2.4e-3
 (``make model-test``).
 
@@ -188,8 +190,9 @@ Each rotation touches 2(n - k) + 1 elements of R (the new diagonal included)
 and 16 of Q. The bound is 720 cycles per tone and 47,000 cycles for the
 whole join (64 tones a partition at 720 is 46,080, leaving about 900 cycles
 for the first tone's input). With three multipliers the lane takes two cycles
-per element, and the worst case (about 900 cycles) misses the bound, so
-``LANE_MULTIPLIERS`` is 6. The parameter accepts 3 and 6; other values stop
+per element. The worst tone of the workload run, with seven swaps at n = 7,
+then takes 985 cycles (probe p14), so the worst case misses the bound by at
+least 265 cycles, and ``LANE_MULTIPLIERS`` is 6. The parameter accepts 3 and 6; other values stop
 elaboration, because a complex rotation needs six products and four or five
 multipliers still take two cycles.
 
@@ -314,8 +317,9 @@ scan_in[3:0]         in     scan chain inputs
 scan_out[3:0]        out    scan chain outputs (tied low in the RTL, stitched later)
 ==================== ====== ===========================================================
 
-The distributor sends a tone's eight joining words together, the four row
-words (index 0 to 3) and then the four column words, and never sends a
-load word while ``cfg_active`` is high. The partition takes the next tone's
-words into its joining buffer while it computes the current one. Load words
-are written straight into the banks.
+The distributor sends a tone's eight joining words together, with or
+without idle cycles between them and with no word of another tone among
+them, the four row words (index 0 to 3) and then the four column words. It
+never sends a load word while ``cfg_active`` is high. The partition takes
+the next tone's words into its joining buffer while it computes the current
+one. Load words are written straight into the banks.

@@ -42,16 +42,16 @@ Two points are settled in the model where the specification is silent:
 
 The model's own tests run with ``make model-test``. They compare chained
 joins of eight lines against an exact complex QR of H P, check the
-identity, zero-pivot and tie rules, out-of-number-order joins, the packet
-layout, the port rules and the committed vectors. Four further tests show
-that the checks fail on bad input: a lane with the sign of -s dropped, a
-swap on a tie, a saturating case and a workload without its special tones.
-In that run all 16 tests pass, and over 20 random channels with every
-intermediate group size the largest errors are 2.4e-3 for Q^H Q - I,
-9.9e-4 for H P - Q R and 5.0e-4 for the magnitudes of R. The tests
-allow 4e-3 for Q^H Q - I and 1e-2 for the other two. The Q error grows
-with the number of rotations, because the single Newton step always leaves
-c^2 + \|s\|^2 slightly below 1.
+identity, zero-pivot, tie and B = 0 rules, out-of-number-order joins, the
+packet layout, the port rules and the committed vectors. Five further tests
+show that the checks fail on bad input: a lane with the sign of -s dropped,
+a swap on a tie, a swap at B = 0, a saturating case and a workload without
+its special tones. In that run all 18 tests pass, and over 20 random
+channels with every intermediate group size the largest errors are 2.4e-3
+for Q^H Q - I, 9.9e-4 for H P - Q R and 5.0e-4 for the magnitudes of R. The
+tests allow 4e-3 for Q^H Q - I and 1e-2 for the other two. The Q error
+grows with the number of rotations, because the single Newton step leaves
+c^2 + \|s\|^2 up to about 7.4e-4 below 1 and 8.4e-5 above it.
 
 Vector files
 ------------

@@ -918,6 +918,26 @@ clock tree and routing, and read n/a.
      - round 3 changed no cell and removed no wire, yet routed from 156 violations and mended 67 open nets
      - not adopted
      - qru_part-route.rst, section Trial R12b
+   * - p14
+     - probe: bench runs workload and chained with ``LANE_MULTIPLIERS`` = 3 in a scratch copy of 3d93cdc (``runs/probe-p14/lane3.sh``)
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst tone 985 cycles (workload, join 0), 888 in chained (join 7); join 45,378 cycles
+     - Specification, section Throughput
+   * - p15
+     - probe: load latency from the joining input to the partition's bank grant over the workload run, scratch copy of 3d93cdc (``runs/probe-p15/load_latency.py``)
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - at most 4 ``clk`` cycles and 4 load words in flight
+     - Interface, section Resets
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
