@@ -100,6 +100,26 @@ proc bank_registers {bank_name} {
   lsort -unique $names
 }
 
+# buffers without a load
+# Placement repair can leave a buffer whose net lost its last load (one
+# sg13g2_buf_1 in R12). Such a net is never routed, so it has no
+# parasitics at sign-off, and the buffer is removed with it.
+set dead_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![is_buffer $inst]} continue
+  set output [output_iterm $inst]
+  if {$output eq "NULL"} continue
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  puts "buffer without a load removed: [$inst getName]"
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr dead_buffers
+}
+puts "buffers without a load: $dead_buffers removed"
+
 # bank clock pins off the tree
 # The tree builder balances macros on a tree of their own. Each bank is
 # taken off clk and hung after the tree on the subtree of its own registers.
@@ -166,6 +186,32 @@ foreach net [sta::find_all_clk_nets] {
   }
   puts "clock fanout: [$net getName] split from [llength $loads] loads into $groups groups"
   incr split_nets
+}
+
+# partition clock pins
+# The global router takes a net into a hardened block's clk pin for a leaf,
+# because the block's clock pin is a register clock to it, and leaves it on
+# the lower layers however long it is (probe p13). A buffer at each such
+# pin makes the long net a trunk net, and only a few microns stay a leaf.
+if {[info exists partition_clock_buffer]} {
+  set buffer_master [[ord::get_db] findMaster $partition_clock_buffer]
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ni $hard_macros} continue
+    set pin [$inst findITerm $partition_clock_pin]
+    set net [$pin getNet]
+    set name clock_pin_[$inst getName]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set pin_net [odb::dbNet_create $block $name]
+    $pin_net setSigType CLOCK
+    $pin disconnect
+    $pin connect $pin_net
+    [$buffer findITerm X] connect $pin_net
+    [$buffer findITerm A] connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "partition clock pin: $name drives [$inst getName]/$partition_clock_pin from [$net getName]"
+  }
 }
 
 set ::clock_tree_built 1

@@ -62,9 +62,6 @@ set cts_faults_stop 0
 # hold after the last electrical repair
 set hold_last 1
 
-# trunk rule on nets of 150 um and more
-# The strip under the staging banks holds the tree of the 256 flag clock
-# gates. Global routing could not fit the rule's double tracks on its short
-# nets there and gave up after 198 extra iterations (run T20). On a net
-# under 150 um the rule saves little resistance.
-set trunk_min_length 150
+# partition clock pins
+set partition_clock_buffer sg13g2_buf_16
+set partition_clock_pin clk
