@@ -7,6 +7,7 @@ all: signoff
 
 include mk/sim.mk
 include mk/bench.mk
+include mk/ring_bench.mk
 include mk/flow.mk
 include mk/check.mk
 include mk/signoff.mk

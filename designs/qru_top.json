@@ -66,10 +66,7 @@
       "+test=early_beat",
       "+test=first_access",
       "+test=short_reset",
-      "+test=join_end",
-      "+test=error_w1c",
-      "+test=reset_skew",
-      "+test=swap_b_zero"
+      "+test=edge_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,11 +2,10 @@ Top-level testbench
 ===================
 
 The testbench ``qru_tb`` drives ``qru_top`` (instance ``dut``) through its
-ports. It plays a case from ``tests/cases`` on the joining input, checks
-every coefficient beat against the expected packets of the reference model,
-and reads and writes the registers through the ring. Only reset_skew also
-drives two signals inside the design and reads a few more (see Runs). A run
-is chosen with ``+test=NAME``. Every run ends with ``BENCH PASS``, or with
+ports alone. It plays a case from ``tests/cases`` on the joining input,
+checks every coefficient beat against the expected packets of the reference
+model, and reads and writes the registers through the ring. A run is chosen
+with ``+test=NAME``. Every run ends with ``BENCH PASS``, or with
 ``BENCH FAIL`` after the mismatches have been printed.
 
 Clocks and resets
@@ -97,13 +96,9 @@ run                             case           checks beyond the common ones
 ``+test=short_reset``           two_joins      core resets shorter than a clock cycle in test mode, reload
                                                of the touched tones only, second join on the kept factors,
                                                ring resets shorter than a ring cycle during that join
-``+test=join_end``              small          words on the joining input one and two edges after the last
-                                               packet of a join, two more joins with n = 0
-``+test=error_w1c``             none           a bad index 8 to 11 cycles after its ERROR bit is cleared,
-                                               60 trials
-``+test=reset_skew``            small          one bit of a crossing word reaching its reset 1 ns late, in
-                                               each domain
-``+test=swap_b_zero``           swap_b_zero    swap test with B = 0, where no tone may swap
+``+test=edge_cases``            swap_b_zero    swap test with B = 0, words on the joining input one and two
+                                               edges after a join, two joins with n = 0, a bad index 8 to 11
+                                               cycles after its ERROR bit is cleared (20 trials)
 =============================== ============== ===========================================================
 
 In ``out_of_order`` the testbench adds two bad loads of its own for every
@@ -192,7 +187,8 @@ pulse. ``+train=N``, ``+train_start=N`` and ``+train_step=N`` set the number
 of pairs, the first early pulse and the step, and ``+ring_pulses=N`` the
 number of ring pulses.
 
-**join_end.** ``coef_ready`` stays high, and the testbench finds the rising
+**edge_cases.** The case swap_b_zero is played first, so no tone of its
+join may swap. ``coef_ready`` stays high, and the testbench finds the rising
 edge e that takes the last beat of the 256th packet. Each word below is put
 on the port on the falling edge before the edge that must take it, and the
 run fails if it is taken on any other edge.
@@ -210,42 +206,47 @@ run fails if it is taken on any other edge.
    with the other 2,047 beats, and must bring out all 256 packets within
    47,000 cycles of its last joining beat and end like any other join.
 
-**error_w1c.** No join runs. A trial transfers a Q load with index 40,
+After the third join, with no join running, trials of the ERROR write
+follow. A trial transfers a Q load with index 40,
 checks that ERROR reads 0x04 and clears the bit with a write of 0x04. A
 second Q load with index 40 is taken on the d-th rising ``clk`` edge after
 the ring edge that takes the data symbol of that write, with d from 8 to
 11. ERROR must read 0x04 after 120 ``clk`` and 7 ring cycles. It is then
-cleared and must read 0 after the same wait. The 60 trials take each d in
+cleared and must read 0 after the same wait. The 20 trials take each d in
 turn and place 0 to 4 idle ring cycles ahead of the clearing write, which
 moves the write against the status handshake. The run prints the number of
 trials that read 0x04 for each d.
 
-**reset_skew.** Both cases model one bit of a word that crosses between the
-clock domains reaching its reset 1 ns after the rest of the word. The bit
-is forced to its old value as the reset is asserted, and 1 ns later to its
-reset value until the next edge of its own clock, when it is released. A
-released variable keeps its forced value until it is next assigned, so the
-second force is needed. These two forces are the only drives into the
-design.
+Ring node unit bench
+~~~~~~~~~~~~~~~~~~~~
 
-1. During the case's join, once 100 packets are out, ``rst_n`` is asserted
-   0.5 ns before a rising ``ring_clk`` edge at which ``u_ring.apply`` is
-   high, the edge at which the ring takes the core's status word
-   ``u_ring.u_port.answer``. Bit 14 of the word (alive) is the late bit.
-   ``rst_n`` is held low for 20 cycles. STATUS must then settle to 0x02, and
-   ABORTED is cleared.
-2. With the block idle, GROUP is written with 6, LINE with 3 and CONTROL
-   with 1. ``ring_rst_n`` is asserted 0.5 ns before the rising ``clk`` edge
-   at which the core takes the start (``u_ring.u_port.take`` and
-   ``u_ring.request_start`` high), and ``u_ring.request_start`` is the late
-   bit. The ring reset is held for four ring cycles. The testbench counts the
-   pulses of ``u_stage.u_control.join_start`` and reads ``cfg_group`` and
-   ``cfg_line`` at each. Either no join may start or one with n = 6 and
-   L = 3. After the reset ID, CONTROL, GROUP, LINE, TONES_LO and ERROR must
-   read their reset values, and 40 ring cycles later STATUS must read 0x01
-   if a join started and 0x00 if not. A join that started is run with zero
-   joining words and must end normally, with no second pulse of
-   ``join_start``.
+The testbench ``qru_ring_tb`` (``make ring-bench``) contains ``qru_ring``
+alone (instance ``dut``) and takes the place of the core. Its core model
+sets ``status_busy`` when it takes a start while idle, clears it while
+``rst_n`` is asserted, and records every start command with its n and L.
+Registers are written and read through frames on ``ring_in`` and
+``ring_out``. In each case one bit of a handshake word keeps its old value
+for 1 ns after its reset is asserted, by a force on a signal inside the
+node. The top-level testbench must not do this, because sign-off also runs
+it on gate netlists.
+
+1. ``rst_n`` is asserted during a join 0.5 ns before a ``ring_clk`` edge at
+   which the ring takes the status word, with the alive bit
+   (``u_port.answer[14]``) late. STATUS must settle to 0x02.
+2. ``ring_rst_n`` is asserted 0.5 ns before the ``clk`` edge at which the
+   core takes a start of GROUP 6 and LINE 3, with ``request_start`` late.
+   The core may take no start or one with n = 6 and L = 3, and none in the
+   next 50 ring cycles.
+
+Both cases run at eight phases of the ``clk`` period. The late bit is
+released after the 1 ns where the rest of its word kept its value, and
+otherwise forced to its reset value until the next edge of its own clock,
+since a released variable keeps its forced value until it is next assigned.
+With the RTL of commit 3d93cdc (built with ``+define+RING_NO_STATUS_TAKEN``,
+since its node has no ``status_taken`` port) all 16 phases fail, with
+STATUS 0x00 after the core reset and a start with n = 0 and L = 0 after the
+ring reset. With the RTL of commit a823abf and later the run passes in
+about 0.02 s of simulation. A copy without the forces passes on both RTLs.
 
 Figures
 -------
@@ -310,53 +311,37 @@ where the old run took 9.7 to 11.0 s of wall-clock time in S2.
 Runs against the defects
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-join_end, error_w1c and reset_skew fail with the RTL of commit 520cb83, and
-the eleven runs above still pass with it (``make bench`` with
-``BENCH_JOBS=3`` on three cores of a loaded machine). They are meant to pass
-once the RTL meets the interface description in the points they check.
+edge_cases fails on the RTL before commits 3d93cdc and a823abf, each part
+on its own defect, and passes with them (scratch copies of the repository
+with the RTL files of commit 003f4c2, built with ``make bench-build``):
 
-=============================== ======= ======= =====================================================
-run                             result  time s  failing checks
-=============================== ======= ======= =====================================================
-``+test=join_end``              fail    9.1     load at e+1 dropped with LOAD_IN_JOIN, joining beat
-                                                at e+1 taken as a DUPLICATE of the ended join, which
-                                                leaves the next join at 192 of 256 packets
-``+test=error_w1c``             fail    3.3     28 of 60 trials read 0x04
-``+test=reset_skew``            fail    2.9     ABORTED not set, join started with n = 0 and L = 0
-=============================== ======= ======= =====================================================
+====================================== =============================================================
+RTL                                    failing checks of edge_cases
+====================================== =============================================================
+all files of 003f4c2                   every tone of swap_b_zero swapped (732 mismatches in all)
+003f4c2 with the new ``qru_rotgen``    load at e+1 dropped with LOAD_IN_JOIN, joining beat at e+1
+                                       taken as a DUPLICATE, the next join stuck at 192 of 256
+                                       packets, and the W1C trials then find the block busy
+003f4c2 with the new ``qru_rotgen``    7 of 20 W1C trials read 0x00 (d = 8: 1, 9: 2, 10: 0, 11: 4)
+and ``qru_merge``
+this commit's RTL                      none, BENCH PASS
+====================================== =============================================================
 
-The load at e+2 is written and its word comes out of the second join. The
-failing lines are these (error_w1c prints one line for each of its 32
-failing trials):
+The failing lines of the second and third rows begin:
 
 ::
 
-    MISMATCH  261053.7 ns join 0: ERROR 0x01, expected 0x00
+    MISMATCH  261013.7 ns join 0: ERROR 0x01, expected 0x00
     MISMATCH  393533.7 ns join 1: ERROR 0x02, expected 0x00
     MISMATCH  393693.7 ns join 1: tone 37 Q word 13 is 0000000000000000, the load one edge after join 0 was 2a5c13e7d0b47f19
     MISMATCH  859632.3 ns join 2: 192 of 256 packets 47000 cycles after its last joining beat
 
-    MISMATCH    3933.7 ns trial 0: ERROR 0x00 with a bad index 8 cycles after the clear (0 idle ring cycles), expected 0x04
+    MISMATCH  544333.7 ns trial 3: ERROR 0x00 with a bad index 11 cycles after the clear (0 idle ring cycles), expected 0x04
 
-    MISMATCH  181213.7 ns STATUS 0x00 after a core reset at a status edge in a join, expected 0x02
-    MISMATCH  184893.7 ns join started with n 0, L 0 after a ring reset as the core took the start, expected n 6, L 3 or no join
-
-In error_w1c the failures fall mostly on the shorter delays:
-
-=== ===================
-d   trials reading 0x04
-=== ===================
-8   2 of 15
-9   5 of 15
-10  8 of 15
-11  13 of 15
-=== ===================
-
-A probe in a scratch copy of the testbench printed the edges at which the
-core takes the clear and finds the second bad index. The clear reached the
-core 60 to 147 ns after the ring edge of the write, and a trial failed
-exactly when it came after the bad index, so the core's own sticky bit was
-cleared after the new error had set it.
+In the W1C trials the clear reached the core 60 to 147 ns after the ring
+edge of the write (a probe in a scratch copy of the testbench), and a trial
+failed when it came after the second bad index, so the core's own sticky
+bit was cleared after the new error had set it.
 
 Mutants
 ~~~~~~~

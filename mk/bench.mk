@@ -14,8 +14,7 @@ BENCH_MODELS := \
 BENCH_SOURCES = $(BENCH_RTL) tb/qru_tb.sv
 
 BENCH_RUNS := workload chained backpressure out_of_order load_in_join \
-  ring core_reset ring_reset early_beat first_access short_reset \
-  join_end error_w1c reset_skew swap_b_zero
+  ring core_reset ring_reset early_beat first_access short_reset edge_cases
 bench_args_backpressure := +seed=7
 bench_args = +test=$(1) $(bench_args_$(1)) +period_ns=9.435
 

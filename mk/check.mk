@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 PART_PLACED ?= $(BUILD)/qru_part/place.odb
 TOP_SYNTH ?= $(BUILD)/qru_top/synth.v
 
-CI_STEPS := function prove place-part early-part floorplan early-top
+CI_STEPS := function prove ring-bench place-part early-part floorplan early-top
 CI_FLOW_STEPS := $(filter-out function,$(CI_STEPS))
 CI_FUNCTION_JOBS ?= 6
 
@@ -83,3 +83,5 @@ prove-bad:
 	else echo "prove-bad: FAIL, the proof gave status $$status on the broken block"; exit 1; fi
 
 ci-prove: prove prove-bad
+
+ci-ring-bench: ring-bench

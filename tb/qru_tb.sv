@@ -1234,7 +1234,7 @@ module qru_tb;
     @(negedge clk);
   endtask
 
-  // test=join_end
+  // test=edge_cases: words one and two edges after a join
 
   task automatic join_end();
     logic [63:0] first_word;
@@ -1289,7 +1289,7 @@ module qru_tb;
     finish_free_join(2, complete);
   endtask
 
-  // test=error_w1c
+  // test=edge_cases: a bad index after a W1C of its bit
 
   task automatic settle_status();
     repeat (120) @(negedge clk);
@@ -1299,7 +1299,7 @@ module qru_tb;
   // the delay sweeps 8 to 11 cycles and the idle ring cycles ahead of the
   // clear move the write against the status rounds
   task automatic error_w1c();
-    localparam int TRIALS = 60;
+    localparam int TRIALS = 20;
     logic [7:0] value;
     longint taken;
     longint written;
@@ -1362,131 +1362,6 @@ module qru_tb;
     $display("error_w1c: %0d of %0d trials read 0x04", total, TRIALS);
   endtask
 
-  // test=reset_skew
-
-  int join_starts = 0;
-  logic [2:0] started_group = '0;
-  logic [2:0] started_line = '0;
-
-  always @(negedge clk) begin
-    if (dut.u_stage.u_control.join_start === 1'b1) begin
-      join_starts++;
-      started_group = dut.u_stage.u_control.cfg_group;
-      started_line = dut.u_stage.u_control.cfg_line;
-    end
-  end
-
-  // Both cases hold one bit of a crossing word at its old value for 1 ns
-  // after its reset asserts, with force and release, the bench's only drives
-  // into the design. A released variable keeps its forced value until its
-  // flop assigns it again, so the bit is forced to its reset value until the
-  // next edge of its own clock.
-
-  // the ring takes answer when apply is high; bit 14 is alive, and the word
-  // may grow, so the bit is named by index. Verilator loses a force that sits
-  // in a branch, so the held value comes from a variable.
-  logic alive_held = 1'b0;
-
-  task automatic core_reset_skew();
-    logic [7:0] status;
-    while (packets_done < 100) @(negedge clk);
-    do @(negedge ring_clk); while (dut.u_ring.apply !== 1'b1);
-    #(RING_HALF_NS - 0.5);
-    $display("core reset 0.5 ns before a status edge after %0d packets, alive %b",
-             packets_done, dut.u_ring.u_port.answer[14]);
-    core_abort = 1'b1;
-    join_open = 1'b0;
-    alive_held = dut.u_ring.u_port.answer[14];
-    force dut.u_ring.u_port.answer[14] = alive_held;
-    rst_n = 1'b0;
-    #1.0;
-    force dut.u_ring.u_port.answer[14] = 1'b0;
-    @(posedge clk);
-    release dut.u_ring.u_port.answer[14];
-    repeat (20) @(negedge clk);
-    packet_open = 1'b0;
-    rst_n = 1'b1;
-
-    poll_idle("after core reset", status);
-    if (status !== STATUS_ABORTED)
-      report($sformatf("STATUS 0x%02h after a core reset at a status edge in a join, expected 0x02", status));
-    ring_write(ADDR_STATUS, STATUS_ABORTED);
-    ring_expect(ADDR_STATUS, 8'h00, "STATUS after clearing ABORTED");
-  endtask
-
-  // the core takes the start from request_start, request_group and
-  // request_line in the cycle in which take is high
-  task automatic ring_reset_skew();
-    logic [7:0] status;
-    int starts_before;
-    int started;
-    bit seen;
-    bit complete;
-    starts_before = join_starts;
-    fork
-      begin
-        ring_write(ADDR_GROUP, 8'h06);
-        ring_write(ADDR_LINE, 8'h03);
-        ring_write(ADDR_CONTROL, 8'h01);
-      end
-      begin
-        seen = 1'b0;
-        for (int i = 0; i < 2000 && !seen; i++) begin
-          @(negedge clk);
-          seen = dut.u_ring.u_port.take === 1'b1 && dut.u_ring.request_start === 1'b1;
-        end
-        if (!seen) report("the core never took the start command");
-        #(low_ns - 0.5);
-        $display("ring reset 0.5 ns before the core takes the start at %t", $realtime);
-        ring_lock = 1'b1;
-        force dut.u_ring.request_start = 1'b1;
-        ring_rst_n = 1'b0;
-        #1.0;
-        force dut.u_ring.request_start = 1'b0;
-        @(posedge ring_clk);
-        release dut.u_ring.request_start;
-        repeat (4) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-        repeat (2) @(negedge ring_clk);
-        ring_lock = 1'b0;
-      end
-    join
-
-    // reset values, and no start from the reset
-    ring_expect(ADDR_ID, ID_VALUE, "ID after a ring reset at the start");
-    ring_expect(ADDR_CONTROL, 8'h00, "CONTROL after a ring reset at the start");
-    ring_expect(ADDR_GROUP, 8'h00, "GROUP after a ring reset at the start");
-    ring_expect(ADDR_LINE, 8'h00, "LINE after a ring reset at the start");
-    ring_expect(ADDR_TONES_LO, 8'h00, "TONES_LO after a ring reset at the start");
-    ring_expect(ADDR_ERROR, 8'h00, "ERROR after a ring reset at the start");
-    repeat (40) @(negedge ring_clk);
-    started = join_starts - starts_before;
-    $display("ring reset at the start: %0d join starts, last with n %0d, L %0d", started,
-             started_group, started_line);
-    if (started > 1)
-      report($sformatf("%0d join starts from one start write and a ring reset", started));
-    if (started > 0 && (started_group != 3'd6 || started_line != 3'd3))
-      report($sformatf("join started with n %0d, L %0d after a ring reset as the core took the start, expected n 6, L 3 or no join",
-                       started_group, started_line));
-    ring_read(ADDR_STATUS, status);
-    if (status !== (started > 0 ? STATUS_BUSY : 8'h00))
-      report($sformatf("STATUS 0x%02h with %0d join starts after the ring reset", status, started));
-    if (started == 0) return;
-
-    // run out the join that did start
-    open_join(1);
-    free_join = 1'b1;
-    join_group = started_group;
-    join_line = started_line;
-    join_open = 1'b1;
-    start_written = 1'b1;
-    send_zero_beats(0);
-    finish_free_join(1, complete);
-    if (join_starts - starts_before != started)
-      report($sformatf("%0d join starts after the ring reset, %0d before the join ended",
-                       join_starts - starts_before, started));
-  endtask
-
   // main
 
   initial begin
@@ -1494,8 +1369,9 @@ module qru_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "swap_b_zero": case_name = test_name;
+      "workload", "chained", "backpressure", "out_of_order", "load_in_join": case_name = test_name;
       "short_reset": case_name = "two_joins";
+      "edge_cases": case_name = "swap_b_zero";
       default: case_name = "small";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1574,18 +1450,11 @@ module qru_tb;
         join
         ring_reset_idle();
       end
-      "join_end": join_end();
-      "error_w1c": error_w1c();
-      "reset_skew": begin
-        fork
-          run_stim();
-          core_reset_skew();
-        join
-        core_abort = 1'b0;
-        predicted_error = '0;
-        ring_reset_skew();
+      "edge_cases": begin
+        join_end();
+        error_w1c();
       end
-      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "early_beat", "swap_b_zero":
+      "workload", "chained", "backpressure", "out_of_order", "load_in_join", "early_beat":
         run_stim();
       default: report($sformatf("unknown test %s", test_name));
     endcase

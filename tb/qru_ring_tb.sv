@@ -1,0 +1,360 @@
+`timescale 1ns/1ps
+
+module qru_ring_tb;
+
+  localparam int PHASES = 8;
+  localparam int MAX_REPORTED = 40;
+  localparam int SETTLE_READS = 32;
+  localparam int TAKE_CYCLES = 400;
+  localparam realtime WATCHDOG_NS = 1000000.0;
+
+  localparam logic [2:0] NODE = 3'd1;
+  localparam logic [7:0] FILLER = 8'hA5;
+
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_GROUP = 8'h02;
+  localparam logic [7:0] ADDR_LINE = 8'h03;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+
+  localparam logic [7:0] STATUS_BUSY = 8'h01;
+  localparam logic [7:0] STATUS_ABORTED = 8'h02;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic [7:0] ring_in = 8'h00;
+  wire [7:0] ring_out;
+
+  wire command_valid;
+  wire command_start;
+  wire [2:0] command_group;
+  wire [2:0] command_line;
+  wire status_taken;
+  wire status_busy;
+  wire [8:0] status_tones;
+  wire [3:0] status_error;
+
+  qru_ring dut (
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in       (ring_in),
+    .ring_out      (ring_out),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .command_valid (command_valid),
+    .command_start (command_start),
+    .command_group (command_group),
+    .command_line  (command_line),
+`ifndef RING_NO_STATUS_TAKEN
+    .status_taken  (status_taken),
+`endif
+    .status_busy   (status_busy),
+    .status_tones  (status_tones),
+    .status_error  (status_error)
+  );
+
+  // ring nodes from before the tagged handshake words have no status_taken
+`ifdef RING_NO_STATUS_TAKEN
+  assign status_taken = 1'b0;
+`endif
+
+  // clocks
+
+  localparam realtime PERIOD_NS = 9.435;
+  localparam realtime RING_START_NS = 13.7;
+  localparam realtime RING_HALF_NS = 20.0;
+
+  // halves rounded apart to the picosecond keep the period exact
+  realtime low_ns = $floor(PERIOD_NS * 500.0) / 1000.0;
+
+  initial begin
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(PERIOD_NS - low_ns) clk = 1'b0;
+    end
+  end
+
+  // the ring clock starts off the core grid and drifts against it
+  initial begin
+    #(RING_START_NS);
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  function automatic realtime since_edge(input realtime at, input realtime first, input realtime period);
+    return (at - first) - period * $floor((at - first) / period);
+  endfunction
+
+  // share of the clk period, one per phase
+  function automatic int clk_share(input realtime at);
+    return int'($floor(since_edge(at, low_ns, PERIOD_NS) * PHASES / PERIOD_NS));
+  endfunction
+
+  // reporting
+
+  int error_count = 0;
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void report(input string message);
+    error_count++;
+    if (error_count <= MAX_REPORTED) $display("MISMATCH %t %s", $realtime, message);
+    if (error_count == MAX_REPORTED + 1) $display("further mismatches are counted only");
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    report($sformatf("watchdog: run still going after %0.0f ns", WATCHDOG_NS));
+    finish_run();
+  end
+
+  // core model
+
+  logic active = 1'b0;
+  logic [8:0] tones = '0;
+  logic [5:0] tone_timer = '0;
+  logic [3:0] found = '0;
+
+  // Tones stop at 255, so a join never ends by itself here. A start taken
+  // while a join runs is refused and reported once, as START_BUSY.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      tones <= '0;
+      tone_timer <= '0;
+      found <= '0;
+    end else begin
+      if (command_valid && command_start && !active) begin
+        active <= 1'b1;
+        tones <= '0;
+        tone_timer <= '0;
+      end else if (active) begin
+        tone_timer <= tone_timer + 6'd1;
+        if (&tone_timer && tones != 9'd255) tones <= tones + 9'd1;
+      end
+      found <= (status_taken ? 4'd0 : found) | {command_valid && command_start && active, 3'd0};
+    end
+  end
+
+  assign status_busy = active;
+  assign status_tones = tones;
+  assign status_error = found;
+
+  // start commands, taken or refused, as {n, L}
+  logic [5:0] starts [$];
+
+  always @(posedge clk) begin
+    if (rst_n && command_valid && command_start) starts.push_back({command_group, command_line});
+  end
+
+  // ring driver
+
+  task automatic ring_frame(input bit write, input logic [7:0] address, input logic [7:0] data,
+                            output logic [7:0] data_back);
+    @(negedge ring_clk);
+    ring_in = {1'b1, write, NODE, 3'b000};
+    @(negedge ring_clk);
+    ring_in = address;
+    @(negedge ring_clk);
+    ring_in = data;
+    @(negedge ring_clk);
+    data_back = ring_out;
+    ring_in = 8'h00;
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+    logic [7:0] data_back;
+    ring_frame(1'b1, address, data, data_back);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [7:0] data);
+    ring_frame(1'b0, address, FILLER, data);
+  endtask
+
+  // three equal reads in a row
+  task automatic read_settled(input logic [7:0] address, input string what,
+                              output logic [7:0] value);
+    logic [7:0] previous;
+    int same;
+    same = 0;
+    ring_read(address, previous);
+    for (int i = 0; i < SETTLE_READS && same < 3; i++) begin
+      ring_read(address, value);
+      same = value === previous ? same + 1 : 0;
+      previous = value;
+    end
+    if (same < 3) report($sformatf("%s: register 0x%02h still changing after %0d reads",
+                                   what, address, SETTLE_READS));
+  endtask
+
+  // resets
+
+  task automatic reset_both();
+    logic [7:0] status;
+    @(negedge ring_clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    read_settled(ADDR_STATUS, "after both resets", status);
+    if (status !== 8'h00) report($sformatf("STATUS 0x%02h after both resets, expected 0x00", status));
+    starts.delete();
+  endtask
+
+  task automatic next_status();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge ring_clk);
+      cycles++;
+    end while (dut.apply !== 1'b1 && cycles < 16);
+    if (dut.apply !== 1'b1) report("no status applied in 16 ring cycles");
+  endtask
+
+  // Each case holds one bit of a crossing word at its old value for 1 ns
+  // after the reset of its domain falls. A word without a reset keeps its
+  // value, so the bit is simply released. A word with a reset has changed by
+  // then, and because a released variable keeps its forced value until it is
+  // next assigned, the bit is forced to its reset value until the next edge
+  // of its own clock. These forces are the only drives into the design, which
+  // this unit bench may do and the top-level bench must not.
+  //
+  // A force that sits in a branch is lost in Verilator, so each bit has one
+  // force whose value comes from a variable.
+
+  logic alive_held = 1'b0;
+  logic start_held = 1'b0;
+
+  // core reset alone at a status edge in a join
+  task automatic core_reset_at_status(input int phase);
+    logic [13:0] word;
+    logic [7:0] status;
+    int cycles;
+    int rounds;
+    realtime after_edge;
+    reset_both();
+    ring_write(ADDR_GROUP, 8'h05);
+    ring_write(ADDR_LINE, 8'h02);
+    ring_write(ADDR_CONTROL, 8'h01);
+
+    cycles = 0;
+    while (!active && cycles < TAKE_CYCLES) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!active) report($sformatf("phase %0d: the core never took the start", phase));
+
+    // status edge in this phase's share of the clk period
+    repeat (2) next_status();
+    rounds = 0;
+    while (clk_share($realtime + RING_HALF_NS - 0.5) != phase && rounds < 64) begin
+      next_status();
+      rounds++;
+    end
+    #(RING_HALF_NS - 0.5);
+    after_edge = since_edge($realtime, low_ns, PERIOD_NS);
+
+    word = dut.u_port.answer[13:0];
+    alive_held = dut.u_port.answer[14];
+    force dut.u_port.answer[14] = alive_held;
+    rst_n = 1'b0;
+    #1.0;
+    if (dut.u_port.answer[13:0] !== word) begin
+      alive_held = 1'b0;
+      @(posedge clk);
+    end
+    release dut.u_port.answer[14];
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+
+    read_settled(ADDR_STATUS, "after the core reset", status);
+    $display("core reset phase %0d, %0.3f ns after a clk edge: STATUS 0x%02h", phase, after_edge, status);
+    if (status !== STATUS_ABORTED)
+      report($sformatf("phase %0d: STATUS 0x%02h after a core reset at a status edge in a join, expected 0x02",
+                       phase, status));
+  endtask
+
+  // ring reset alone as the core takes a start
+  task automatic ring_reset_at_start(input int phase);
+    logic [5:0] word;
+    logic [7:0] status;
+    int taken;
+    bit seen;
+    realtime after_edge;
+    reset_both();
+    do @(negedge ring_clk); while (clk_share($realtime) != phase);
+    ring_write(ADDR_GROUP, 8'h06);
+    ring_write(ADDR_LINE, 8'h03);
+    ring_write(ADDR_CONTROL, 8'h01);
+
+    seen = 1'b0;
+    for (int i = 0; i < TAKE_CYCLES && !seen; i++) begin
+      @(negedge clk);
+      #(low_ns - 0.5);
+      seen = dut.u_port.take === 1'b1 && dut.request_start === 1'b1;
+    end
+    if (!seen) begin
+      report($sformatf("phase %0d: the core never took the start", phase));
+      return;
+    end
+
+    word = {dut.request_group, dut.request_line};
+    start_held = dut.request_start;
+    force dut.request_start = start_held;
+    ring_rst_n = 1'b0;
+    after_edge = since_edge($realtime, RING_START_NS + RING_HALF_NS, 2.0 * RING_HALF_NS);
+    #1.0;
+    if ({dut.request_group, dut.request_line} !== word) begin
+      start_held = 1'b0;
+      @(posedge ring_clk);
+    end
+    release dut.request_start;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+
+    taken = starts.size();
+    $display("ring reset phase %0d, %0.3f ns after a ring_clk edge: %0d starts", phase, after_edge, taken);
+    if (taken > 1)
+      report($sformatf("phase %0d: %0d starts from one start write and a ring reset", phase, taken));
+    foreach (starts[i]) begin
+      if (starts[i] !== {3'd6, 3'd3})
+        report($sformatf("phase %0d: start with n %0d, L %0d after a ring reset as the core took it, expected n 6, L 3 or no start",
+                         phase, starts[i][5:3], starts[i][2:0]));
+    end
+
+    // no replay of the last start
+    repeat (50) @(negedge ring_clk);
+    if (starts.size() != taken)
+      report($sformatf("phase %0d: %0d more starts in the 50 ring cycles after the ring reset",
+                       phase, starts.size() - taken));
+    read_settled(ADDR_STATUS, "after the ring reset", status);
+    if (status !== (taken > 0 ? STATUS_BUSY : 8'h00))
+      report($sformatf("phase %0d: STATUS 0x%02h with %0d starts after the ring reset", phase, status, taken));
+  endtask
+
+  // main
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    for (int phase = 0; phase < PHASES; phase++) core_reset_at_status(phase);
+    for (int phase = 0; phase < PHASES; phase++) ring_reset_at_start(phase);
+    repeat (4) @(negedge ring_clk);
+    finish_run();
+  end
+
+endmodule
