@@ -66,7 +66,7 @@ own-layout:
 own-layout-bad: flat-timing-bad clock-flat-bad util-bad ir-sum-bad
 
 # one session for each corner and mode
-# The slow func session also lists every partition register's clock arrival.
+# The slow func session also lists the clock arrival at every flop and SRAM.
 flat_corner = $(word 1,$(subst _, ,$(1)))
 flat_mode = $(word 2,$(subst _, ,$(1)))
 flat_arrivals = $(if $(filter slow_func,$(1)),$(OWN)/flat_timing/arrivals_slow.tsv)
@@ -86,25 +86,26 @@ flat-timing:
 	@python3 $(LAYOUT_SCRIPTS)/flat_table.py $(addprefix $(OWN)/flat_timing/,$(addsuffix .txt,$(flat_sessions))) \
 	  > $(OWN)/flat_timing/summary.txt; status=$$?; cat $(OWN)/flat_timing/summary.txt; exit $$status
 
-# clock per partition instance
+# clock per partition instance and of the top's own
+# Every net above the leaf buffers is trunk, at both levels and whatever
+# its length, and ring_clk's tree is the top's own.
 TRUNK_RULE ?= clock_trunk
 TRUNK_SHARE ?= 95
-# the top's flow leaves trunk nets under 150 um on the default rule
-TRUNK_MIN_SPAN_part ?= 0
-TRUNK_MIN_SPAN_top ?= 150
+TRUNK_PORTS_part = clk
+TRUNK_PORTS_top = clk ring_clk
 INSERTION_MAX ?= 5.1
 SKEW_MAX ?= 0.7
 
 # $(1) level, $(2) database, $(3) result
 trunk_lengths = mkdir -p $(dir $(3)) && env TRUNK_LEVEL=$(1) TRUNK_ODB=$(2) TRUNK_LIBS="$(corner_libs_slow)" \
-  TRUNK_PORT=clk TRUNK_PART_MASTER=qru_part TRUNK_RULE=$(TRUNK_RULE) TRUNK_MIN_SPAN=$(TRUNK_MIN_SPAN_$(1)) \
-  TRUNK_RESULT=$(3) \
+  TRUNK_PORTS="$(TRUNK_PORTS_$(1))" TRUNK_PART_MASTER=qru_part TRUNK_RULE=$(TRUNK_RULE) TRUNK_RESULT=$(3) \
   $(LAYOUT_RUN) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/clock_trunk.tcl > $(basename $(3)).log 2>&1 \
   || { tail -5 $(basename $(3)).log; false; }
 
 # $(1) partition trunk, $(2) top trunk, $(3) arrivals
 clock_judge = python3 $(LAYOUT_SCRIPTS)/clock_flat.py --part $(1) --top $(2) --arrivals $(3) \
-  --instances $(PART_INSTANCES) --share $(TRUNK_SHARE) --insertion $(INSERTION_MAX) --skew $(SKEW_MAX)
+  --instances $(PART_INSTANCES) --rule $(TRUNK_RULE) --share $(TRUNK_SHARE) --insertion $(INSERTION_MAX) \
+  --skew $(SKEW_MAX)
 
 $(OWN)/clock_flat/part_trunk.tsv: $(PART_ODB) $(LAYOUT_SCRIPTS)/clock_trunk.tcl
 	@$(call trunk_lengths,part,$<,$@)
@@ -170,18 +171,58 @@ flat-timing-bad:
 	  && grep -q '^FAIL setup slack' $(bad_flat)/summary.txt && grep -q '^FAIL hold slack' $(bad_flat)/summary.txt \
 	  && echo "flat-timing-bad: failed as expected"
 
-# the partition's largest trunk net without its rule
-clock-flat-bad: $(OWN)/clock_flat/top_trunk.tsv $(OWN)/flat_timing/arrivals_slow.tsv
+# $(1) database, $(2) longest or shortest, $(3) level of the copy
+# The name of the net that lost its rule goes to $(bad_clock)/$(3).net.
+strip_rule = env RULE_ODB=$(1) RULE_NAME=$(TRUNK_RULE) RULE_PICK=$(2) RULE_OUT=$(bad_clock)/$(3)_no_rule.odb \
+  $(LAYOUT_RUN) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/remove_trunk_rule.tcl > $(bad_clock)/remove_$(3).log 2>&1 \
+  || { tail -5 $(bad_clock)/remove_$(3).log; false; } \
+  && grep '^rule ' $(bad_clock)/remove_$(3).log \
+  && sed -n 's/^rule .* taken off \(.*\) (span .*/\1/p' $(bad_clock)/remove_$(3).log > $(bad_clock)/$(3).net \
+  && test -s $(bad_clock)/$(3).net
+
+# $(1) partition trunk, $(2) top trunk, $(3) arrivals, $(4) summary, true only when the check fails
+clock_fails = $(call clock_judge,$(1),$(2),$(3)) > $(4); status=$$?; cat $(4); test $$status -eq 1
+
+# Four broken inputs, each of which must fail the check: the partition's
+# largest trunk net and the top's shortest without the rule, one SRAM clock
+# pin of each instance and of the top past the insertion bar, and one of the
+# top's flops with no clock arrival.
+clock-flat-bad: $(OWN)/clock_flat/part_trunk.tsv $(OWN)/clock_flat/top_trunk.tsv $(OWN)/flat_timing/arrivals_slow.tsv
 	@mkdir -p $(bad_clock)
-	@env RULE_ODB=$(PART_ODB) RULE_NAME=$(TRUNK_RULE) RULE_OUT=$(bad_clock)/part_no_rule.odb \
-	  $(LAYOUT_RUN) $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/remove_trunk_rule.tcl > $(bad_clock)/remove.log 2>&1 \
-	  || { tail -5 $(bad_clock)/remove.log; false; }
-	@grep '^rule ' $(bad_clock)/remove.log
+	@rm -f $(bad_clock)/*.net $(bad_clock)/*.txt
+
+	@$(call strip_rule,$(PART_ODB),longest,part)
 	@$(call trunk_lengths,part,$(bad_clock)/part_no_rule.odb,$(bad_clock)/part_trunk.tsv)
-	@$(call clock_judge,$(bad_clock)/part_trunk.tsv,$(word 1,$^),$(word 2,$^)) > $(bad_clock)/summary.txt; \
-	  status=$$?; cat $(bad_clock)/summary.txt; test $$status -eq 1 \
-	  && grep -q "^FAIL partition: 1 of [0-9]* trunk nets without $(TRUNK_RULE)" $(bad_clock)/summary.txt \
-	  && rm -f $(bad_clock)/part_no_rule.odb && echo "clock-flat-bad: failed as expected"
+	@$(call clock_fails,$(bad_clock)/part_trunk.tsv,$(word 2,$^),$(word 3,$^),$(bad_clock)/part_rule.txt) \
+	  && grep -q "^FAIL partition: [0-9]* of [0-9]* trunk nets without $(TRUNK_RULE)" $(bad_clock)/part_rule.txt \
+	  && grep -qF " $$(cat $(bad_clock)/part.net)  span " $(bad_clock)/part_rule.txt
+	@rm -f $(bad_clock)/part_no_rule.odb
+
+	@$(call strip_rule,$(TOP_ODB),shortest,top)
+	@$(call trunk_lengths,top,$(bad_clock)/top_no_rule.odb,$(bad_clock)/top_trunk.tsv)
+	@$(call clock_fails,$(word 1,$^),$(bad_clock)/top_trunk.tsv,$(word 3,$^),$(bad_clock)/top_rule.txt) \
+	  && grep -q "^FAIL top: [0-9]* of [0-9]* trunk nets without $(TRUNK_RULE)" $(bad_clock)/top_rule.txt \
+	  && grep -qF " $$(cat $(bad_clock)/top.net)  span " $(bad_clock)/top_rule.txt
+	@rm -f $(bad_clock)/top_no_rule.odb
+
+	@awk -F '\t' -v OFS='\t' -v late=$(INSERTION_MAX) -v groups=$(words top $(PART_INSTANCES)) \
+	  -v pins=$(bad_clock)/late.pins \
+	  'NR > 1 && $$3 == "sram" && $$4 != "-" && !($$1 in raised) { raised[$$1] = 1; count++; \
+	  $$5 = sprintf("%.4f", late + 0.5); print $$2 > pins } { print } END { if (count != groups) exit 1 }' \
+	  $(word 3,$^) > $(bad_clock)/arrivals_late.tsv
+	@$(call clock_fails,$(word 1,$^),$(word 2,$^),$(bad_clock)/arrivals_late.tsv,$(bad_clock)/sram_late.txt) \
+	  && while read -r pin; do \
+	    grep -qF " at $$pin, over $(INSERTION_MAX) ns" $(bad_clock)/sram_late.txt || exit 1; \
+	  done < $(bad_clock)/late.pins
+
+	@awk -F '\t' -v OFS='\t' -v pins=$(bad_clock)/unclocked.pins \
+	  'NR > 1 && $$1 == "top" && $$3 == "flop" && $$4 != "-" && !done { done = 1; $$4 = $$5 = $$6 = "-"; \
+	  print $$2 > pins } { print } END { if (!done) exit 1 }' \
+	  $(word 3,$^) > $(bad_clock)/arrivals_unclocked.tsv
+	@$(call clock_fails,$(word 1,$^),$(word 2,$^),$(bad_clock)/arrivals_unclocked.tsv,$(bad_clock)/unclocked.txt) \
+	  && grep -q "^FAIL top own: [0-9]* of [0-9]* clock pins without a clock arrival" $(bad_clock)/unclocked.txt \
+	  && grep -qF " $$(cat $(bad_clock)/unclocked.pins) (flop)" $(bad_clock)/unclocked.txt
+	@echo "clock-flat-bad: failed as expected"
 
 # bars tightened below the measured figures
 util-bad:

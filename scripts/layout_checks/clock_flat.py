@@ -4,6 +4,7 @@ import math
 import sys
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TOP_OWN = "top own"
 
 
 class CannotRun(Exception):
@@ -33,7 +34,7 @@ def number(text, where):
 
 def trunk(path, what):
     header, rows = read_table(path, what)
-    if header[:2] != ["kind", "net"]:
+    if header != ["kind", "net", "partitions", "rule", "span_um", "total_um", "credited_um", *LAYERS]:
         raise CannotRun(f"{what}: unexpected header {header!r}")
     nets, faults = [], []
     for row in rows:
@@ -43,20 +44,50 @@ def trunk(path, what):
             faults.append(f"{what}: {row[1]}")
         elif row[0] == "net" and len(row) == len(header):
             entry = dict(zip(header, row))
-            for key in ["total_um", "credited_um", *LAYERS]:
+            for key in ["span_um", "total_um", "credited_um", *LAYERS]:
                 entry[key] = number(entry[key], f"{what}, net {entry['net']}")
+            entry["level"] = what
             nets.append(entry)
         else:
             raise CannotRun(f"{what}: unreadable line {row!r}")
+    if not nets and not faults:
+        raise CannotRun(f"{what}: no trunk net listed in {path}")
     return nets, faults
+
+
+def arrivals(path, instances):
+    header, rows = read_table(path, "arrivals")
+    if header != ["instance", "pin", "kind", "clock", "late_ns", "early_ns"]:
+        raise CannotRun(f"arrivals: unexpected header {header!r}")
+    groups = {name: [] for name in instances}
+    groups[TOP_OWN] = []
+    for row in rows:
+        if len(row) != 6 or row[2] not in ("flop", "sram"):
+            raise CannotRun(f"arrivals: unreadable line {row!r}")
+        instance, pin, kind, clock, late, early = row
+        group = TOP_OWN if instance == "top" else instance
+        if group not in groups:
+            raise CannotRun(f"arrivals: unknown instance in {row!r}")
+        if clock == "-":
+            if late != "-" or early != "-":
+                raise CannotRun(f"arrivals: unreadable line {row!r}")
+            groups[group].append((pin, kind, None, None))
+        else:
+            groups[group].append((pin, kind, clock, number(late, f"arrival at {pin}")))
+    for group, sinks in groups.items():
+        for kind, label in (("flop", "flop"), ("sram", "SRAM")):
+            if not any(sink[1] == kind for sink in sinks):
+                raise CannotRun(f"arrivals: no {label} clock pin of {group}")
+    return groups
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part", required=True, help="trunk nets of the partition")
     parser.add_argument("--top", required=True, help="trunk nets of the top")
-    parser.add_argument("--arrivals", required=True, help="register clock arrivals, flat, slow corner")
+    parser.add_argument("--arrivals", required=True, help="flop and SRAM clock arrivals, flat, slow corner")
     parser.add_argument("--instances", required=True, nargs="+")
+    parser.add_argument("--rule", required=True, help="non-default rule of every trunk net")
     parser.add_argument("--share", type=float, required=True, help="least trunk share on the rule, percent")
     parser.add_argument("--insertion", type=float, required=True, help="latest insertion delay, ns")
     parser.add_argument("--skew", type=float, required=True, help="widest spread of arrivals, ns")
@@ -65,54 +96,90 @@ def main():
     part_nets, faults = trunk(args.part, "partition")
     top_nets, top_faults = trunk(args.top, "top")
     faults += top_faults
+    sinks = arrivals(args.arrivals, args.instances)
 
-    header, rows = read_table(args.arrivals, "arrivals")
-    if header[:4] != ["instance", "pin", "late_ns", "early_ns"]:
-        raise CannotRun(f"arrivals: unexpected header {header!r}")
-    late = {name: [] for name in args.instances}
-    for row in rows:
-        if len(row) != 4 or row[0] not in late:
-            raise CannotRun(f"arrivals: unreadable line {row!r}")
-        late[row[0]].append(number(row[2], f"arrival at {row[1]}"))
+    # trunk of each instance and of the top's own clocks
+    trunks = {name: part_nets + [net for net in top_nets if name in net["partitions"].split(",")]
+              for name in args.instances}
+    trunks[TOP_OWN] = [net for net in top_nets if net["partitions"] == "-"]
+    for net in top_nets:
+        unknown = set(net["partitions"].split(",")) - set(args.instances) - {"-"}
+        if unknown:
+            raise CannotRun(f"top, net {net['net']}: unknown instance {', '.join(sorted(unknown))}")
 
-    print(f"{'instance':10} {'trunk um':>10} {'on rule':>10} {'share %':>8} {'registers':>9} "
-          f"{'insertion ns':>12} {'skew ns':>8}")
-    results = []
-    for name in args.instances:
-        nets = part_nets + [net for net in top_nets if name in net["partitions"].split(",")]
+    print(f"{'trunk':10} {'nets':>6} {'wire um':>10} {'on rule um':>10} {'share %':>8} "
+          f"{'off rule':>8} {'off rule um':>11}")
+    shares = []
+    for name, nets in trunks.items():
         total = sum(net["total_um"] for net in nets)
         credited = sum(net["credited_um"] for net in nets)
+        off_rule = [net for net in nets if net["rule"] != args.rule]
         share = 100 * credited / total if total else float("nan")
-        arrivals = late[name]
-        if not arrivals:
-            raise CannotRun(f"arrivals: no register of {name}")
-        insertion, skew = max(arrivals), max(arrivals) - min(arrivals)
-        print(f"{name:10} {total:10.1f} {credited:10.1f} {share:8.2f} {len(arrivals):9d} "
-              f"{insertion:12.3f} {skew:8.3f}")
-        results.append((name, total, share, insertion, skew))
-
+        print(f"{name:10} {len(nets):6d} {total:10.1f} {credited:10.1f} {share:8.2f} "
+              f"{len(off_rule):8d} {sum(net['total_um'] for net in off_rule):11.1f}")
+        shares.append((name, total, share))
     print()
+
+    print(f"{'clock pins':10} {'clock':10} {'flops':>6} {'SRAMs':>6} {'insertion ns':>12} {'skew ns':>8}  latest pin")
+    timings = []
+    for name, group in sinks.items():
+        for clock in sorted({sink[2] for sink in group if sink[2] is not None}):
+            clocked = [sink for sink in group if sink[2] == clock]
+            latest = max(clocked, key=lambda sink: sink[3])
+            insertion = latest[3]
+            skew = insertion - min(sink[3] for sink in clocked)
+            flops = sum(sink[1] == "flop" for sink in clocked)
+            print(f"{name:10} {clock:10} {flops:6d} {len(clocked) - flops:6d} {insertion:12.3f} {skew:8.3f}  {latest[0]}")
+            timings.append((f"{name} {clock}", insertion, skew, latest[0]))
+    print()
+
     print("trunk wire by layer, um")
     print(f"{'':16} " + " ".join(f"{layer:>9}" for layer in LAYERS))
     ways = [(f"top to {name}", [net for net in top_nets if name in net["partitions"].split(",")])
             for name in args.instances]
-    for label, nets in [("partition", part_nets)] + ways:
+    for label, nets in [("partition", part_nets)] + ways + [(TOP_OWN, trunks[TOP_OWN])]:
         print(f"{label:16} " + " ".join(f"{sum(net[layer] for net in nets):9.1f}" for layer in LAYERS))
     print()
 
-    for name, total, share, insertion, skew in results:
+    off_rule = [net for net in part_nets + top_nets if net["rule"] != args.rule]
+    if off_rule:
+        print(f"trunk nets without {args.rule}")
+        for net in sorted(off_rule, key=lambda net: (net["level"], net["net"])):
+            print(f"  {net['level']:9} {net['net']}  span {net['span_um']:.1f} um, wire {net['total_um']:.1f} um, "
+                  f"rule {net['rule']}")
+        print()
+
+    unclocked = [(name, sink) for name, group in sinks.items() for sink in group if sink[2] is None]
+    if unclocked:
+        print("clock pins without a clock arrival")
+        for name, sink in unclocked:
+            print(f"  {name:10} {sink[0]} ({sink[1]})")
+        print()
+
+    for level, nets in [("partition", part_nets), ("top", top_nets)]:
+        missing = sorted((net for net in nets if net["rule"] != args.rule), key=lambda net: net["net"])
+        if missing:
+            faults.append(f"{level}: {len(missing)} of {len(nets)} trunk nets without {args.rule}, "
+                          f"{sum(net['total_um'] for net in missing):.1f} um of wire, such as {missing[0]['net']}")
+    for name, total, share in shares:
         if not total:
             faults.append(f"{name}: no trunk wire was measured")
         elif share < args.share:
             faults.append(f"{name}: trunk share {share:.2f}% on the rule, under {args.share:g}%")
+    for name, group in sinks.items():
+        unclocked = [sink[0] for sink in group if sink[2] is None]
+        if unclocked:
+            faults.append(f"{name}: {len(unclocked)} of {len(group)} clock pins without a clock arrival, "
+                          f"such as {unclocked[0]}")
+    for label, insertion, skew, pin in timings:
         if insertion > args.insertion:
-            faults.append(f"{name}: insertion {insertion:.3f} ns, over {args.insertion:g} ns")
+            faults.append(f"{label}: insertion {insertion:.3f} ns at {pin}, over {args.insertion:g} ns")
         if skew > args.skew:
-            faults.append(f"{name}: skew {skew:.3f} ns, over {args.skew:g} ns")
+            faults.append(f"{label}: skew {skew:.3f} ns, over {args.skew:g} ns")
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"bars: trunk share at least {args.share:g}%, insertion at most {args.insertion:g} ns, "
-          f"skew at most {args.skew:g} ns")
+    print(f"bars: every trunk net on {args.rule}, trunk share at least {args.share:g}%, "
+          f"insertion at most {args.insertion:g} ns and skew at most {args.skew:g} ns at every flop and SRAM clock pin")
     print(f"clock-flat: {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
@@ -122,5 +189,9 @@ if __name__ == "__main__":
         sys.exit(main())
     except CannotRun as error:
         print(f"ERROR {error}")
+        print("clock-flat: ERROR")
+        sys.exit(2)
+    except Exception as error:
+        print(f"ERROR {type(error).__name__}: {error}")
         print("clock-flat: ERROR")
         sys.exit(2)

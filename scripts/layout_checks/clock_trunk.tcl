@@ -1,6 +1,6 @@
 # openroad -no_init -exit scripts/layout_checks/clock_trunk.tcl, with the TRUNK_*
 # variables of mk/own_layout.mk in the environment
-foreach name {TRUNK_LEVEL TRUNK_ODB TRUNK_LIBS TRUNK_PORT TRUNK_PART_MASTER TRUNK_RULE TRUNK_RESULT} {
+foreach name {TRUNK_LEVEL TRUNK_ODB TRUNK_LIBS TRUNK_PORTS TRUNK_PART_MASTER TRUNK_RULE TRUNK_RESULT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock trunk: $name is not set"
   }
@@ -43,29 +43,31 @@ proc output_net {inst} {
 
 # clock network
 # Buffers, inverters and clock gates pass the clock on. A partition pin
-# passes it on too, into the partition's own tree. Any other load is a sink.
-set port [$block findBTerm $::env(TRUNK_PORT)]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-  error "clock trunk: no port $::env(TRUNK_PORT) with a net in $::env(TRUNK_ODB)"
+# passes it on too, into the partition's own tree. Any other load is a sink,
+# and a net with no sink is a trunk net.
+set queue {}
+set parent [dict create]
+foreach port_name $::env(TRUNK_PORTS) {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "clock trunk: no port $port_name with a net in $::env(TRUNK_ODB)"
+  }
+  lappend queue [$port getNet]
+  dict set parent [[$port getNet] getName] ""
 }
-set root [$port getNet]
-set queue [list $root]
-set parent [dict create [$root getName] ""]
-set nets [dict create]
+set trunk_nets [dict create]
 set reached [dict create]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
   set loads 0
   set sinks 0
-  set partitions 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     incr loads
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master getName] eq $part_master} {
-      incr partitions
       dict set reached [$inst getName] [$net getName]
       continue
     }
@@ -78,10 +80,9 @@ while {[llength $queue]} {
     dict set parent [$next getName] [$net getName]
     lappend queue $next
   }
-  # flat: a partition pin leads to buffers. level: buffers, inverters and
-  # clock gates alone, the nets that every level's rule must cover
-  dict set nets [$net getName] [list $net [expr {$loads > 0 && $sinks == 0}] \
-    [expr {$loads > 0 && $sinks == 0 && $partitions == 0}]]
+  if {$loads > 0 && $sinks == 0} {
+    dict set trunk_nets [$net getName] $net
+  }
 }
 
 # rule
@@ -100,11 +101,16 @@ if {$rule eq "NULL"} {
       continue
     }
     set width [$layer_rule getWidth]
-    set minimum [$layer getMinWidth]
-    puts [format "%s on %s: width %.3f um, minimum %.3f um" $rule_name $layer_name \
-      [ord::dbu_to_microns $width] [ord::dbu_to_microns $minimum]]
-    if {$width < 2 * $minimum} {
+    set spacing [$layer_rule getSpacing]
+    puts [format "%s on %s: width %.3f um (minimum %.3f), spacing %.3f um (minimum %.3f)" \
+      $rule_name $layer_name [ord::dbu_to_microns $width] [ord::dbu_to_microns [$layer getMinWidth]] \
+      [ord::dbu_to_microns $spacing] [ord::dbu_to_microns [$layer getSpacing]]]
+    if {$width < 2 * [$layer getMinWidth]} {
       lappend faults "$rule_name on $layer_name is narrower than twice the minimum width"
+      set rule_wide 0
+    }
+    if {$spacing < 2 * [$layer getSpacing]} {
+      lappend faults "$rule_name on $layer_name spaces under twice the minimum spacing"
       set rule_wide 0
     }
   }
@@ -114,7 +120,7 @@ if {$rule eq "NULL"} {
 # A segment counts as trunk wire of the rule when it is on Metal4 or Metal5,
 # its net carries the rule and the segment is drawn at least twice as wide
 # as the layer's minimum, so tapers at the pins do not count.
-proc wire_lengths {net} {
+proc wire_lengths {net with_rule} {
   global trunk_layers
   set lengths [dict create]
   set credited 0
@@ -122,8 +128,6 @@ proc wire_lengths {net} {
   if {$wire eq "NULL"} {
     return {}
   }
-  set with_rule [expr {$::rule_wide && [$net getNonDefaultRule] ne "NULL" \
-    && [[$net getNonDefaultRule] getName] eq $::rule_name}]
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   set iterator [odb::dbWirePathItr]
@@ -144,21 +148,7 @@ proc wire_lengths {net} {
   list $lengths $credited
 }
 
-# nets on the way to each partition
-set ways [dict create]
-dict for {inst_name net_name} $reached {
-  while {$net_name ne ""} {
-    dict lappend ways $net_name $inst_name
-    set net_name [dict get $parent $net_name]
-  }
-}
-
-# nets shorter than the level's TRUNK_MIN_SPAN keep the default rule, as the
-# flow assigns it
-set min_span 0.0
-if {[info exists ::env(TRUNK_MIN_SPAN)] && $::env(TRUNK_MIN_SPAN) ne ""} {
-  set min_span $::env(TRUNK_MIN_SPAN)
-}
+# half perimeter of the pins, as the tree stage measures it
 proc span_um {net} {
   set xs {}
   set ys {}
@@ -181,29 +171,32 @@ proc span_um {net} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# nets on the way to each partition
+set ways [dict create]
+dict for {inst_name net_name} $reached {
+  while {$net_name ne ""} {
+    dict lappend ways $net_name $inst_name
+    set net_name [dict get $parent $net_name]
+  }
+}
+
+# one row per trunk net
+# The partition's rows count for every instance (*). At the top a row names
+# the instances it leads to, or - for the top's own trunk.
 set rows {}
 set unrouted {}
-set off_rule {}
-set counts [dict create flat 0 level 0]
-dict for {net_name entry} $nets {
-  lassign $entry net flat_trunk level_trunk
-  if {$level_trunk && [span_um $net] >= $min_span} {
-    dict incr counts level
-    set net_rule [$net getNonDefaultRule]
-    if {$net_rule eq "NULL" || [$net_rule getName] ne $rule_name} {
-      lappend off_rule $net_name
-    }
-  }
-  if {!$flat_trunk} continue
-  # at the top, only the way to each partition counts
-  if {$level eq "top" && ![dict exists $ways $net_name]} continue
-  dict incr counts flat
-  set measured [wire_lengths $net]
-  if {![llength $measured]} {
+dict for {net_name net} $trunk_nets {
+  set net_rule [$net getNonDefaultRule]
+  set carried [expr {$net_rule eq "NULL" ? "-" : [$net_rule getName]}]
+  set with_rule [expr {$rule_wide && $carried eq $rule_name}]
+  set lengths [dict create]
+  set credited 0
+  set measured [wire_lengths $net $with_rule]
+  if {[llength $measured]} {
+    lassign $measured lengths credited
+  } else {
     lappend unrouted $net_name
-    continue
   }
-  lassign $measured lengths credited
   set total 0
   set by_layer {}
   foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
@@ -211,28 +204,32 @@ dict for {net_name entry} $nets {
     incr total $length
     lappend by_layer [format %.3f [ord::dbu_to_microns $length]]
   }
-  set on_way [expr {$level eq "top" ? [join [lsort [dict get $ways $net_name]] ,] : "*"}]
-  lappend rows [join [list net $net_name $on_way $level_trunk \
+  if {$level ne "top"} {
+    set on_way "*"
+  } elseif {[dict exists $ways $net_name]} {
+    set on_way [join [lsort [dict get $ways $net_name]] ,]
+  } else {
+    set on_way "-"
+  }
+  lappend rows [join [list net $net_name $on_way $carried [format %.3f [span_um $net]] \
     [format %.3f [ord::dbu_to_microns $total]] [format %.3f [ord::dbu_to_microns $credited]] {*}$by_layer] \t]
 }
-puts [format "clock network from %s: %d nets, %d trunk nets flat, %d at this level, %d partition pins" \
-  $::env(TRUNK_PORT) [dict size $nets] [dict get $counts flat] [dict get $counts level] [dict size $reached]]
+
+puts [format "clock network from %s: %d trunk nets, %d partition pins" \
+  [join $::env(TRUNK_PORTS) " and "] [dict size $trunk_nets] [dict size $reached]]
 if {$level eq "top" && [dict size $reached] == 0} {
   lappend faults "no $part_master pin on the clock network"
-} elseif {$level ne "top" && [dict get $counts flat] == 0} {
-  lappend faults "no trunk net found below $::env(TRUNK_PORT)"
+}
+if {[dict size $trunk_nets] == 0} {
+  lappend faults "no trunk net found below [join $::env(TRUNK_PORTS) {, }]"
 }
 if {[llength $unrouted]} {
   lappend faults [format "%d of %d trunk nets have no routed wire, such as %s" \
-    [llength $unrouted] [dict get $counts flat] [lindex $unrouted 0]]
-}
-if {[llength $off_rule]} {
-  lappend faults [format "%d of %d trunk nets without %s, such as %s" \
-    [llength $off_rule] [dict get $counts level] $rule_name [lindex [lsort $off_rule] 0]]
+    [llength $unrouted] [dict size $trunk_nets] [lindex [lsort $unrouted] 0]]
 }
 
 set channel [open $result.new w]
-set columns {kind net partitions level_trunk total_um credited_um
+set columns {kind net partitions rule span_um total_um credited_um
   Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 puts $channel [join $columns \t]
 foreach row $rows {

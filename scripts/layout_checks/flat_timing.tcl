@@ -153,24 +153,89 @@ report_checks -path_delay min -digits 3 -format full_clock_expanded
 progress "slack reported"
 
 # register clock arrivals
-# The SRAMs' clock pins lead their registers on purpose, so only flip-flops
-# are listed.
+# Every flop's clock pin and every SRAM's A_CLK, at both levels, with one
+# line for each clock that reaches it. A pin that no clock reaches gets a
+# line of - so that the clock check fails on it. The wrapper ties the banks'
+# A_BIST_CLK to 0, so it is not listed.
+proc active_edge {vertex} {
+  set active rise
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "Reg Clk to Q"} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# {clock {late early}} in ns from the clock's edge at its source
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [active_edge $vertex]
+  set found [dict create]
+  foreach side {max min} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock_name mark]} continue
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {([$path arrival] - [[sta::find_clock $clock_name] time $source_edge]) * 1e9}]
+      if {![dict exists $found $clock_name]} {
+        dict set found $clock_name [list -inf inf]
+      }
+      lassign [dict get $found $clock_name] late early
+      if {$side eq "max"} {
+        set late [expr {max($late, $time)}]
+      } else {
+        set early [expr {min($early, $time)}]
+      }
+      dict set found $clock_name [list $late $early]
+    }
+    $paths finish
+  }
+  return $found
+}
+
 if {$arrivals ne ""} {
   file delete -force $arrivals
-  set lines {}
+  set sinks {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+      lappend sinks flop $pin
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == A_CLK"]
+    if {$pin eq ""} {
+      error "flat timing: SRAM [get_full_name $cell] has no A_CLK pin"
+    }
+    lappend sinks sram $pin
+  }
+  set lines {}
+  foreach {kind pin} $sinks {
     set pin_name [get_full_name $pin]
     set instance [lindex [split $pin_name /] 0]
-    if {$instance ni $instances} continue
-    if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} continue
-    lappend lines [join [list $instance $pin_name [get_property $pin arrival_max_rise] \
-      [get_property $pin arrival_min_rise]] \t]
+    if {$instance ni $instances} {
+      set instance top
+    }
+    set found [clock_arrivals $pin]
+    if {![dict size $found]} {
+      lappend lines [join [list $instance $pin_name $kind - - -] \t]
+    }
+    dict for {clock_name times} $found {
+      lassign $times late early
+      lappend lines [join [list $instance $pin_name $kind $clock_name \
+        [format %.4f $late] [format %.4f $early]] \t]
+    }
   }
   set channel [open $arrivals.new w]
-  puts $channel [join {instance pin late_ns early_ns} \t]
+  puts $channel [join {instance pin kind clock late_ns early_ns} \t]
   puts $channel [join $lines \n]
   close $channel
   file rename -force $arrivals.new $arrivals
+  puts "clock arrivals: [expr {[llength $sinks] / 2}] pins, [llength $lines] lines"
 }
 
 set channel [open $result.new w]

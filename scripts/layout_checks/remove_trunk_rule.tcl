@@ -1,30 +1,60 @@
 # openroad -no_init -exit scripts/layout_checks/remove_trunk_rule.tcl, with
-# RULE_ODB, RULE_NAME and RULE_OUT in the environment
+# RULE_ODB, RULE_NAME, RULE_OUT and RULE_PICK (longest or shortest) in the
+# environment
 read_db $::env(RULE_ODB)
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule $::env(RULE_NAME)]
 if {$rule eq "NULL"} {
   error "remove trunk rule: no rule $::env(RULE_NAME) in $::env(RULE_ODB)"
 }
+set pick [expr {[info exists ::env(RULE_PICK)] ? $::env(RULE_PICK) : "longest"}]
+if {$pick ni {longest shortest}} {
+  error "remove trunk rule: RULE_PICK is $pick, not longest or shortest"
+}
 
-# the trunk net with the most wire entries loses its rule; its wires stay as routed
-set longest NULL
-set longest_size -1
+proc span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# longest: the trunk net with the most wire entries; shortest: the one whose
+# pins span the least. Its wires stay as routed.
+set chosen NULL
+set chosen_key 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne $rule} continue
-  set size 0
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set size [$wire length]
+  set entries 0
+  if {[$net getWire] ne "NULL"} {
+    set entries [[$net getWire] length]
   }
-  if {$size > $longest_size} {
-    set longest $net
-    set longest_size $size
+  set key [expr {$pick eq "longest" ? -$entries : [span_um $net]}]
+  if {$chosen eq "NULL" || $key < $chosen_key} {
+    set chosen $net
+    set chosen_key $key
+    set chosen_entries $entries
   }
 }
-if {$longest eq "NULL"} {
+if {$chosen eq "NULL"} {
   error "remove trunk rule: no net carries $::env(RULE_NAME)"
 }
-$longest setNonDefaultRule NULL
-puts "rule $::env(RULE_NAME) taken off [$longest getName] ($longest_size wire entries)"
+$chosen setNonDefaultRule NULL
+puts [format "rule %s taken off %s (span %.3f um, %d wire entries)" $::env(RULE_NAME) [$chosen getName] \
+  [span_um $chosen] $chosen_entries]
 write_db $::env(RULE_OUT)

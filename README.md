@@ -82,7 +82,7 @@ up and down for the slow and fast corners.
 | levels (the partition's run on the same RTL and GDS) | PASS | pass (S12) | TS7 |
 | power, workload, all levels | | 237.36 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S12) | TS7 |
 | flat timing, both levels' final netlists and parasitics | 0 | setup -0.003 ns (slow func, inside `u_part2`, on the kit's Liberty; +0.114 ns on sign-off's), hold +0.012 ns (slow) and +0.015 ns (fast) (T31: -0.093 and -0.056 ns), 4 drivers without parasitics, one dead buffer an instance (FAIL) | `make own-layout` on TS7 and S12 (T32 with R12) |
-| clock per partition instance: insertion, skew, trunk share | 5.1 ns, 0.7 ns, 95% | 4.166 to 4.201 ns, 0.440 ns, 93.79 to 94.49%; 3 of 330 top trunk nets without the rule (FAIL on trunk share and rule; causes traced by probe p12) | same |
+| clock per partition instance and for the top's own logic: insertion and skew at every flop and SRAM clock pin, trunk share, trunk rule on every trunk net | 5.1 ns, 0.7 ns, 95%, every net | 4.166 to 4.201 ns, 0.440 ns, 93.79 to 94.49%; 3 of 330 top trunk nets without the rule (FAIL on trunk share and rule; causes traced by probe p12), measured by the earlier check on the partitions' flops, without the top's own trunk or its trunk nets under 150 um | same |
 | channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed (plan 52%, within 3.5 points), 57.45% routed | same |
 | IR drop of both levels added | 3% | 0.168% (partition 0.060%, top 0.108%, pass) | same |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass | `make scan-shift-part` on R12, `make scan-shift-top` on T32 with R12 |
