@@ -276,7 +276,7 @@ for {set pass 1} {$pass <= $eco_setup_passes && $slack < $eco_setup_margin} {inc
     puts [format "eco: setup pass %d lost %.3f ns and is undone, now %.3f ns" $pass $lost $slack]
     break
   }
-  odb::dbDatabase_endEco $block
+  odb::dbDatabase_commitEco $block
   if {$slack < $before + 0.001} {
     puts [format "eco: setup pass %d gained %.3f ns, no further pass" $pass [expr {$slack - $before}]]
     break
