@@ -262,21 +262,10 @@ set slack [rejudge "electrical repair"]
 if {![info exists eco_setup_passes]} {
   set eco_setup_passes 4
 }
-# A pass that leaves the view worse is undone: in trial R12b the second
-# pass of round 3 took the first's +0.012 ns back to -0.003 ns.
 for {set pass 1} {$pass <= $eco_setup_passes && $slack < $eco_setup_margin} {incr pass} {
-  set before $slack
-  odb::dbDatabase_beginEco $block
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  set before $slack
   set slack [rejudge "setup pass $pass"]
-  if {$slack < $before} {
-    set lost [expr {$before - $slack}]
-    odb::dbDatabase_undoEco $block
-    set slack [rejudge "setup pass $pass undone"]
-    puts [format "eco: setup pass %d lost %.3f ns and is undone, now %.3f ns" $pass $lost $slack]
-    break
-  }
-  odb::dbDatabase_commitEco $block
   if {$slack < $before + 0.001} {
     puts [format "eco: setup pass %d gained %.3f ns, no further pass" $pass [expr {$slack - $before}]]
     break
