@@ -177,8 +177,14 @@ figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
 
 The flat clock check links the top with the four partition netlists and
-measures each instance's flops at the slow corner. It ran on T32 with R12
-(sign-off runs TS7 and S12), and its summary is handed off with the views.
+reads the clock arrival at every flop and SRAM clock pin at the slow
+corner, for each instance and for the top's own logic, and it counts every
+trunk net of both levels. Its summary is handed off with the views. The
+table below is from the earlier form of the check, which read the
+instances' flops alone, on T32 with R12 (sign-off runs TS7 and S12, the
+RTL before the repairs). On T33's route database the new form reads 96.11
+to 96.13% for the instances and 92.67% for the top's own trunk (Top clock
+tree and routing, section Thirteenth pass).
 
 =========== ================ ========== ============ ==========================
 instance    insertion (ns)   skew (ns)  trunk share  run

@@ -938,6 +938,46 @@ clock tree and routing, and read n/a.
      - n/a
      - at most 4 ``clk`` cycles and 4 load words in flight
      - Interface, section Resets
+   * - R13
+     - qru_part, e7e1ac7 (the repaired RTL), from an empty folder, ``/var/cache/qru/build-r13``, 12 threads to the route
+     - detailed route (ECO below)
+     - -0.593 routed (extraction); +0.053 placed
+     - n/a
+     - +0.095 / +0.029 after the tree
+     - 0
+     - 0 after the route, antennas 21, 1, 0
+     - 76,402 cells, 53.0%
+     - qru_part-route.rst, section Seventh pass
+   * - R13a
+     - R13's ECO at e7e1ac7 (setup passes in an odb journal, endEco), 9 threads
+     - ECO round 1, crashed in hold repair (signal 11)
+     - +0.005 in the view
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - qru_part-route.rst, section Seventh pass
+   * - R13b
+     - trial: R13's ECO at e7d2879 (journal with commitEco), 9 threads, then final
+     - ECO, two rounds, final
+     - -1.305 after round 1, -1.341 after round 2 (499 endpoints)
+     - -327.64 after round 2
+     - +0.139 / +0.042
+     - n/a
+     - 0
+     - 46 rebuffers in series on ``u_seq.size[2]_reg`` to ``u_seq.bank_address[13]_reg``
+     - qru_part-route.rst, section Seventh pass
+   * - T33
+     - qru_top, e7e1ac7 on R13's routed views, 4 threads
+     - detailed route (no ECO: the partition's final views are missing)
+     - +0.232 placed; -0.002 after global-route repair
+     - n/a
+     - +0.171 / +0.045 after the tree
+     - 0
+     - 0 after 32 stubborn-tile passes, antennas 52, 3, 0
+     - 24,419 cells, 21.8%; trunk rule on 1,036 nets; top's own trunk 92.67% on the rule
+     - qru_top-route.rst, section Thirteenth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

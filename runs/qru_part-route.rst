@@ -764,3 +764,67 @@ R12's. The third did not mend the flat check's endpoint:
 Two fixes follow for the ECO script, neither made: undo a setup pass that
 loses slack, and find why a routed database read into the ECO session
 starts with violations and opens that no repair made.
+
+Seventh pass: R13, the repaired RTL, and an ECO that strings rebuffers
+----------------------------------------------------------------------
+
+R13 is the partition of commit e7e1ac7 (the swap test of 3d93cdc, the tree
+stage's removal of buffers without a load) from an empty folder (build
+folder ``/var/cache/qru/build-r13``; ``make qru_part-route THREADS=12
+FLOW_CPUS=0-11``, beside the bench and probe runs on three cores).
+
+================================== =========================================
+stage                              R13
+================================== =========================================
+synthesis                          182 s
+placement                          76,402 cells, 53.0%, +0.053 ns, 541 s
+tree                               0 buffers without a load removed, trunk
+                                   rule on 393 nets, +0.041 ns, hold +0.095
+                                   / +0.029 ns, 487 s
+global route                       -0.647 ns (``u_rotgen.s_q_high_8``),
+                                   1,699 s
+detailed route                     23,874 violations in the first pass, 0 at
+                                   the end; antenna rounds of 21, 1 and 0
+                                   nets; 4.17 m; 3,390 s
+================================== =========================================
+
+The stages took two to three times R12's (1,699 against 536 s for the
+global route, 3,390 against 1,293 s for the detailed route), on a machine
+shared with the bench builds. The routed database reads -0.593 ns on the
+ECO's extraction.
+
+The ECO did not close. Its first start (R13a, commit e7e1ac7, each setup
+pass in an odb journal ended with endEco) crashed in the hold repair of
+round 1 (signal 11 in ``odb::dbDatabase::commitEco`` under
+``rsz::RepairHold``), because endEco leaves the journal open. With
+commitEco (commit e7d2879, trial R13b, ``make flow-part THREADS=9
+FLOW_CPUS=0-8``) both rounds ran:
+
+===================================== ============ ============
+figure                                round 1      round 2
+===================================== ============ ============
+start, on its extraction              -0.593 ns    -1.305 ns
+after electrical repair (view)        -0.599 ns    -1.305 ns
+after setup passes 1 to 4 (view)      -0.232,      -0.503,
+                                      -0.137,      -0.354,
+                                      -0.065,      -0.321,
+                                      +0.005 ns    -0.321 ns
+buffers inserted by setup repair      138          149 in pass 1
+routed, on its extraction             -1.305 ns    -1.341 ns
+                                      (26 ends)    (499 ends)
+===================================== ============ ============
+
+On round 1's routed database the worst path runs from
+``u_seq.size[2]_reg`` through 46 ``sg13g2_buf_1`` rebuffers in series
+(``rebuffer35579`` to ``rebuffer35661``, about 0.11 to 0.17 ns each) to
+``u_seq.bank_address[13]_reg``: setup repair strung the chain over its
+four passes, and the view, which estimates the nets that repair changes,
+read each stage far lighter than the routed wires. The tree stage removes
+such chains after its own repair; the ECO has no such step. R13's ECO was
+then run again with the plain loop of R12 (commit 4608367), and its round
+1 made the same repairs pass for pass (the same slack after each pass and
+the same 73 open nets) and routed at the same -1.305 ns, so the journal was
+not the cause. That run was stopped after its first round.
+
+Fix for the next run: no buffering in the ECO's setup passes, or the
+chain removal after each pass; then the ECO, the views and sign-off.

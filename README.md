@@ -9,48 +9,48 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed top level, run T32 on R12's partition, after its three-round ECO and pin-wire stage (the same picture as T31's, byte for byte)](runs/qru_top-route.png)
+![Routed top level, run T32 on R12's partition (commit b143e8f, the RTL before the repairs), after its three-round ECO and pin-wire stage](runs/qru_top-route.png)
 
-![Routed partition, run R12, after its two-round ECO (the same picture as R11's, byte for byte)](runs/qru_part-route.png)
+![Routed partition, run R12 (commit b143e8f), after its two-round ECO](runs/qru_part-route.png)
 
 ![Placed top level, run T28: the flag array of 16 x 16 tone clusters at the spine's west end](runs/qru_top-place.png)
 
-**Both levels pass the project's sign-off** (`signoff run`): S12 says
-SIGNOFF PASS qru_part and TS7 says SIGNOFF PASS qru_top, on one build of
-the partition and the top made from an empty folder on a new machine at
-commit b143e8f (R12 and T32). The design is **not released**: two of the
-project's own checks of the whole chip fail, flat timing (setup
--0.003 ns inside a partition on the kit's Liberty, which sign-off's
-Liberty reads at +0.114 ns, and one dead buffer a partition without
-parasitics) and the clock trunk share (93.79 to 94.49% against 95%), each
-listed in signoff/pending with its traced cause, so no `--release` run
-was made.
+**The design at this commit is not signed off.** Its RTL carries four
+repairs, each with a test that fails before it (section RTL freeze): the
+order move no longer swaps at B = 0, a word one edge after a join meets an
+idle block, a W1C of an ERROR bit no longer wipes a later error, and the
+handshake words between the two clock domains stay steady through the other
+domain's reset. The twelve bench runs and the ring node's unit bench pass,
+and CI passed 7 of 7 steps in a fresh clone of e7d2879 (2,686 s on two
+cores). The layout of this RTL reached these stages (build folder
+`/var/cache/qru/build-r13`, from an empty folder):
 
-- Partition: R12 is the partition built from an empty folder
-  (`make flow-part THREADS=12 FLOW_CPUS=0-11`, 5,235 s of stages); it
-  repeated R11 figure for figure. Its whole `signoff run` S12 says
-  **SIGNOFF PASS qru_part** (29 checks): setup +0.11426 ns, hold
-  +0.065639 ns, no slew or load miss, DRC, LVS, routing and antennas
-  clean.
-- Top: T32 is the top of the same build folder, placed, clocked and routed
-  on R12's routed views and repaired by its ECO on R12's final views. Its
-  ECO takes a third round where the second leaves faults (commit b143e8f):
-  T31's second round had put a diode on a clock leaf and left hold at
-  -0.083 ns in the flow's view, and T32's third round took that to
-  -0.012 ns on one endpoint. The whole run TS7 says **SIGNOFF PASS
-  qru_top** (30 checks, `levels` on S12): setup +0.22163 ns, hold
-  +0.050563 ns (TS6: +0.001369 ns), no slew, load or antenna miss, DRC,
-  LVS and routing clean, 22 of 22 gate-level runs and equivalence passing.
-- The flat check's hold into the top's input registers, -0.093 ns on
-  T31, passes on T32 at +0.012 ns. The figures below come from R12, S12,
-  T32 and TS7 unless named.
+- Partition R13: placed (76,402 cells, 53.0%), clocked, globally routed and
+  detailed-routed clean (0 violations, antenna rounds of 21, 1 and 0 nets;
+  route stage -0.593 ns on extraction). Its ECO does not close: in round 1
+  setup repair strung 46 `sg13g2_buf_1` rebuffers in series on the path
+  from `u_seq.size[2]_reg` to `u_seq.bank_address[13]_reg`, which its own
+  view put at +0.005 ns and the routed database at -1.305 ns; round 2 ended
+  at -1.341 ns on 499 endpoints (trial R13b, Partition routing, section
+  Seventh pass). No sign-off run was made on it.
+- Top T33: placed, clocked and routed clean on R13's routed views, with
+  the clock trunk rule on all 1,036 trunk nets and a clock buffer at each
+  partition's clk pin. Its ECO needs the partition's final views and was
+  not run.
+
+The last signed-off pair is of the RTL before these repairs (commit
+b143e8f): S12 says SIGNOFF PASS qru_part and TS7 SIGNOFF PASS qru_top, on
+R12 and T32. Those figures, in the table below where they are named, do
+not stand for this commit's RTL. No `--release` run was made.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in the run table
 ([Runs](runs/README.rst)). Figures from `signoff run` use parasitics
 extracted from the final layout with the kit's nominal rules, taken 12%
-up and down for the slow and fast corners.
+up and down for the slow and fast corners. Rows that name R12, T32, S12 or
+TS7 are of commit b143e8f's RTL, before the repairs; rows that name R13 or
+T33 are of this RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,7 +82,11 @@ up and down for the slow and fast corners.
 | levels (the partition's run on the same RTL and GDS) | PASS | pass (S12) | TS7 |
 | power, workload, all levels | | 237.36 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S12) | TS7 |
 | flat timing, both levels' final netlists and parasitics | 0 | setup -0.003 ns (slow func, inside `u_part2`, on the kit's Liberty; +0.114 ns on sign-off's), hold +0.012 ns (slow) and +0.015 ns (fast) (T31: -0.093 and -0.056 ns), 4 drivers without parasitics, one dead buffer an instance (FAIL) | `make own-layout` on TS7 and S12 (T32 with R12) |
-| clock per partition instance and for the top's own logic: insertion and skew at every flop and SRAM clock pin, trunk share, trunk rule on every trunk net | 5.1 ns, 0.7 ns, 95%, every net | 4.166 to 4.201 ns, 0.440 ns, 93.79 to 94.49%; 3 of 330 top trunk nets without the rule (FAIL on trunk share and rule; causes traced by probe p12), measured by the earlier check on the partitions' flops, without the top's own trunk or its trunk nets under 150 um | same |
+| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | all 392 partition and 1,032 top trunk nets on the rule; instances 96.11 to 96.13%, top's own trunk 92.67% (FAIL; 8,881 um on Metal2 and Metal3 in 121,203 um, 6,448 um of it on the 697 nets spanning under 150 um) | own trunk listing on copies of R13's and T33's route databases, before the ECO (the check of commit 780935f) |
+| clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | not measured on this RTL (needs the final netlists); T32 with R12, flops of the instances only: 4.166 to 4.201 ns, 0.440 ns | `make own-layout` on TS7 and S12 (the earlier check) |
+| partition at this RTL: placement, tree, global and detailed route | | 76,402 cells, 53.0%, +0.053 ns placed; tree +0.041 ns, hold +0.095 / +0.029 ns; global route -0.647 ns; detailed route clean, -0.593 ns on extraction | R13 |
+| partition ECO at this RTL | 0 | routed -1.305 ns after round 1 and -1.341 ns after round 2 (46 rebuffers in series on one path; FAIL) | trial R13b, and R13's ECO run again (round 1 the same) |
+| top at this RTL: placement, tree, global and detailed route | | 24,419 cells, 21.8%, +0.232 ns placed; tree -0.020 ns, 702 hold buffers; 0 overflow, trunk rule taken off 0 nets; detailed route clean after 32 stubborn-tile passes (7,555 s at four threads) | T33 |
 | channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed (plan 52%, within 3.5 points), 57.45% routed | same |
 | IR drop of both levels added | 3% | 0.168% (partition 0.060%, top 0.108%, pass) | same |
 | scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass | `make scan-shift-part` on R12, `make scan-shift-top` on T32 with R12 |
@@ -123,7 +127,8 @@ the views and the ECO read. The project's sign-off is the installed
 | command | result |
 |---|---|
 | `make ci` | the test command: what CI runs (below) |
-| `make bench` | the eleven bench runs on the RTL with Verilator |
+| `make bench` | the twelve bench runs of the top-level testbench on the RTL with Verilator |
+| `make ring-bench` | the ring node's unit testbench (reset skew on the handshake words) |
 | `make cases`, `make model-test` | regenerate the vectors, test the model |
 | `make flow-part`, `make flow-top`, `make flow` | each level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing and the ECO to its GDS, and the partition's LEF and Liberty views from its final database |
 | `make flow-part-place` | the partition through placement, with its views from the placed database (what CI runs) |
@@ -163,29 +168,27 @@ passed:
    beside the steps below, since it reads no layout,
 2. `make prove prove-bad`: the equivalence proof of the rotation generator's
    normalisation and its broken twin (Verification, section Proofs),
-3. the partition flow through placement and its timing views, which fails on
+3. `make ring-bench`: the ring node's unit testbench,
+4. the partition flow through placement and its timing views, which fails on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply,
-4. `signoff run signoff/qru_part.toml --early` on the placed partition,
-5. the floorplan and scan check of the placed partition,
-6. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
+5. `signoff run signoff/qru_part.toml --early` on the placed partition,
+6. the floorplan and scan check of the placed partition,
+7. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
 
 Step 1 also runs coverage and the mutants. In the CI run at commit 5677c62
 they gave 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20
 mutants caught, the survivors being those argued in Top-level testbench,
 section Mutants; the later runs print only the verdicts and the survivors.
 
-The last CI run passed 6 of 6 steps in a fresh clone of commit a5a3de8
-with an empty HOME, pinned to three cores at three flow threads
-(`THREADS=3 FLOW_CPUS=0-2`, `taskset -c 0-2`): 1,275 s. The top's mutants
-left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as sign-off
-TS7. The commits after it change records, pending rows and documents and
-add probe p13's script under runs/. The run before, in a fresh clone of
-b143e8f (the top ECO's third round) beside T32's ECO, passed in 1,272 s. An earlier run at commit f65b7a3 passed in 519 s. At commit
-5677c62 CI passed in about 32 minutes beside R10's partition ECO. Before that,
-CI passed in 859 s in a fresh clone of 50c9aef on an otherwise idle
-machine, and a run at commit 2426403 (T28's
-flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
+The last CI run passed 7 of 7 steps in a fresh clone of commit e7d2879
+with an empty HOME, pinned to two cores at two flow threads
+(`THREADS=2 FLOW_CPUS=9-10`, `taskset -c 9-10`) beside R13's ECO and T33's
+route: 2,686 s. The top's mutants left the same seven survivors (16, 26,
+27; 91, 94, 97, 100) as sign-off TS7. The commits after it change the ECO
+script back (4608367), records, pending rows and documents. Earlier runs
+passed 6 of 6 steps (before the ring node's unit bench): in a fresh clone
+of a5a3de8 in 1,275 s and of b143e8f in 1,272 s, on three cores.
 
 ## Open items
 
@@ -260,42 +263,46 @@ flow inputs), beside T28's route, passed 6 of 6 in 1,015 s.
   wires onto the pin after the ECO, by a DEF round trip that checks
   itself; a pin twice the rule's width, or on the track grid of both
   orientations, would remove the cause in the partition.
-- Own checks on TS7 with S12 (T32 with R12): scan shift, four-state
-  reset, utilization and channels and the summed IR drop pass. Flat
-  timing fails on setup -0.003 ns inside `u_part2`
-  (`u_rotgen.y1_7[6]_reg` to `u_rotgen.s_i_low_8[31]_reg`), which the
-  partition alone reads the same on the kit's Liberty and sign-off reads
-  at +0.114 ns on its own: the partition's ECO stopped at its second
-  round on that endpoint, and a third round did not mend it in trial
-  R12b (its second setup pass gave back the first pass's +0.012 ns, and
-  the ECO keeps a pass that loses slack). It also lists 4 drivers without
-  parasitics: one `sg13g2_buf_1` an instance (`place35523`) whose net has
-  no load and no wire, left by the partition's placement repair. Flat
-  hold passes (+0.012 ns slow, +0.015 ns fast). The trunk share fails at
-  93.79 to 94.49% against 95% with two causes traced by probe p12: the
-  partition's ECO reroutes about 90 of its 388 trunk nets partly on
-  Metal2 and Metal3, and at the top the three nets into the partitions'
-  clk pins are leaf clock nets to the global router (the partition view's
-  clk is a clock pin), which routes them on the signal layers (81 to
-  806 um on Metal2 and Metal3). Three of the top's 330 trunk nets lack the
-  rule; one spans 155 um against the tree stage's 150 um bound. The fixes
-  (the ECO's router kept off unchanged trunk nets; a clock buffer beside
-  each partition's clk pin, which probe p13 showed to keep those three
-  nets on Metal4 and Metal5 in a global route of T32's tree database) are
-  not made; both checks stand in signoff/pending.
+- Partition ECO at this RTL: setup repair on the routed partition strings
+  rebuffers in series (46 `sg13g2_buf_1` on one path in R13's round 1),
+  whose estimated nets its view reads far lighter than routed (+0.005 ns
+  in the view, -1.305 ns routed). The tree stage already removes such
+  chains after its own repair; the ECO does not, and its setup passes may
+  buffer. The fix for the next run is setup passes without buffering in
+  the ECO, or the tree stage's chain removal after each pass, then R13's
+  ECO, views, sign-off at both levels and the top's ECO on them.
+- ECO setup passes in an odb journal (commit e7e1ac7, undo of a pass that
+  loses slack): its first form ended the journal with endEco, which left
+  it open, and the following hold repair crashed (R13a); with commitEco
+  (e7d2879) trial R13b ran both rounds, with the same repairs pass for
+  pass as R13's run on the plain loop. Commit 4608367 withdrew the journal
+  while the cause of R13b's setup miss was taken for it; that cause is
+  the rebuffer chain above, so the undo can return.
+- Own checks at this RTL: scan shift, four-state reset (`make xcheck`
+  passes on this RTL), utilization, channels, IR drop and flat timing need
+  the final databases and were not run. The clock check of commit 780935f
+  counts every trunk net at both levels and the top's own trunk beside
+  each instance, and reads insertion and skew at every flop and SRAM
+  clock pin. On R13's and T33's route databases every trunk net carries
+  the rule and each instance reads 96.11 to 96.13% on it, but the top's
+  own trunk reads 92.67%, under 95%: 6,448 of its 8,881 um on Metal2 and
+  Metal3 lie on the 697 nets that span under 150 um, which the tree stage
+  left on the default rule until commit e7e1ac7 and the check skipped.
+  Insertion and skew at the SRAM clock pins and the top's own registers
+  are not measured yet; the staging banks' A_CLK leads (above) may miss
+  the skew bar.
 - Top: the flag array (Floorplan, section Flag array) keeps the lookup off
   the worst path, and its box still holds cells on 65% of its area after
   the tree, most of them the 256 gated branches' clock buffers.
 
 ## Release
 
-There is no release 1.0: the `--release` runs need an empty
-signoff/pending, and it holds two rows (flat timing and the clock trunk
-share, with their figures and causes). The best routed databases are
-those of commit b143e8f, built from an empty folder as R12 and T32 and
-signed off by S12 and TS7 (SIGNOFF PASS at both levels); `make handoff`
-builds their views (Integration notes, section Views). They are signed
-off at both levels and **not released** until both rows are closed.
+There is no release 1.0. The RTL of this commit is not laid out through
+its ECO and not signed off (above), and signoff/pending holds two rows
+(flat timing and the clock check). The last signed-off databases are
+those of commit b143e8f (R12 and T32, S12 and TS7), of the RTL before the
+repairs; `make handoff` at that commit builds their views (Integration
+notes, section Views). They do not carry the repairs.
 
 ## RTL freeze
 
@@ -315,3 +322,13 @@ Its reason is the top's worst path in sign-off TS2 and in probe P4 on T26:
 one tone register drove the lookup of all 2,048 flags through six levels
 of fanout buffers. Run T27 builds it (Top clock tree and routing, section
 Sixth pass); the partition's RTL is unchanged.
+
+Four changes mend defects that a failing test showed, each with a new
+bench run that fails before it and passes after it:
+
+| commit | level | change | bench run |
+|---|---|---|---|
+| 3d93cdc | partition | the order-move swap test also needs B > 0 (`qru_rotgen`), with the model and the specification | `swap_b_zero` |
+| a823abf | top | a finished tone counts at the handshake of its last beat (`qru_merge`), so a word one edge after a join meets an idle block | `join_end` |
+| a823abf | top | the core reports each error once and ERROR is kept in the ring node alone | `error_w1c` |
+| a823abf | top | the command and status words have no reset and carry the handshake level they belong to | `reset_skew` |
