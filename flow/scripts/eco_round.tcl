@@ -262,8 +262,15 @@ set slack [rejudge "electrical repair"]
 if {![info exists eco_setup_passes]} {
   set eco_setup_passes 4
 }
+# Setup repair sizes, swaps pins and clones, but inserts no buffer. A
+# buffer that repair inserts is timed at the place repair gives it, before
+# legalisation, with its nets estimated there; in run R13 four passes strung
+# 46 sg13g2_buf_1 in series from u_seq.size[2]_reg to
+# u_seq.bank_address[13]_reg, which the view read at +0.005 ns and the
+# routed round at -1.305 ns. Hold repair still inserts its delay buffers,
+# one at each endpoint it mends.
 for {set pass 1} {$pass <= $eco_setup_passes && $slack < $eco_setup_margin} {incr pass} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
   set before $slack
   set slack [rejudge "setup pass $pass"]
   if {$slack < $before + 0.001} {
