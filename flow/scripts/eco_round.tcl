@@ -262,17 +262,88 @@ set slack [rejudge "electrical repair"]
 if {![info exists eco_setup_passes]} {
   set eco_setup_passes 4
 }
-# Setup repair sizes, swaps pins and clones, but inserts no buffer. A
-# buffer that repair inserts is timed at the place repair gives it, before
-# legalisation, with its nets estimated there; in run R13 four passes strung
-# 46 sg13g2_buf_1 in series from u_seq.size[2]_reg to
-# u_seq.bank_address[13]_reg, which the view read at +0.005 ns and the
-# routed round at -1.305 ns. Hold repair still inserts its delay buffers,
-# one at each endpoint it mends.
+# Setup passes
+# Each pass runs in an odb journal and is undone if it leaves the view
+# worse (in trial R12b the second pass of round 3 took the first's
+# +0.012 ns back to -0.003 ns).
+# Repair's rebuffering may also spend the slack of a side branch on load
+# isolation: in run R13 four passes strung 46 sg13g2_buf_1 in series from
+# u_seq.size[2]_reg to u_seq.bank_address[13]_reg, each stage estimated
+# about a fifth lighter than it routed (0.11 to 0.17 ns), so the view read
+# +0.005 ns and the routed round -1.305 ns. Without any buffering (R13's
+# ECO run again) the first pass stopped at -0.285 ns on u_lane.y_q[2], where
+# R12's buffering had closed. So a pass buffers, and if the buffers that
+# repair added in this round then form a series of more than
+# eco_buffer_series_limit, the pass is undone and run again without
+# buffering.
+if {![info exists eco_buffer_series_limit]} {
+  set eco_buffer_series_limit 3
+}
+# longest series of buffers that setup repair added in this round, each
+# driving the next (electrical repair's buffers are not counted)
+set cells_before_setup [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_setup [$inst getName] 1
+}
+proc new_buffer_series {} {
+  global block cells_before_setup
+  set added [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before_setup $name]} continue
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} continue
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} continue
+    dict set added $name 1
+  }
+  set depth [dict create]
+  set longest 0
+  set longest_end ""
+  foreach name [dict keys $added] {
+    # walk back through added buffers to the first one
+    set chain [list $name]
+    set current $name
+    while {1} {
+      set input [get_pins -quiet -of_objects [get_cells $current] -filter "direction == input"]
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq ""} break
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set previous [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $added $previous] || [lsearch -exact $chain $previous] >= 0} break
+      lappend chain $previous
+      set current $previous
+    }
+    if {[llength $chain] > $longest} {
+      set longest [llength $chain]
+      set longest_end $name
+    }
+  }
+  return [list $longest $longest_end [dict size $added]]
+}
+
 for {set pass 1} {$pass <= $eco_setup_passes && $slack < $eco_setup_margin} {incr pass} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
   set before $slack
+  odb::dbDatabase_beginEco $block
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  lassign [new_buffer_series] series series_end added
+  puts "eco: setup pass $pass, $added buffers added by setup repair in this round, longest series $series (ending at $series_end)"
+  if {$series > $eco_buffer_series_limit} {
+    odb::dbDatabase_undoEco $block
+    puts "eco: setup pass $pass strung $series added buffers in series, over $eco_buffer_series_limit: undone, run again without buffering"
+    odb::dbDatabase_beginEco $block
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
+  }
   set slack [rejudge "setup pass $pass"]
+  if {$slack < $before} {
+    set lost [expr {$before - $slack}]
+    odb::dbDatabase_undoEco $block
+    set slack [rejudge "setup pass $pass undone"]
+    puts [format "eco: setup pass %d lost %.3f ns and is undone, now %.3f ns" $pass $lost $slack]
+    break
+  }
+  odb::dbDatabase_commitEco $block
   if {$slack < $before + 0.001} {
     puts [format "eco: setup pass %d gained %.3f ns, no further pass" $pass [expr {$slack - $before}]]
     break
