@@ -11,8 +11,10 @@ net, layer, rule width, the shape's box in the top's coordinates (dbu) and
 the instance. For each such net, a vertical segment on the pin's layer that
 overlaps the pin's rows and whose rule-width span leaves the pin's columns is
 moved, with every segment of that layer which joins it at the same x, onto
-the pin's centre line. A wire that the script cannot mend (a horizontal one,
-or one farther off than the pin is wide) stops it. MOVED.txt gets the sum of
+the pin's centre line, with a via on that run and the ends of the
+horizontal wires of other layers that meet the via. A wire that the script
+cannot mend (a horizontal one, one farther off than the pin is wide, a patch
+on it, or a vertical wire of another layer at its via) stops it. MOVED.txt gets the sum of
 the moves in dbu, for the read-back check.
 """
 import re
@@ -166,9 +168,30 @@ def main():
                         if cx == dx == old and (cy in ys or dy in ys) and not {cy, dy} <= ys:
                             ys |= {cy, dy}
                             grown = True
+                # A via on the run moves with it, and so does the end of each
+                # horizontal wire of another layer that meets the via there
+                # (T33: Via3_XY where the Metal4 run from the pin turns to
+                # Metal3). A patch, or a via met by a vertical wire of
+                # another layer, stops the script.
                 for other_index, other_layer, other in routes:
                     if len(other) != 2 and any(p[0] == old and p[1] in ys for p in other):
-                        fail(f"{net} at {inst}: a via or patch sits on the wire at x {old}")
+                        if "RECT" in lines[other_index] or len(other) != 1:
+                            fail(f"{net} at {inst}: a patch sits on the wire at x {old}")
+                        via_y = other[0][1]
+                        changed.setdefault(other_index, []).append((other[0], centre))
+                        moved_total += abs(centre - old)
+                        for joined_index, joined_layer, joined in routes:
+                            if joined_layer == layer or len(joined) != 2:
+                                continue
+                            ends = [q for q in joined if q[0] == old and q[1] == via_y]
+                            if not ends:
+                                continue
+                            if joined[0][1] != joined[1][1]:
+                                fail(f"{net} at {inst}: a vertical {joined_layer} wire meets the via at x {old}")
+                            for q in ends:
+                                changed.setdefault(joined_index, []).append((q, centre))
+                                moved_total += abs(centre - old)
+                        print(f"pin_wires.py: {net} at {inst}: via at x {old}, y {via_y} moved with the wire")
                     if other_layer != layer:
                         continue
                     for point in other:
