@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
-early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl,$(wildcard flow/settings/$(1)/*.tcl))
 tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
@@ -155,7 +155,9 @@ clock-report-part: $(BUILD)/qru_part/cts.done
 # The ECO stage repairs the routed database on extracted parasitics at
 # sign-off's RC and routes the changed nets again; the final views come from
 # its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
-FINAL_SOURCE_qru_part ?= eco
+# The partition's final database comes from its last ECO round (ecolast,
+# below); FINAL_SOURCE_qru_part=eco leaves that round out.
+FINAL_SOURCE_qru_part ?= ecolast
 FINAL_SOURCE_qru_top ?= pinwire
 
 # clock tree, global route, detailed route, ECO and GDS, both levels
@@ -195,6 +197,14 @@ KIT_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_
 # $(5) views of the tree and routes, $(6) what runs those stages' commands
 $(eval $(call route_level,qru_part,,,,,))
 $(eval $(call route_level,qru_top,$(part_views) $(BUILD)/qru_top/views.match,$(BUILD)/qru_part/final.gds,$(BUILD)/qru_part/qru_part.lef,$(impl_views),$(impl_run)))
+
+# The partition's last ECO round: the scan flops that launch a path under
+# the ECO's margin sized up, then one round of the ECO without setup passes
+# (flow/scripts/eco_last.tcl)
+$(eval $(call flow_stage,qru_part,ecolast,$(BUILD)/qru_part/eco.odb $(call constraint_files,qru_part) \
+  flow/scripts/eco_last.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_part) flow/settings/qru_part/eco.tcl flow/settings/qru_part/eco_last.tcl,\
+  env ECO_SOURCE=eco ECO_STAGE=ecolast $(OPENROAD) flow/scripts/eco_last.tcl))
+$(BUILD)/qru_part/ecolast.odb: $(BUILD)/qru_part/ecolast.done
 
 # The top's trunk-rule wires into its partitions' pins, moved onto the pins
 # (flow/scripts/pin_wires.tcl); FINAL_SOURCE_qru_top=eco leaves it out.
