@@ -978,6 +978,56 @@ clock tree and routing, and read n/a.
      - 0 after 32 stubborn-tile passes, antennas 52, 3, 0
      - 24,419 cells, 21.8%; trunk rule on 1,036 nets; top's own trunk 92.67% on the rule
      - qru_top-route.rst, section Thirteenth pass
+   * - R13c
+     - R13's ECO at 7b221a7 (setup passes in a journal, guard on series of added buffers), ``make flow-part THREADS=14 FLOW_CPUS=0-13``; then the stage ``ecolast`` (launch scan flops sized up, one round without setup passes) at the commit of the Eighth pass, ``make build/qru_part/ecolast.done THREADS=7 FLOW_CPUS=8-14``, and final and views, ``make flow-part THREADS=7 FLOW_CPUS=8-14``
+     - final GDS and views
+     - -0.232 after ECO rounds 1 and 2 (8 and 7 endpoints), -0.216 after ecolast (8 endpoints; flow's Liberty)
+     - -0.73 after ecolast (flow's Liberty)
+     - +0.139 / +0.050 after ecolast
+     - n/a
+     - 0 after each round; antennas 8, 1, 0 / 1, 0 / 1, 0; open nets 73, 47, 46
+     - ECO 5,697 s, ecolast 3,660 s, final 147 s, views 526 s; 4 flops sized up
+     - qru_part-route.rst, section Eighth pass
+   * - p16
+     - probe: the ECO's buffer-series guard on R13's ``route.odb`` and on round 1 of R13's ECO on the plain loop (``runs/probe-p16/series.sh``)
+     - probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - series 0 on ``route.odb``; 46 ending at ``rebuffer35579`` on the round with the chain
+     - runs/probe-p16/README.rst
+   * - S13
+     - qru_part sign-off of R13c before ecolast (``signoff run signoff/qru_part.toml --record -j 7``, cores 8 to 14)
+     - stopped after its slack item (about 600 s)
+     - -0.003747 (func slow, 1 of 11,707 endpoints)
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - electrical fails: ``u_r_odd.u_macro/A_DOUT[31]`` 64.32 fF (at most 64); lock, design, size, placement, structure, antenna, bench, grid, coverage, crossings, equiv, macros, corners pass
+     - qru_part-signoff.rst, section Thirteenth and fourteenth runs
+   * - S14
+     - qru_part sign-off of R13c after ecolast (``signoff run signoff/qru_part.toml --record -j 7``, cores 8 to 14)
+     - signoff run, whole (5,117 s beside T33c and CI), recorded; SIGNOFF FAIL (28 pass, electrical fails)
+     - +0.025717 (func slow, max RC)
+     - 0
+     - +0.06555 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - capacitance: ``u_r_odd.u_macro/A_DOUT[31]`` 64.32 fF (at most 64), func and shift slow; power 51.49 mW; mutant survivors 10, 21, 31, 111
+     - qru_part-signoff.rst, section Thirteenth and fourteenth runs
+   * - T33b
+     - T33's ECO at 7b221a7 on R13c's views before ecolast (``make flow-top THREADS=8 FLOW_CPUS=0-7``); its pin-wire stage stopped on a via on the moved run (mended in the next commit)
+     - ECO, two rounds; pin-wire stage stopped
+     - +0.025 in round 1's view, -0.36 routed after round 1 (20 endpoints), round 2 without faults (flow mode)
+     - n/a
+     - fast +0.045 after round 1
+     - n/a
+     - n/a
+     - stale: ecolast changed the partition's views after it, so make runs the top's ECO again (T33c, started, not ended in this session)
+     - qru_top-route.rst, section Fourteenth pass
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -455,3 +455,41 @@ Every figure is S11's: setup +0.11426 ns, hold +0.065639 ns, 24,362
 timed endpoints, power 51.307 mW, 70,423 synthesised cells, 4,099,590 um
 of wire and 1,133,180 um2 of cells, and the same mutant survivors (10,
 21, 31, 111). The record left runs/signoff.csv as it was.
+
+Thirteenth and fourteenth runs
+------------------------------
+
+S13 is ``signoff run signoff/qru_part.toml --record -j 7`` (pinned to
+cores 8 to 14) on R13c after its ECO stage, at commit 7b221a7, the repaired
+RTL. It was stopped after its slack item, about 600 s in, since a last ECO
+round was to follow::
+
+    FAIL  electrical   17 of 19 items passed, 583 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DOUT[31] 64.32 fF (at most 64)
+    FAIL  slack        41 of 42 items passed, 586 s
+            fail setup/func/slow_1p08V_125C: -0.003747 ns (at least 0), u_seq.op[1]_reg/Q to u_lane.y_q[2]_reg/D
+
+Lock, design, size, placement, structure, antenna, bench (15 of 15),
+grid, coverage, crossings, equiv, macros and corners passed.
+
+S14 is the same command on R13c after its last ECO round (``ecolast``,
+commit 2758a3d for the partition's flow). It ran whole, from 02:13 to
+03:40 UTC, beside the top's ECO on cores 0 to 7 and the CI run::
+
+    FAIL  electrical   17 of 19 items passed, 474 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DOUT[31] 64.32 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_r_odd.u_macro/A_DOUT[31] 64.32 fF (at most 64)
+    PASS  slack        42 of 42 items passed, 479 s
+    PASS  routing      6 of 6 items passed, 1274 s
+    PASS  gatesim      24 of 24 items passed, 1652 s
+    PASS  lvs          10 of 10 items passed, 1722 s
+    PASS  mutants      2 of 2 items passed, 2116 s
+    PASS  drc          3 of 3 items passed, 5117 s
+    SIGNOFF FAIL qru_part (not signed off): 28 passed; failed: electrical
+
+Its figures: setup +0.025717 ns (func slow), hold +0.06555 ns (fast),
+24,362 timed endpoints, power 51.49 mW, 70,718 synthesised cells,
+4,174,100 um of wire and 1,131,000 um2 of cells, and the same mutant
+survivors (10, 21, 31, 111). The run's record left these figures in
+runs/signoff.csv, though it failed. The capacitance miss and its fix are
+in Partition routing, section Eighth pass.
