@@ -275,11 +275,14 @@ of a5a3de8 in 1,275 s and of b143e8f in 1,272 s, on three cores.
   itself; a pin twice the rule's width, or on the track grid of both
   orientations, would remove the cause in the partition.
 - Partition capacitance at bank outputs: sign-off reads
-  `u_r_odd.u_macro/A_DOUT[31]` at 64.32 fF against 64 fF (S13, S14) where
-  the ECO's own check on its extraction reads none over. The next
-  partition run needs a capacitance margin in the ECO's electrical repair
-  (`repair_design -cap_margin`) or a buffer at each bank output near the
-  limit.
+  `u_r_odd.u_macro/A_DOUT[31]` at 64.32 fF against 64 fF (S13, S14). The
+  flow's own timer reads the same pin over its limit on `ecolast.odb`
+  (probe p16), yet the ECO's electrical repair left the net (two pins, a
+  `buf_4` about 206 um from the bank) and its fault list did not name it.
+  The next partition run needs that repair found and mended, with a
+  capacitance margin at bank outputs (`repair_design -cap_margin`) or a
+  buffer at each bank output near the limit, and the fault check seen to
+  fail on this database.
 - Partition ECO: setup repair's rebuffering strings buffers in series
   to isolate loads (43 `sg13g2_buf_1` in one pass, twice in R13c; 46 in
   R13's round 1, each stage routed 20 to 30% slower than the view had
