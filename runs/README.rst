@@ -996,7 +996,7 @@ clock tree and routing, and read n/a.
      - n/a
      - n/a
      - n/a
-     - series 0 on ``route.odb``; 46 ending at ``rebuffer35579`` on the round with the chain
+     - series 0 on ``route.odb``; 46 ending at ``rebuffer35579`` on the round with the chain; on R13c's ``ecolast.odb`` (``cap.tcl``) the flow's timer lists ``u_r_odd.u_macro/A_DOUT[31]`` over its capacitance limit (slack -0.00)
      - runs/probe-p16/README.rst
    * - S13
      - qru_part sign-off of R13c before ecolast (``signoff run signoff/qru_part.toml --record -j 7``, cores 8 to 14)
