@@ -192,14 +192,16 @@ they gave 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20
 mutants caught, the survivors being those argued in Top-level testbench,
 section Mutants; the later runs print only the verdicts and the survivors.
 
-The last CI run passed 7 of 7 steps in a fresh clone of commit e7d2879
+The last CI run passed 7 of 7 steps in a fresh clone of commit 2758a3d
 with an empty HOME, pinned to two cores at two flow threads
-(`THREADS=2 FLOW_CPUS=9-10`, `taskset -c 9-10`) beside R13's ECO and T33's
-route: 2,686 s. The top's mutants left the same seven survivors (16, 26,
-27; 91, 94, 97, 100) as sign-off TS7. The commits after it change the ECO
-script back (4608367), records, pending rows and documents. Earlier runs
-passed 6 of 6 steps (before the ring node's unit bench): in a fresh clone
-of a5a3de8 in 1,275 s and of b143e8f in 1,272 s, on three cores.
+(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`) beside sign-off S14 and
+the top's ECO, from 03:30 to 04:23 UTC (about 3,200 s). The top's mutants
+left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as sign-off
+TS7. The commits after it change records, the README, pending rows and
+the probe p16 files. Earlier runs passed 7 of 7 in a fresh clone of
+e7d2879 (2,686 s on two cores), and 6 of 6 steps (before the ring node's
+unit bench) in fresh clones of a5a3de8 and b143e8f (1,275 and 1,272 s on
+three cores).
 
 ## Open items
 
