@@ -195,7 +195,7 @@ section Mutants; the later runs print only the verdicts and the survivors.
 The last CI run passed 7 of 7 steps in a fresh clone of commit 2758a3d
 with an empty HOME, pinned to two cores at two flow threads
 (`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`) beside sign-off S14 and
-the top's ECO, from 03:30 to 04:23 UTC (about 3,200 s). The top's mutants
+the top's ECO, from 03:30 to 04:17 UTC (2,822 s). The top's mutants
 left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as sign-off
 TS7. The commits after it change records, the README, pending rows and
 the probe p16 files. Earlier runs passed 7 of 7 in a fresh clone of
