@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
-early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl %/eco_cap.tcl,$(wildcard flow/settings/$(1)/*.tcl))
 tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
@@ -155,9 +155,10 @@ clock-report-part: $(BUILD)/qru_part/cts.done
 # The ECO stage repairs the routed database on extracted parasitics at
 # sign-off's RC and routes the changed nets again; the final views come from
 # its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
-# The partition's final database comes from its last ECO round (ecolast,
-# below); FINAL_SOURCE_qru_part=eco leaves that round out.
-FINAL_SOURCE_qru_part ?= ecolast
+# The partition's final database comes from its macro-output ECO round
+# (ecocap, below); FINAL_SOURCE_qru_part=ecolast or eco leaves the last
+# rounds out.
+FINAL_SOURCE_qru_part ?= ecocap
 FINAL_SOURCE_qru_top ?= pinwire
 
 # clock tree, global route, detailed route, ECO and GDS, both levels
@@ -205,6 +206,15 @@ $(eval $(call flow_stage,qru_part,ecolast,$(BUILD)/qru_part/eco.odb $(call const
   flow/scripts/eco_last.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_part) flow/settings/qru_part/eco.tcl flow/settings/qru_part/eco_last.tcl,\
   env ECO_SOURCE=eco ECO_STAGE=ecolast $(OPENROAD) flow/scripts/eco_last.tcl))
 $(BUILD)/qru_part/ecolast.odb: $(BUILD)/qru_part/ecolast.done
+
+# The partition's macro-output round: a buffer beside each bank output near
+# its capacitance limit, then one round of the ECO without setup passes, and
+# the electrical limits judged on each check's worst-pin report
+# (flow/scripts/eco_cap.tcl, flow/scripts/limits_check.tcl)
+$(eval $(call flow_stage,qru_part,ecocap,$(BUILD)/qru_part/ecolast.odb $(call constraint_files,qru_part) \
+  flow/scripts/eco_cap.tcl flow/scripts/limits_check.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_part) flow/settings/qru_part/eco.tcl flow/settings/qru_part/eco_cap.tcl,\
+  env ECO_SOURCE=ecolast ECO_STAGE=ecocap $(OPENROAD) flow/scripts/eco_cap.tcl))
+$(BUILD)/qru_part/ecocap.odb: $(BUILD)/qru_part/ecocap.done
 
 # The top's trunk-rule wires into its partitions' pins, moved onto the pins
 # (flow/scripts/pin_wires.tcl); FINAL_SOURCE_qru_top=eco leaves it out.
