@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 PART_PLACED ?= $(BUILD)/qru_part/place.odb
 TOP_SYNTH ?= $(BUILD)/qru_top/synth.v
 
-CI_STEPS := function prove ring-bench place-part early-part floorplan early-top
+CI_STEPS := function prove pin-wires ring-bench place-part early-part floorplan early-top
 CI_FLOW_STEPS := $(filter-out function,$(CI_STEPS))
 CI_FUNCTION_JOBS ?= 6
 
@@ -85,3 +85,23 @@ prove-bad:
 ci-prove: prove prove-bad
 
 ci-ring-bench: ring-bench
+
+# the pin-wire stage's script on small cases (tests/cases/pin_wires): the
+# good case must give its expected DEF, and each bad one must stop it
+PIN_WIRES_CASES = tests/cases/pin_wires
+PIN_WIRES_SCRIPT ?= flow/scripts/pin_wires.py
+.PHONY: pin-wires-test ci-pin-wires
+pin-wires-test:
+	@mkdir -p $(BUILD)/pin_wires_test
+	python3 $(PIN_WIRES_SCRIPT) $(PIN_WIRES_CASES)/good.def $(BUILD)/pin_wires_test/good.def \
+	  $(PIN_WIRES_CASES)/pins.txt $(BUILD)/pin_wires_test/good.moved
+	cmp $(BUILD)/pin_wires_test/good.def $(PIN_WIRES_CASES)/good.expect.def
+	test "$$(cat $(BUILD)/pin_wires_test/good.moved)" = 1000
+	@for case in patch vertical far; do \
+	  python3 $(PIN_WIRES_SCRIPT) $(PIN_WIRES_CASES)/$$case.def $(BUILD)/pin_wires_test/$$case.def \
+	    $(PIN_WIRES_CASES)/pins.txt $(BUILD)/pin_wires_test/$$case.moved; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "pin-wires-test: $$case did not stop the script (exit $$status)"; exit 1; fi; \
+	  echo "pin-wires-test: $$case stopped the script, as it must"; \
+	done
+	@echo "pin-wires-test: passed"
+ci-pin-wires: pin-wires-test
