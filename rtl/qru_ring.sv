@@ -5,6 +5,7 @@ module qru_ring (
   output logic [7:0] ring_out,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       handshake_rst_n,
   output logic       command_valid,
   output logic       command_start,
   output logic [2:0] command_group,
@@ -117,25 +118,26 @@ module qru_ring (
   logic        alive_before;
 
   qru_ring_port u_port (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .request       (request),
-    .request_tag   (request_tag),
-    .request_start (request_start),
-    .request_group (request_group),
-    .request_line  (request_line),
-    .request_rearm (request_rearm),
-    .acknowledge   (acknowledge),
-    .answer        (answer),
-    .alive         (alive),
-    .status_taken  (status_taken),
-    .command_valid (command_valid),
-    .command_start (command_start),
-    .command_group (command_group),
-    .command_line  (command_line),
-    .status_busy   (status_busy),
-    .status_tones  (status_tones),
-    .status_error  (status_error)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .handshake_rst_n (handshake_rst_n),
+    .request         (request),
+    .request_tag     (request_tag),
+    .request_start   (request_start),
+    .request_group   (request_group),
+    .request_line    (request_line),
+    .request_rearm   (request_rearm),
+    .acknowledge     (acknowledge),
+    .answer          (answer),
+    .alive           (alive),
+    .status_taken    (status_taken),
+    .command_valid   (command_valid),
+    .command_start   (command_start),
+    .command_group   (command_group),
+    .command_line    (command_line),
+    .status_busy     (status_busy),
+    .status_tones    (status_tones),
+    .status_error    (status_error)
   );
 
   qru_sync u_acknowledge_sync (
@@ -186,6 +188,17 @@ module qru_ring (
   assign error_set = {start_write && aborted, start_write && busy, 3'd0} | {1'b0, apply ? answer_error : 4'd0};
   assign error_clear = register_write && address == 8'h07 ? ring_in[4:0] : 5'd0;
 
+  // The start's n and L have no reset, like the command word that they are
+  // loaded into: a ring reset that reaches them before start_pending, core_up
+  // or request cannot send that start with other values. A start whose n and
+  // L are taken here is sent only while start_pending is set.
+  always_ff @(posedge ring_clk) begin
+    if (start_write && !busy && !aborted) begin
+      start_group <= group;
+      start_line <= line;
+    end
+  end
+
   // The command word has no reset, so a ring reset cannot change it while
   // the core samples it. Its tag is the request level that it goes with.
   always_ff @(posedge ring_clk) begin
@@ -205,8 +218,6 @@ module qru_ring (
       core_up <= 1'b0;
       discard <= 2'd2;
       start_pending <= 1'b0;
-      start_group <= 3'd0;
-      start_line <= 3'd0;
       group <= 3'd0;
       line <= 3'd0;
       busy <= 1'b1;
@@ -261,8 +272,6 @@ module qru_ring (
       if (start_write && !busy && !aborted) begin
         busy <= 1'b1;
         start_pending <= 1'b1;
-        start_group <= group;
-        start_line <= line;
       end
       error <= (error | error_set) & ~error_clear;
 

@@ -1,6 +1,7 @@
 module qru_ring_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
   input  logic        request,
   input  logic        request_tag,
   input  logic        request_start,
@@ -25,9 +26,14 @@ module qru_ring_port (
   logic fresh;
   logic answering;
 
+  // The handshake's own flops take the ring reset, released on clk, and not
+  // the core reset: a core reset leaves request_seen, answering and
+  // acknowledge as they were, so the acknowledge toggles only to answer a
+  // request that the core has taken, and the ring counts no round that was
+  // not answered. The core reset clears alive alone.
   qru_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_seen)
   );
@@ -39,20 +45,24 @@ module qru_ring_port (
   // run.
   assign fresh = request_tag == request_seen;
 
-  // after a core reset no command runs until a request sent after the ring saw the reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       answering <= 1'b0;
-      alive <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       answering <= take;
-      if (take && fresh && request_rearm) begin
-        alive <= 1'b1;
-      end
       if (answering) begin
         acknowledge <= !acknowledge;
       end
+    end
+  end
+
+  // after a core reset no command runs until a request sent after the ring saw the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+    end else if (take && fresh && request_rearm) begin
+      alive <= 1'b1;
     end
   end
 

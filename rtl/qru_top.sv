@@ -29,6 +29,7 @@ module qru_top (
   // resets
   logic core_reset_n;
   logic ring_reset_n;
+  logic handshake_reset_n;
 
   qru_reset_sync u_core_reset (
     .clk       (clk),
@@ -44,6 +45,15 @@ module qru_top (
     .rst_n     (ring_reset_n)
   );
 
+  // the ring reset also clears the core side of the ring handshake,
+  // released on clk
+  qru_reset_sync u_handshake_reset (
+    .clk       (clk),
+    .raw_rst_n (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (handshake_reset_n)
+  );
+
   // ring node and command handshake
   logic       command_valid;
   logic       command_start;
@@ -55,20 +65,21 @@ module qru_top (
   logic [3:0] error;
 
   qru_ring u_ring (
-    .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_reset_n),
-    .ring_in       (ring_in),
-    .ring_out      (ring_out),
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .command_valid (command_valid),
-    .command_start (command_start),
-    .command_group (command_group),
-    .command_line  (command_line),
-    .status_taken  (status_taken),
-    .status_busy   (active),
-    .status_tones  (tones_done),
-    .status_error  (error)
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_reset_n),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .handshake_rst_n (handshake_reset_n),
+    .command_valid   (command_valid),
+    .command_start   (command_start),
+    .command_group   (command_group),
+    .command_line    (command_line),
+    .status_taken    (status_taken),
+    .status_busy     (active),
+    .status_tones    (tones_done),
+    .status_error    (error)
   );
 
   // staging banks

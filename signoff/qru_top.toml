@@ -47,22 +47,22 @@ reason = "in test mode both resets bypass their synchronisers and act straight f
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop synchroniser in its own domain"
+reason = "asserted asynchronously, released through a two-flop synchroniser in each domain that it resets: rst_n on clk; ring_rst_n on ring_clk for the ring node and on clk for the core side of the ring handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.u_port.acknowledge*", "u_ring.u_port.alive*"]
-reason = "request toggles once a round and the core answers by toggling acknowledge. alive is a level that the core reset clears"
+reason = "request toggles once a round and the core answers by toggling acknowledge once it has taken that request; the core side of the handshake takes the ring reset released on clk and not the core reset, so a core reset toggles neither. alive is a level that the core reset clears"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.request_tag*", "u_ring.request_start*", "u_ring.request_group*", "u_ring.request_line*", "u_ring.request_rearm*"]
-reason = "the command word is loaded with the request toggle and held until the acknowledge returns, and has no reset, so a ring reset leaves it steady. The core reads it only while its synchronised request differs from its acknowledge, and runs it only when its tag equals that request, so a toggle made by a ring reset runs no stale command"
+reason = "the command word is loaded with the request toggle and held until the acknowledge returns, and has no reset, so a ring reset leaves it steady. The start's n and L that it is loaded from have no reset either, so at the edge that sends a start it carries that start's n and L or no start, whichever of the node's flops a ring reset reaches first. The core reads it only while its synchronised request differs from its acknowledge, and runs it only when its tag equals that request; a ring reset also clears the core side of the handshake, so a toggle made by a ring reset runs no stale command"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_port.answer*"]
-reason = "the status word is captured in one core cycle before the acknowledge toggles and held for the round, and has no reset, so a core reset leaves it steady. The ring reads it only once the synchronised acknowledge equals its request, and applies it only when its tag equals that request, so a toggle made by a core reset applies no stale status"
+reason = "the status word is captured in one core cycle before the acknowledge toggles and held for the round, and has no reset, so a core reset leaves it steady. The acknowledge toggles only after that capture, for a request that the core has taken, and a core reset does not touch it, so the ring reads the word only after its own acknowledge has passed the synchroniser (the synchronised acknowledge equals the request), and applies it only when its tag equals that request"
 
 [[timing.port]]
 name = "*"
