@@ -317,10 +317,16 @@ word is loaded with the request toggle and held until the acknowledge
 returns, and the status word (``u_ring.u_port.answer``) is captured in one
 core cycle before the acknowledge toggles. Both words are read only under
 their synchronised handshake, so they are listed as qualified. Neither word
-has a reset, so a reset of the domain that writes it cannot change it while
-the other domain reads it. Each carries a tag, the handshake level that it
-belongs to, and a word whose tag differs from the reader's level is not
-used: a reset toggles the request or the acknowledge without a new word. The
+has a reset, nor have the start's n and L that the command word is loaded
+from, so a reset of the domain that writes a word cannot change it while the
+other domain reads it. The core's side of the handshake (the request's
+synchroniser and the acknowledge) takes the ring reset, released on clk,
+and not the core reset. The acknowledge therefore toggles only to answer a
+request that the core has taken, and the ring reads each status only after
+its own acknowledge has passed the synchroniser. Each word carries a tag,
+the handshake level that it belongs to, and a word whose tag differs from
+the reader's level is not used, because a ring reset can toggle the request
+without a new word. The
 resets are listed with the reset scheme in func mode. In shift mode they
 reach the flops straight from the pins and are listed as such.
 

@@ -214,10 +214,11 @@ Exceptions).
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are
-active low, asserted asynchronously and released through a two-flop
-synchroniser in their own clock domain, so each clock must run for the
-release to take effect. In test mode the synchronisers are bypassed.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring node, with the
+core's side of the ring handshake. Both are active low, asserted
+asynchronously and released through a two-flop synchroniser in each clock
+domain that they reset, so each clock must run for the release to take
+effect. In test mode the synchronisers are bypassed.
 
 The outcome of each reset, and of both, is given in Interface, section
 Resets.

@@ -214,13 +214,15 @@ ring reset alone    The ring registers return to their reset values, so ERROR re
                     whose data symbol was taken up to 7 ring cycles before ``ring_rst_n`` falls. BUSY
                     then reads 0 once the first status has arrived. The first statuses after the reset
                     are discarded, so errors that the core finds from 10 ring cycles before
-                    ``ring_rst_n`` falls until 15 ring cycles after it rises are not shown.
+                    ``ring_rst_n`` falls until 15 ring cycles after it rises may not be shown.
 both                The join is aborted and the ring registers return to their reset values, so
                     ABORTED reads 0. Software reloads the factors after both resets in a join.
 =================== =================================================================================
 
 Each reset is asserted asynchronously and released through a two-flop
-synchroniser in its own domain. ``join_ready`` rises no earlier than the
+synchroniser in each domain that it resets. ``ring_rst_n`` is released on
+``ring_clk`` for the ring node and on ``clk`` for the core's side of the ring
+handshake, which ``rst_n`` does not reset. ``join_ready`` rises no earlier than the
 second ``clk`` edge after ``rst_n`` rises, and a beat transferred on the
 first edge at which it is high is processed normally. Outside test mode,
 the ring node answers a frame whose header is taken at the third

@@ -178,7 +178,7 @@ start.
 5. During join 1 the ring reset is pulsed eight times, after 20 packets and
    then every 24 packets. Each pulse lasts 5 ns and starts 2 ns after a
    falling ``ring_clk`` edge, so the node runs again from the next rising
-   edge while the core keeps the handshake levels of before the pulse. A
+   edge. The pulse also clears the core's side of the handshake. A
    STATUS read whose header comes on the second rising edge after the pulse
    must return 0x01, and then GROUP must read 0x00 and STATUS 0x01 again.
 
@@ -224,11 +224,18 @@ The testbench ``qru_ring_tb`` (``make ring-bench``) contains ``qru_ring``
 alone (instance ``dut``) and takes the place of the core. Its core model
 sets ``status_busy`` when it takes a start while idle, clears it while
 ``rst_n`` is asserted, and records every start command with its n and L.
-Registers are written and read through frames on ``ring_in`` and
-``ring_out``. In each case one bit of a handshake word keeps its old value
-for 1 ns after its reset is asserted, by a force on a signal inside the
-node. The top-level testbench must not do this, because sign-off also runs
-it on gate netlists.
+The handshake reset of the node's core side is asserted with ``ring_rst_n``
+and released on the second ``clk`` edge after it, as the top's synchroniser
+gives it. Registers are written and read through frames on ``ring_in`` and
+``ring_out``. A round takes at least two ring cycles, so every answer of the
+core (``status_taken``) outside both resets must come at least two ring
+cycles after the one before, in every case.
+
+In cases 1, 2 and 5 a reset reaches some flops of the node later than the
+others, by forces on signals inside the node. The top-level testbench must
+not do this, because sign-off also runs it on gate netlists. In cases 1 and
+2 one bit of a handshake word keeps its old value for 1 ns after its reset
+is asserted.
 
 1. ``rst_n`` is asserted during a join 0.5 ns before a ``ring_clk`` edge at
    which the ring takes the status word, with the alive bit
@@ -236,6 +243,23 @@ it on gate netlists.
 2. ``ring_rst_n`` is asserted 0.5 ns before the ``clk`` edge at which the
    core takes a start of GROUP 6 and LINE 3, with ``request_start`` late.
    The core may take no start or one with n = 6 and L = 3, and none in the
+   next 50 ring cycles.
+3. In 80 trials from an idle node, GROUP 0, LINE L and CONTROL 1 are
+   written, and ``rst_n`` is asserted 0.1 to 0.9 ring cycles after the ring
+   edge that takes the CONTROL data symbol, for 1 to 4 ``clk`` cycles. The
+   trials also move the write by 0 to 4 ring cycles against the handshake.
+   STATUS must read 0x02 20 ring cycles later, and 0x00 after ABORTED and
+   ERROR are cleared.
+4. In an idle node ``rst_n`` is pulsed 400 times for 1 to 3 ``clk`` cycles,
+   3.5 us apart, so the pulses sweep the phases of both clocks. STATUS must
+   read 0x00 afterwards.
+5. GROUP 6, LINE 3 and CONTROL 1 are written so that the start goes out on
+   a request toggle from 1 to 0, and ``ring_rst_n`` is asserted 0.5 ns
+   before that ``ring_clk`` edge. It reaches ``request``, ``start_pending``,
+   ``core_up`` and the acknowledge synchroniser 1 ns after the rest of the
+   node, so ``request`` still toggles at the edge, and it reaches the core's
+   side 40 ns after the edge, so the core can take the word. Over 8 trials
+   the core may take no start or one with n = 6 and L = 3, and none in the
    next 50 ring cycles.
 
 Both cases run at eight phases of the ``clk`` period. The late bit is
