@@ -197,7 +197,7 @@ core reset alone    The join is aborted. Staging, the joining buffers and partia
                     hold partial factors, and it is one of the first three of that partition's tones
                     whose packets were not sent in full. The other tones keep their loaded or their
                     new factors. Load words still in the block are dropped, so a load taken in the
-                    last 4 ``clk`` cycles (probe p15) before ``rst_n`` falls may be lost, as may a
+                    last 5 ``clk`` cycles (probe p18) before ``rst_n`` falls may be lost, as may a
                     load waiting behind a joining beat, and errors that the core has not yet reported
                     are lost. The ring side sets ABORTED if BUSY was 1, clears BUSY, and refuses
                     starts until ABORTED is cleared. A start written before the ring has seen the

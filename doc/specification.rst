@@ -87,10 +87,10 @@ over columns k to n, and to columns k and n of Q over rows 0 to 7.
 R(n, k) is then written as exactly zero.
 
 **3. Order moves.** For j = n-1 down to 0, with the joining line at
-position j+1, the swap test is made on A = |R(j, j)|^2, D = |R(j, j+1)|^2
-and B = |R(j+1, j+1)|^2, each the exact integer I^2 + Q^2. The columns are
+position j+1, the swap test is made on ``A = |R(j, j)|^2``, ``D = |R(j, j+1)|^2``
+and ``B = |R(j+1, j+1)|^2``, each the exact integer I^2 + Q^2. The columns are
 swapped when A > B + D, B > 0 and D > 0. This is exactly the condition
-under which the swap raises min(|R(j,j)|, |R(j+1,j+1)|): the swapped
+under which the swap raises ``min(|R(j,j)|, |R(j+1,j+1)|)``: the swapped
 diagonal magnitudes are sqrt(B + D) and sqrt(A B / (B + D)), so with B = 0
 the smaller magnitude is 0 before and after, and with D = 0 the two are
 only exchanged. Equality (a tie) never
@@ -130,7 +130,8 @@ lane computes ``out.I = sat16(rshift(c xI + wI yI - wQ yQ, 14))`` and
 component is ``sat16(-v)``.
 
 The new diagonal R(p, p) is computed by the lane like any other element of
-row p, which gives approximately (a/|a|) rho with rho^2 = |a|^2 + |b|^2. No
+row p, which gives approximately ``(a/|a|) rho`` with
+``rho^2 = |a|^2 + |b|^2``. No
 magnitude or reciprocal is stored, so factors written by a factor load are
 complete.
 
@@ -157,8 +158,8 @@ From a = (aI, aQ) and b = (bI, bQ):
    sI = sat16(rshift(PI y1, e)), sQ = sat16(rshift(PQ y1, e)) in cases 3
    and 4.
 
-y1 2^(z/2 - 47) approximates 1/sqrt(X), so in case 4 c approximates |a|/rho
-and s approximates (a/|a|) conj(b)/rho, both scaled by 2^14. The new R(q, p)
+y1 2^(z/2 - 47) approximates 1/sqrt(X), so in case 4 c approximates ``|a|/rho``
+and s approximates ``(a/|a|) conj(b)/rho``, both scaled by 2^14. The new R(q, p)
 is then near zero and is written as zero.
 
 Note that one Newton step from a six-bit seed lands within 3.7e-4 below and
@@ -190,9 +191,9 @@ Each rotation touches 2(n - k) + 1 elements of R (the new diagonal included)
 and 16 of Q. The bound is 720 cycles per tone and 47,000 cycles for the
 whole join (64 tones a partition at 720 is 46,080, leaving about 900 cycles
 for the first tone's input). With three multipliers the lane takes two cycles
-per element. The worst tone of the workload run, with seven swaps at n = 7,
-then takes 985 cycles (probe p14), so the worst case misses the bound by at
-least 265 cycles, and ``LANE_MULTIPLIERS`` is 6. The parameter accepts 3 and 6; other values stop
+per element, and a partition takes at most 833 cycles per tone, the time it
+takes with seven swaps at n = 7 on every tone (probe p18). That is over the
+bound, so ``LANE_MULTIPLIERS`` is 6. The parameter accepts 3 and 6; other values stop
 elaboration, because a complex rotation needs six products and four or five
 multipliers still take two cycles.
 
@@ -209,9 +210,8 @@ bits, and its first version was 28,000 cells against the estimated 4,500.
 The arrival flags at the top (2,048 bits) and ten 80-bit skid buffers make
 up most of the top's excess.
 
-Three multipliers would save about 4,000 cells a partition but take about
-900 cycles for a worst-case tone, over the 720-cycle bound, so
-``LANE_MULTIPLIERS`` stays at 6. The planned sizes are therefore corrected to
+Three multipliers would save about 4,000 cells a partition but miss the
+720-cycle bound (section Throughput), so ``LANE_MULTIPLIERS`` stays at 6. The planned sizes are therefore corrected to
 about 60,000 synthesised cells a partition (60,307 without buffers and ties
 once synthesis maps for the derated 6.0 ns budget, run F4) and 15,000 for the
 top's own logic. No function was added or removed to move these figures.

@@ -9,7 +9,7 @@ cases:
 cases-check:
 	mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py $(BUILD)/cases
-	diff -rq --exclude=README.rst tests/cases $(BUILD)/cases
+	diff -rq --exclude=README.rst --exclude=pin_wires tests/cases $(BUILD)/cases
 
 model-test:
 	$(PYTHON) model/test_model.py

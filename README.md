@@ -105,8 +105,8 @@ T33 are of this RTL.
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
-19,000 and 10,000. `LANE_MULTIPLIERS` is 6: with three multipliers a
-worst-case tone takes about 900 cycles, over the 720-cycle bound. The
+19,000 and 10,000. `LANE_MULTIPLIERS` is 6, because three multipliers miss the 720-cycle
+bound (specification, section Throughput). The
 specification's section "Size" gives the causes and the corrected plan.
 
 ![Placed partition](runs/qru_part-place.png)
