@@ -1028,6 +1028,46 @@ clock tree and routing, and read n/a.
      - n/a
      - stale: ecolast changed the partition's views after it, so make runs the top's ECO again (T33c, started, not ended in this session)
      - qru_top-route.rst, section Fourteenth pass
+   * - p17
+     - probe: the capacitance miss at a bank output, with both corners loaded as in an ECO round, on R13c's ``ecolast.odb`` (``runs/probe-p17``, 019ba77, one thread)
+     - probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``report_check_types -violators`` and ``sta::max_capacitance_violation_count`` miss ``u_r_odd.u_macro/A_DOUT[31]`` (64.48 fF of 64); the worst-pin report names it VIOLATED; ``limit_faults`` gives 1 fault; one buffer placed past the bank's keepout
+     - runs/probe-p17/README.rst
+   * - R13d
+     - R13c's ``ecolast.odb`` with the round ``ecocap`` at 019ba77 (a buffer at each bank output over 90% of its limit), ``make flow-part THREADS=7 FLOW_CPUS=8-14``, build folder ``/var/cache/qru/build-r14``
+     - final GDS and views
+     - -0.216 (8 endpoints, flow's Liberty)
+     - -0.73 (flow's Liberty)
+     - +0.139 / +0.050
+     - n/a
+     - 0; antennas 0; open nets 46, 0
+     - 1 buffer, 1 net rerouted, 0 limit faults; ecocap 2,738 s, final 123 s, views 464 s
+     - qru_part-route.rst, section Ninth pass
+   * - T34
+     - T33's ECO at 2758a3d's flow on R13c's final views (``make flow-top THREADS=8 FLOW_CPUS=0-7``, build folder ``/var/cache/qru/build-r13``)
+     - stopped in its first ECO round, after the ring node's RTL changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - superseded by T35
+     - this table
+   * - p18
+     - probe: packet interval with ``LANE_MULTIPLIERS`` = 3 on a case of seven swaps at n = 7 on every tone, and load to bank write with a core-reset sweep (``runs/probe-p18``, b69d673, four cores)
+     - probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 833 cycles between a partition's packets (427 with six multipliers); every load written 5 cycles after it is taken; loads 1 to 5 edges before ``rst_n`` falls lost, 6 to 16 written; with six multipliers the first tone of partition 3 takes 732 cycles by the bench's measure, over its 720
+     - runs/probe-p18/README.rst
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.
