@@ -493,3 +493,30 @@ Its figures: setup +0.025717 ns (func slow), hold +0.06555 ns (fast),
 survivors (10, 21, 31, 111). The run's record left these figures in
 runs/signoff.csv, though it failed. The capacitance miss and its fix are
 in Partition routing, section Eighth pass.
+
+Fifteenth run
+-------------
+
+S15 is ``signoff run signoff/qru_part.toml --record -j 7`` (pinned to
+cores 8 to 14, beside the top's detailed route and ECO on cores 0 to 7) on
+R13d, the partition after the round ``ecocap`` (Partition routing, section
+Ninth pass), at commit 86113e0's RTL and flow (run from the checkout of
+497cffc, whose further commits change documents and probes only). It ran
+whole in 4,006 s::
+
+    PASS  electrical   19 of 19 items passed, 423 s
+    PASS  slack        42 of 42 items passed, 427 s
+    PASS  routing      6 of 6 items passed, 940 s
+    PASS  gatesim      24 of 24 items passed, 1323 s
+    PASS  ir           2 of 2 items passed, 1363 s
+    PASS  lvs          10 of 10 items passed, 1475 s
+    PASS  mutants      2 of 2 items passed, 1806 s
+    PASS  drc          3 of 3 items passed, 4006 s
+    SIGNOFF PASS qru_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst bank output is now ``u_r_odd.u_macro/A_DOUT[37]`` at 56.44 fF
+(slow), 51.01 fF (typical) and 45.61 fF (fast), against 64 fF. Setup is
++0.025717 ns at func slow and hold +0.06555 ns at fast, as in S14, since
+the buffer is off the worst paths. Static IR drop is 0.04675% (VDD) and
+0.036583% (VSS), power 51.49 mW, and the mutant survivors are those of
+S14 (10, 21, 31, 111). The record in runs/signoff.csv holds these figures.

@@ -1,18 +1,18 @@
 name,figure,value
 qru_part,bench_join_cycles,24001
 qru_part,bench_tone_cycles,683
-qru_part,cell_area_um2,1.13098e+06
+qru_part,cell_area_um2,1.13099e+06
 qru_part,core_area_um2,3.02818e+06
 qru_part,die_area_um2,3.072e+06
 qru_part,excepted_endpoints,0
 qru_part,exceptions,4
 qru_part,hold_slack_ns,0.06555
 qru_part,period_ns,9.435
-qru_part,power_mw,51.4895
+qru_part,power_mw,51.4896
 qru_part,setup_slack_ns,0.025717
 qru_part,synth_cells,70718
 qru_part,timed_endpoints,24362
-qru_part,wire_length_um,4.17407e+06
+qru_part,wire_length_um,4.17412e+06
 qru_top,bench_join_cycles,24001
 qru_top,bench_tone_cycles,683
 qru_top,cell_area_um2,626364

@@ -276,15 +276,18 @@ three cores).
   wires onto the pin after the ECO, by a DEF round trip that checks
   itself; a pin twice the rule's width, or on the track grid of both
   orientations, would remove the cause in the partition.
-- Partition capacitance at bank outputs: sign-off reads
-  `u_r_odd.u_macro/A_DOUT[31]` at 64.32 fF against 64 fF (S13, S14). The
-  flow's own timer reads the same pin over its limit on `ecolast.odb`
-  (probe p16), yet the ECO's electrical repair left the net (two pins, a
-  `buf_4` about 206 um from the bank) and its fault list did not name it.
-  The next partition run needs that repair found and mended, with a
-  capacitance margin at bank outputs (`repair_design -cap_margin`) or a
-  buffer at each bank output near the limit, and the fault check seen to
-  fail on this database.
+- Partition capacitance at bank outputs: S13 and S14 read
+  `u_r_odd.u_macro/A_DOUT[31]` at 64.32 fF against 64 fF. The ECO's
+  electrical repair never took that net, and the round's last check
+  (`report_check_types -violators` with both corners loaded) and
+  `sta::max_capacitance_violation_count` both miss a pin that the
+  worst-pin report names VIOLATED (probe p17). The round `ecocap` (commit
+  019ba77) puts a buffer beside each bank output above 90% of its limit
+  and judges the limits again from the worst-pin reports
+  (`flow/scripts/limits_check.tcl`, which fails on R13c's `ecolast.odb`).
+  The check inside `eco_round.tcl` is not mended, because that reruns the
+  partition's ECO, so the earlier rounds' fault lists can still miss a
+  limit.
 - Partition ECO: setup repair's rebuffering strings buffers in series
   to isolate loads (43 `sg13g2_buf_1` in one pass, twice in R13c; 46 in
   R13's round 1, each stage routed 20 to 30% slower than the view had
@@ -300,9 +303,17 @@ three cores).
   1e9 (the slack is already in ns); the run record gives the true figures.
   Mending the line changes the stage's inputs and reruns it, which was left
   for the next partition run.
-- The pin-wire stage's new branch (a via on the moved run) ran on T33b's
-  database only; its stops (a patch on the run, a vertical wire of another
-  layer at the via) have not been seen to fire on a bad input.
+- The pin-wire stage's stops (a patch on the run, a vertical wire of
+  another layer at the via, a run too far from the pin) fire on small
+  cases (`make pin-wires-test`, a CI step).
+- On a case with seven swaps at n = 7 on every tone (probe p18), the
+  bench's tone measure, from a tone's eighth joining word to its packet's
+  last beat, reads 732 cycles for the first tone of partition 3, over the
+  bench's 720, because that packet waits at the shared port behind the
+  three other first packets. The specification's measure, a tone's time in
+  its partition's sequence, reads 427 cycles there; the specification
+  budgets the first tone apart. The bench and the specification differ on
+  that case, and the case is not one of the bench's runs.
 - Own checks at this RTL: `make xcheck` passes, and `make
   scan-shift-part` passes on R13c's final netlist (4 chains of 1,392 to
   1,393 flops). The top's scan shift, utilization and channels, the IR sum
