@@ -456,20 +456,17 @@ pulse, at 52 cycles, although a single pair at 52 passes:
     BENCH FAIL
 
 **Top mutant 21.** The ring discards one handshake round after its reset
-instead of two. After a reset long enough for the synchroniser, the core
-has answered the request level of reset before the ring runs again, so the
-second round carries a fresh answer, and the mutant only takes the status
-one round earlier. A ring pulse in test mode that holds no ring edge leaves
-the core's acknowledge at its level of before the pulse. When that level is
-1, the second round ends on it at the third ring edge, before ``core_up`` is
-set again, and BUSY is written as 0 while the join runs. Step 5 of
-short_reset reads STATUS in that cycle:
-
-::
-
-    MISMATCH  394213.7 ns STATUS 0x00 after short ring reset 1 in a join
-    MISMATCH  446013.7 ns STATUS 0x00 after short ring reset 5 in a join
-    MISMATCH  458773.7 ns STATUS 0x00 after short ring reset 6 in a join
+instead of two. Since commit b69d673 the ring reset also clears the core's
+side of the handshake, so after any ring reset both sides start from equal
+levels: the first round ends on the reset levels without an answer, and the
+second carries an answer that the core captured after the reset. The
+mutant applies that answer one round earlier, which the specification
+allows (BUSY reads 1 until the first status has arrived, and errors around
+the reset may not be shown). Before that commit the core kept its
+acknowledge through a ring pulse, the second round could end on it, and
+step 5 of short_reset caught the mutant. The CI run of commit 799e9a9
+(``signoff run signoff/qru_top.toml --only lock,design,bench,coverage,mutants``)
+lists it as a survivor.
 
 **Survivors.** Each survivor was replayed with sign-off's own mutated build.
 The bench was built again against the testbench of commit e798491 with the
@@ -488,7 +485,7 @@ part 10      all      ``u_seq.lane_busy`` ignores the valid of lane stage 1     
 part 21      all      ``u_seq.gen_arrival`` with the rotation flag at 1            miss, equivalent
 part 111     control  ``u_seq.load_r_issue`` with its first three terms at 1       miss, timing only
 top 16       all      ``u_part2.u_seq.order_requested`` never set                  miss, same figures
-top 21       all      ``u_ring.discard`` counts one round                          caught by short_reset
+top 21       all      ``u_ring.discard`` counts one round                          miss, equivalent
 top 26       all      ``u_part3.u_seq.packet_credit`` with sum bit 1 at 1          miss, timing only
 top 27       all      ``u_part1.u_seq.load_q_pending``, bank 0 arrival inverted    miss, timing only
 top 91       control  ``u_part3.u_seq.gen_enable`` at 1                            miss, equivalent
@@ -498,9 +495,10 @@ top 100      control  ``u_part0.u_seq.join_word`` at 1 in ``take_join``         
 ============ ======== ============================================================ ==========================
 
 With these replays the partition's draw stands at 27 of 30 and 19 of 20,
-and the top's at 27 of 30 and 16 of 20. The misses pass all eleven runs.
-The mutants marked equivalent, and top 16, print the same join and tone
-cycles as the real RTL in every run.
+and the top's at 26 of 30 and 16 of 20 (27 of 30 before commit b69d673). The misses pass all eleven runs.
+The mutants marked equivalent other than top 21, and top 16, print the
+same join and tone cycles as the real RTL in every run. Top 21 was not
+replayed by hand.
 The timing mutants stay within the bounds of 720 and 47,000 cycles in the
 runs that are held to them:
 
@@ -517,6 +515,7 @@ top 94       27,957          674            13,884 to 25,837       233 to 630
 The misses rest on these arguments:
 
 * **part 30.** See above.
+* **top 21.** See above.
 * **part 10.** The flag only decides when the lane has drained, before a
   tone's factors are written back. Every unit ends with the 16 Q elements
   of its rotation, issued in consecutive cycles, and the drain starts only

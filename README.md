@@ -179,29 +179,32 @@ passed:
    beside the steps below, since it reads no layout,
 2. `make prove prove-bad`: the equivalence proof of the rotation generator's
    normalisation and its broken twin (Verification, section Proofs),
-3. `make ring-bench`: the ring node's unit testbench,
-4. the partition flow through placement and its timing views, which fails on
+3. `make pin-wires-test`: the pin-wire stage's script on a good case and
+   on three cases that must stop it,
+4. `make ring-bench`: the ring node's unit testbench,
+5. the partition flow through placement and its timing views, which fails on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply,
-5. `signoff run signoff/qru_part.toml --early` on the placed partition,
-6. the floorplan and scan check of the placed partition,
-7. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
+6. `signoff run signoff/qru_part.toml --early` on the placed partition,
+7. the floorplan and scan check of the placed partition,
+8. `signoff run signoff/qru_top.toml --early` on the top's synthesised netlist.
 
 Step 1 also runs coverage and the mutants. In the CI run at commit 5677c62
 they gave 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20
 mutants caught, the survivors being those argued in Top-level testbench,
 section Mutants; the later runs print only the verdicts and the survivors.
 
-The last CI run passed 7 of 7 steps in a fresh clone of commit 2758a3d
+The last CI run passed 8 of 8 steps in a fresh clone of commit 799e9a9
 with an empty HOME, pinned to two cores at two flow threads
-(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`) beside sign-off S14 and
-the top's ECO, from 03:30 to 04:17 UTC (2,822 s). The top's mutants
-left the same seven survivors (16, 26, 27; 91, 94, 97, 100) as sign-off
-TS7. The commits after it change records, the README, pending rows and
-the probe p16 files. Earlier runs passed 7 of 7 in a fresh clone of
-e7d2879 (2,686 s on two cores), and 6 of 6 steps (before the ring node's
-unit bench) in fresh clones of a5a3de8 and b143e8f (1,275 and 1,272 s on
-three cores).
+(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`) beside the top's ECO,
+from 07:46 to 08:27 UTC (about 2,460 s). The top's mutants left eight
+survivors (16, 21, 26, 27; 91, 94, 97, 100): the seven of sign-off TS7 and
+mutant 21, which the ring repairs of commit b69d673 made equivalent
+(Top-level testbench, section Mutants). The commits after it change
+records, documents and the README. Earlier runs passed 7 of 7 in fresh
+clones of 2758a3d and e7d2879 (2,822 and 2,686 s on two cores), and 6 of 6
+steps (before the ring node's unit bench) in fresh clones of a5a3de8 and
+b143e8f (1,275 and 1,272 s on three cores).
 
 ## Open items
 
@@ -361,8 +364,8 @@ one tone register drove the lookup of all 2,048 flags through six levels
 of fanout buffers. Run T27 builds it (Top clock tree and routing, section
 Sixth pass); the partition's RTL is unchanged.
 
-Four changes mend defects that a failing test showed, each with a new
-bench run that fails before it and passes after it:
+Six changes mend defects that a failing test showed, each with a new
+bench run or unit-bench case that fails before it and passes after it:
 
 | commit | level | change | bench run |
 |---|---|---|---|
@@ -370,3 +373,5 @@ bench run that fails before it and passes after it:
 | a823abf | top | a finished tone counts at the handshake of its last beat (`qru_merge`), so a word one edge after a join meets an idle block | `join_end` |
 | a823abf | top | the core reports each error once and ERROR is kept in the ring node alone | `error_w1c` |
 | a823abf | top | the command and status words have no reset and carry the handshake level they belong to | `reset_skew` |
+| b69d673 | top | the core's side of the ring handshake takes the ring reset, released on clk by its own synchroniser, and not the core reset, so a core reset makes the ring count no unanswered round | ring node unit bench (`make ring-bench`), cases 3 and 4 and the round monitor |
+| b69d673 | top | the start's n and L have no reset, so a ring reset at the edge that sends a start sends it with its own n and L or not at all | ring node unit bench, case 5 |
