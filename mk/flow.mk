@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
-early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl %/eco_cap.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl %/eco_cap.tcl %/eco_inputs.tcl,$(wildcard flow/settings/$(1)/*.tcl))
 tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
@@ -216,12 +216,20 @@ $(eval $(call flow_stage,qru_part,ecocap,$(BUILD)/qru_part/ecolast.odb $(call co
   env ECO_SOURCE=ecolast ECO_STAGE=ecocap $(OPENROAD) flow/scripts/eco_cap.tcl))
 $(BUILD)/qru_part/ecocap.odb: $(BUILD)/qru_part/ecocap.done
 
+# The top's macro-input round: a buffer before each staging-bank input near
+# its slew limit, then one round of the ECO without setup passes
+# (flow/scripts/eco_inputs.tcl)
+$(eval $(call flow_stage,qru_top,ecoinput,$(BUILD)/qru_top/eco.odb $(part_views) $(BUILD)/qru_top/views.match $(call constraint_files,qru_top) \
+  flow/scripts/eco_inputs.tcl flow/scripts/limits_check.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_top) flow/settings/qru_top/eco.tcl flow/settings/qru_top/eco_inputs.tcl,\
+  env ECO_SOURCE=eco ECO_STAGE=ecoinput $(OPENROAD) flow/scripts/eco_inputs.tcl))
+$(BUILD)/qru_top/ecoinput.odb: $(BUILD)/qru_top/ecoinput.done
+
 # The top's trunk-rule wires into its partitions' pins, moved onto the pins
-# (flow/scripts/pin_wires.tcl); FINAL_SOURCE_qru_top=eco leaves it out.
-$(eval $(call flow_stage,qru_top,pinwire,$(BUILD)/qru_top/eco.odb $(part_views) \
+# (flow/scripts/pin_wires.tcl); FINAL_SOURCE_qru_top=ecoinput leaves it out.
+$(eval $(call flow_stage,qru_top,pinwire,$(BUILD)/qru_top/ecoinput.odb $(part_views) \
   flow/scripts/pin_wires.tcl flow/scripts/pin_wires.py flow/scripts/util.tcl flow/settings/common.tcl,\
-  sh -c 'PIN_WIRES_MODE=write PIN_WIRES_SOURCE=eco $(OPENROAD) flow/scripts/pin_wires.tcl && \
+  sh -c 'PIN_WIRES_MODE=write PIN_WIRES_SOURCE=ecoinput $(OPENROAD) flow/scripts/pin_wires.tcl && \
     python3 flow/scripts/pin_wires.py $(BUILD)/qru_top/pin_wires_in.def $(BUILD)/qru_top/pin_wires_out.def \
       $(BUILD)/qru_top/pin_wires_pins.txt $(BUILD)/qru_top/pin_wires_moved.txt && \
-    PIN_WIRES_MODE=read PIN_WIRES_SOURCE=eco $(OPENROAD) flow/scripts/pin_wires.tcl'))
+    PIN_WIRES_MODE=read PIN_WIRES_SOURCE=ecoinput $(OPENROAD) flow/scripts/pin_wires.tcl'))
 $(BUILD)/qru_top/pinwire.odb: $(BUILD)/qru_top/pinwire.done
