@@ -156,7 +156,7 @@ before its ECO stage; the top's floorplan, grid, placement, clock tree and
 both routes are built on them, so that the top runs beside the partition's
 ECO, final and abstract stages. The delivered views (``build/qru_part``)
 come from the final database, which the partition's last ECO round
-(``ecolast``) writes; the top's ECO stage repairs on them, and
+(``ecocap``) writes; the top's ECO stages repair on them, and
 sign-off, flat timing and the hand-off read them. The ECO changes cells and
 wires inside the partition only, so its outline, pins and obstructions stay
 as routed: the top's ECO stage stops unless the two LEF abstracts are the
