@@ -220,7 +220,7 @@ $(BUILD)/qru_part/ecocap.odb: $(BUILD)/qru_part/ecocap.done
 # its slew limit, then one round of the ECO without setup passes
 # (flow/scripts/eco_inputs.tcl)
 $(eval $(call flow_stage,qru_top,ecoinput,$(BUILD)/qru_top/eco.odb $(part_views) $(BUILD)/qru_top/views.match $(call constraint_files,qru_top) \
-  flow/scripts/eco_inputs.tcl flow/scripts/limits_check.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_top) flow/settings/qru_top/eco.tcl flow/settings/qru_top/eco_inputs.tcl,\
+  flow/scripts/eco_inputs.tcl flow/scripts/limits_check.tcl flow/scripts/spef_unreached.py flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_top) flow/settings/qru_top/eco.tcl flow/settings/qru_top/eco_inputs.tcl,\
   env ECO_SOURCE=eco ECO_STAGE=ecoinput $(OPENROAD) flow/scripts/eco_inputs.tcl))
 $(BUILD)/qru_top/ecoinput.odb: $(BUILD)/qru_top/ecoinput.done
 

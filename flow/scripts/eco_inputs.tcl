@@ -49,8 +49,53 @@ proc buffer_macro_inputs {} {
   puts "eco_inputs: $inserted buffers at $read macro input pins"
 }
 
+# nets whose extraction leaves out a pin
+# T35's second ECO round left one load of
+# clknet_0_u_stage.u_flags.gen_tone[237].tone_clk off its wire. The
+# extraction then lists two of the net's three pins, which the open-wire
+# check (spef_opens.py) does not see, and sign-off TS8 failed parasitics on
+# it. Such nets lose their wires here and are routed again with the round's
+# changes; the round's own extraction is checked again at the end.
+proc unreached_nets {spef label} {
+  global out eco_stage
+  set list_file $out/${eco_stage}_${label}_pins.txt
+  set channel [open $list_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    puts $channel "[$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]"
+  }
+  close $channel
+  set status [catch {exec python3 $::env(FLOW_SCRIPTS)/spef_unreached.py $spef $list_file} report]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^unreached (\S+) } $line -> name]} {
+      lappend nets $name
+    }
+  }
+  if {![regexp {spef unreached: ([0-9]+) of} $report -> count] || $count != [llength $nets]} {
+    error "eco_inputs: unreached pins not read from $spef: $report"
+  }
+  puts $report
+  return $nets
+}
+
+proc reroute_unreached {} {
+  global out eco_source
+  set removed 0
+  foreach name [unreached_nets $out/${eco_source}_slow.spef source] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_inputs: net $name not in the database"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "eco_inputs: wires of $removed nets with unreached pins removed"
+}
+
 rename repair_design repair_design_of_the_kit
 proc repair_design {args} {
+  reroute_unreached
   buffer_macro_inputs
   rename repair_design {}
   rename repair_design_of_the_kit repair_design
@@ -58,8 +103,12 @@ proc repair_design {args} {
 }
 source $::env(FLOW_SCRIPTS)/eco_round.tcl
 
-# the limits judged again, on the session's last extraction
+# the limits and the pins judged again, on the session's last extraction
 set limit_faults [limit_faults]
+set unreached [unreached_nets $out/${eco_stage}_slow.spef result]
+if {[llength $unreached]} {
+  lappend limit_faults "[llength $unreached] nets with pins that their wires do not reach"
+}
 if {[llength $limit_faults]} {
   set channel [open $out/$eco_stage.faults a]
   foreach fault $limit_faults {
@@ -68,4 +117,4 @@ if {[llength $limit_faults]} {
   }
   close $channel
 }
-puts "eco_inputs: [llength $limit_faults] limit faults"
+puts "eco_inputs: [llength $limit_faults] limit and pin faults"

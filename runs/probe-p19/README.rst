@@ -19,3 +19,24 @@ files, one thread.
   the fillers taken out and the other cells locked, as in the round, the
   legaliser places it 53.2 um from the pin, the first free site outside
   the bank's keepout.
+
+Sign-off TS8 on T35's first final database failed parasitics on one net,
+``clknet_0_u_stage.u_flags.gen_tone[237].tone_clk``: "1 of 27766 loaded
+nets have no or partial parasitics". The database gives that net three
+pins, a clock buffer's output and two loads (``net.tcl``), and the
+extraction of every round from ``eco_2`` on lists two of them in its
+``*CONN`` section (``eco_1``'s lists all three). The open-wire check of
+the ECO, ``spef_opens.py``, groups the pins that a net's resistors join,
+so a pin that the extraction leaves out altogether passes it.
+``report_parasitic_annotation`` (``annot.tcl``, on ``ecoinput.odb`` and
+its extraction) names that net among 41 partially annotated drivers, the
+others being nets named as the flow's own buffers (STA-1652, see the
+README), so it cannot stand as the check.
+
+``flow/scripts/spef_unreached.py`` compares the database's pin count of
+each routed net, written by ``pins.tcl``, with the pins of its ``*CONN``
+section. On ``ecoinput.odb`` and ``ecoinput_slow.spef`` it names that net
+alone (3 pins in the database, 2 in the extraction) and exits 1; on T35's
+``eco_1`` and on R13d's ``ecocap`` it finds none of 27,743 and 80,317
+nets. ``unreached.tcl`` runs the stage's ``reroute_unreached`` on
+``ecoinput.odb``, which removes that net's wire.
