@@ -1068,6 +1068,56 @@ clock tree and routing, and read n/a.
      - n/a
      - 833 cycles between a partition's packets (427 with six multipliers); every load written 5 cycles after it is taken; loads 1 to 5 edges before ``rst_n`` falls lost, 6 to 16 written; with six multipliers the first tone of partition 3 takes 732 cycles by the bench's measure, over its 720
      - runs/probe-p18/README.rst
+   * - S15
+     - qru_part sign-off of R13d (``signoff run signoff/qru_part.toml --record -j 7``, cores 8 to 14, from the checkout of 497cffc)
+     - signoff run, whole (4,006 s beside T35's route and ECO), recorded; SIGNOFF PASS qru_part (29 pass)
+     - +0.025717 (func slow, max RC)
+     - 0
+     - +0.06555 fast
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - worst bank output ``u_r_odd.u_macro/A_DOUT[37]`` 56.44 fF (at most 64); IR 0.04675%; power 51.49 mW; mutant survivors 10, 21, 31, 111
+     - qru_part-signoff.rst, section Fifteenth run
+   * - T35
+     - qru_top at 86113e0 (ring repairs) from synthesis on R13's routed views, ``make build/qru_top/route.done THREADS=8 FLOW_CPUS=0-7``; then ECO, ``ecoinput``, pin-wire and final on R13d's views, ``make flow-top THREADS=8 FLOW_CPUS=0-7`` (ecoinput at 5131325, again at 128699e)
+     - final GDS
+     - +0.068 placed, +0.081 after the tree, +0.021 after global-route repair; ECO routed +0.032, +0.079, +0.083; ecoinput +0.081 (flow mode)
+     - 0.00 after ecoinput
+     - +0.229 / +0.035 after ecoinput
+     - 0
+     - 0 after 9 stubborn-tile passes (4,591 s at 8 threads), antennas 72, 6, 1; ECO 7,211 s; ecoinput 2,874 s, 0 violations, 0 nets with unreached pins
+     - 24,456 cells, 21.9%; 636 hold buffers; trunk rule on 1,018 nets; one buffer at ``u_stage_row.u_macro/A_ADDR[3]`` (0.65 ns of 0.595 before)
+     - qru_top-route.rst, section Fifteenth pass
+   * - TS8
+     - qru_top sign-off of T35 after the first ``ecoinput`` (``signoff run signoff/qru_top.toml --record -j 12``, cores 0 to 12, later 9 to 14)
+     - signoff run, whole; SIGNOFF FAIL (27 pass; routing, LVS, parasitics fail); its record was not kept
+     - +0.25426 (func slow)
+     - 0
+     - +0.091258
+     - n/a
+     - DRC passes; routing, LVS and parasitics fail on one open net, ``clknet_0_u_stage.u_flags.gen_tone[237].tone_clk``
+     - electrical, slack, crossings, gatesim, mutants pass; power 238.36 mW
+     - qru_top-signoff.rst, section Ninth and tenth runs
+   * - p19
+     - probe: the slew miss at ``u_stage_row.u_macro/A_ADDR[3]`` and the open net of TS8, on T35's ECO databases (``runs/probe-p19``, one thread)
+     - probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - driver ``sg13g2_o21ai_1`` has no stronger size; one buffer placed 53.2 um from the pin; the open net's extraction lists 2 of its 3 pins from ECO round 2 on, which ``spef_opens.py`` does not see; ``spef_unreached.py`` names it alone
+     - runs/probe-p19/README.rst
+   * - TS9
+     - qru_top sign-off of T35 after ``ecoinput`` at 128699e (``signoff run signoff/qru_top.toml --record -j 14``, cores 0 to 14)
+     - signoff run, whole (11:04 to 11:54 UTC), recorded; SIGNOFF PASS qru_top (30 pass)
+     - +0.25426 (func slow)
+     - 0
+     - +0.091296
+     - n/a
+     - DRC, LVS, routing, antennas pass
+     - power 238.36 mW; IR 0.0905%; 20,822 synthesised cells of the top's own; own checks: flat timing and the top's own clock fail (signoff/pending), scan shift, utilization, channels and IR sum pass
+     - qru_top-signoff.rst, section Ninth and tenth runs
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

@@ -482,3 +482,79 @@ Trunk wire by layer from the clock check (um)::
     top to u_part1        15.6     475.3    1674.0    3273.6
     top to u_part2       359.8     513.0    1133.0    3343.2
     top to u_part3        15.6     475.3    1674.0    3273.6
+
+Ninth and tenth runs
+--------------------
+
+TS8 and TS9 are ``signoff run signoff/qru_top.toml --record -j 12`` and
+``-j 14`` on T35, the top laid out again on the RTL with the ring repairs
+(commit b69d673), with S15 in the same build folder
+(``/var/cache/qru/build-r14``). TS8 read T35 after the first ``ecoinput``
+(commit 5131325) and failed routing, LVS and parasitics on one net::
+
+    FAIL  parasitics   0 of 3 items passed, 386 s
+            fail slow_1p08V_125C: 1 of 27766 loaded nets have no or partial parasitics (unrouted or open?): clknet_0_u_stage.u_flags.gen_tone\[237\].tone_clk
+    FAIL  routing      5 of 6 items passed, 1098 s
+            fail opens: 1 of 27766 signal nets open: clknet_0_u_stage.u_flags.gen_tone[237].tone_clk (clkbuf_1_0__f_u_stage.u_flags.gen_tone[237].tone_clk/A on Metal1 at 929.090 1548.115 um does not reach clkbuf_0_u_stage.u_flags.gen_tone[237].tone_clk/X)
+    FAIL  lvs          10 of 11 items passed, 2683 s
+            fail opens: 1 opens: clknet_0_u_stage.u_flags.gen_tone[237].tone_clk is in 2 pieces, the smallest with clkbuf_1_0__f_u_stage.u_flags.gen_tone[237].tone_clk/A (924.24, 1547.91)
+    SIGNOFF FAIL qru_top (not signed off): 27 passed; failed: routing, lvs, parasitics
+
+The other items passed (setup +0.25426 ns, hold +0.091258 ns, electrical,
+crossings with the new handshake reset, gatesim, DRC). Its record in
+runs/signoff.csv was not kept. The cause and the mend are in Top clock
+tree and routing, section Fifteenth pass (probe p19).
+
+TS9 read T35 after ``ecoinput`` had run again (commit 128699e). It
+started at 11:04 and ended at 11:54 UTC beside the own layout checks::
+
+    PASS  parasitics   3 of 3 items passed, 399 s
+    PASS  electrical   19 of 19 items passed, 402 s
+    PASS  slack        39 of 39 items passed, 406 s
+    PASS  routing      6 of 6 items passed, 880 s
+    PASS  ir           2 of 2 items passed, 1094 s
+    PASS  mutants      2 of 2 items passed, 2130 s
+    PASS  lvs          11 of 11 items passed, 2720 s
+    PASS  drc          3 of 3 items passed, 2775 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS qru_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.25426 ns at func slow, hold +0.091296 ns, 19,228 timed
+endpoints, power 238.36 mW (each partition with S15's 51.49 mW),
+3,552,800 um of wire, 20,822 synthesised cells of the top's own, static IR
+drop 0.0905% (VDD) and 0.08625% (VSS). The record in runs/signoff.csv
+holds these figures.
+
+The own checks on S15 and TS9 (``make own-layout`` by its parts, two
+threads, and ``make scan-shift-top``):
+
+============================= =============================================
+check                         result
+============================= =============================================
+flat timing                   FAIL: setup -0.158 ns at slow func inside
+                              ``u_part3`` (``u_seq.size[1]_reg`` to
+                              ``u_lane.y_q[2]_reg``, kit's Liberty); hold
+                              -0.038 ns at slow on input-port paths
+                              (``join_tone[1]`` to
+                              ``u_stage.u_input.spare_data[73]_reg``),
+                              whose external delay follows the clock's
+                              mean arrival over the partitions' flops
+                              too; fast passes
+clock per instance            partitions PASS: 95.30 to 95.34% on the
+                              rule, insertion 4.274 to 4.386 ns, skew
+                              0.551 to 0.552 ns; top's own FAIL: trunk
+                              share 92.07%, clk skew 1.298 ns (banks'
+                              A_CLK 3.456 and 3.568 ns, flops 4.028 to
+                              4.753 ns); ring_clk skew 0.020 ns
+utilization and channels      PASS: partition 53.02% placed (57.34%
+                              routed), channels 29.76 um
+IR drop summed                PASS: 0.137% (partition 0.047%, top 0.090%)
+scan shift                    PASS: partition 4 chains of 1,392 to 1,393
+                              flops; top 4 core chains of 6,613 to 6,618
+                              flops and the ring chain of 71 (shift 906 s)
+unknown values after reset    PASS (``make xcheck`` at 86113e0)
+============================= =============================================
+
+The top's scan shift ran on the first final netlist of T35; the second is
+the same file. signoff/pending lists the flat timing and the clock check.

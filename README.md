@@ -9,48 +9,52 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed top level, run T32 on R12's partition (commit b143e8f, the RTL before the repairs), after its three-round ECO and pin-wire stage](runs/qru_top-route.png)
+![Routed top level, run T35 on R13d's partition (commit 128699e), after its ECO, the round ecoinput and the pin-wire stage](runs/qru_top-route.png)
 
-![Routed partition, run R13c (commit 2758a3d), after its two ECO rounds and the last round ecolast: the four SRAM banks in the corners, the cells in the cross between them](runs/qru_part-route.png)
+![Routed partition, run R13d (commit 019ba77), after its ECO rounds, ecolast and ecocap: the four SRAM banks in the corners, the cells in the cross between them](runs/qru_part-route.png)
 
 ![Placed top level, run T28: the flag array of 16 x 16 tone clusters at the spine's west end](runs/qru_top-place.png)
 
-**The design at this commit is not signed off.** Its RTL carries four
-repairs, each with a test that fails before it (section RTL freeze): the
-order move no longer swaps at B = 0, a word one edge after a join meets an
-idle block, a W1C of an ERROR bit no longer wipes a later error, and the
-handshake words between the two clock domains stay steady through the other
-domain's reset. The twelve bench runs and the ring node's unit bench pass.
-The layout of this RTL (build folder `/var/cache/qru/build-r13`):
+**Status at this commit.** The RTL carries six repairs, each with a test
+that fails before it (section RTL freeze): the order move no longer swaps
+at B = 0, a word one edge after a join meets an idle block, a W1C of an
+ERROR bit no longer wipes a later error, the handshake words between the
+two clock domains stay steady through the other domain's reset, a core
+reset no longer lets the ring count an unanswered handshake round, and a
+ring reset at the edge that sends a start sends it with its own n and L or
+not at all. The twelve bench runs and the ring node's unit bench pass. The
+layout of this RTL (build folder `/var/cache/qru/build-r14`):
 
-- Partition R13c: R13's route (76,402 cells placed at 53.0%, detailed
-  route clean) with its ECO run again under a guard on series of added
-  buffers (commit 7b221a7) and a last round that sizes up the scan flops
-  launching the paths still under the margin (stage `ecolast`, commit
-  2758a3d). Sign-off S14 says **SIGNOFF FAIL qru_part**: 28 items pass,
-  slack among them (setup +0.025717 ns, hold +0.06555 ns), DRC and LVS
-  too, but electrical fails on one pin, `u_r_odd.u_macro/A_DOUT[31]` at
-  64.32 fF against the bank's 64 fF. The ECO keeps no capacitance margin
-  at bank outputs; that fix is for the next partition run (Partition
-  routing, section Eighth pass).
-- Top T33: placed, clocked and routed clean on R13's routed views, with
-  the clock trunk rule on all 1,036 trunk nets and a clock buffer at each
-  partition's clk pin. Its ECO closed in two rounds (round 1 routed at
-  -0.36 ns on 20 endpoints, round 2 with no faults) on the partition's
-  views as they were before the `ecolast` round (T33b; its pin-wire stage
-  then stopped on a via on the wire it moves, mended in commit 206f65b).
-  The `ecolast` round changed the
-  views' delays by at most 0.08 ps at slow and 0.02 ps at fast (2 ps in
-  the typical view), so make runs the top's ECO again; that run was
-  started and did not end in this session, and the pin-wire stage, the
-  top's final stage and its sign-off (TS8) were not run. **The top is not
-  signed off at this commit.**
+- Partition R13d: R13's route (76,402 cells placed at 53.0%, detailed
+  route clean) with its ECO under a guard on series of added buffers
+  (commit 7b221a7), a round that sizes up the scan flops launching the
+  paths still under the margin (`ecolast`, commit 2758a3d) and a round
+  that buffers the one bank output over 90% of its capacitance limit
+  (`ecocap`, commit 019ba77). Sign-off S15 says **SIGNOFF PASS
+  qru_part**: 29 items, setup +0.025717 ns, hold +0.06555 ns, the worst
+  bank output at 56.44 fF of 64, DRC and LVS clean (Partition routing,
+  section Ninth pass). The ring repairs change the top's RTL only; S15
+  ran the bench on the RTL that carries them.
+- Top T35: synthesised, placed, clocked and routed again on the RTL with
+  the ring repairs (24,456 cells at 21.9%, route clean at 8 threads in
+  4,591 s), its ECO in three rounds (routed +0.083 ns, hold +0.035 ns at
+  fast, one slew fault at a staging bank's address pin), then the round
+  `ecoinput` (a buffer before that pin, and a new route for any net whose
+  extraction leaves out a pin) and the pin-wire stage (Top clock tree and
+  routing, section Fifteenth pass). Sign-off TS9 says **SIGNOFF PASS
+  qru_top**: 30 items, setup +0.25426 ns, hold +0.091296 ns, DRC and LVS
+  clean. TS8, on the first `ecoinput`, failed on one clock net that ECO
+  round 2 had left in two pieces; the stage now routes such nets again.
 
-The last signed-off pair is of the RTL before these repairs (commit
-b143e8f): S12 says SIGNOFF PASS qru_part and TS7 SIGNOFF PASS qru_top, on
-R12 and T32. Those
-figures, in the table below where they are named, do not stand for this
-commit's RTL. No `--release` run was made.
+Both levels are signed off at this RTL. Two own checks still fail and
+stand in signoff/pending: flat timing (setup -0.158 ns inside `u_part3`
+on the kit's Liberty, hold -0.038 ns on input-port paths at slow) and the
+top's own clock (trunk share 92.07% against 95%, skew 1.298 ns against
+0.7 ns between the staging banks' A_CLK and the flag array's flops).
+
+Earlier signed-off pairs (S12 and TS7 at commit b143e8f) are of the RTL
+before the repairs; rows of the table below that name them do not stand
+for this commit's RTL. No `--release` run was made.
 
 ## Targets and results
 
@@ -90,18 +94,19 @@ T33 are of this RTL.
 | top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS7 |
 | levels (the partition's run on the same RTL and GDS) | PASS | pass (S12) | TS7 |
 | power, workload, all levels | | 237.36 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S12) | TS7 |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -0.003 ns (slow func, inside `u_part2`, on the kit's Liberty; +0.114 ns on sign-off's), hold +0.012 ns (slow) and +0.015 ns (fast) (T31: -0.093 and -0.056 ns), 4 drivers without parasitics, one dead buffer an instance (FAIL) | `make own-layout` on TS7 and S12 (T32 with R12) |
-| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | all 392 partition and 1,032 top trunk nets on the rule; instances 96.11 to 96.13%, top's own trunk 92.67% (FAIL; 8,881 um on Metal2 and Metal3 in 121,203 um, 6,448 um of it on the 697 nets spanning under 150 um) | own trunk listing on copies of R13's and T33's route databases, before the ECO (the check of commit 780935f) |
-| clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | not measured on this RTL (needs the final netlists); T32 with R12, flops of the instances only: 4.166 to 4.201 ns, 0.440 ns | `make own-layout` on TS7 and S12 (the earlier check) |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -0.158 ns at slow func inside `u_part3` on the kit's Liberty (S15 +0.025717 ns on sign-off's); hold -0.038 ns at slow on input-port paths whose external delay follows the clock's mean arrival over the partitions' flops too; fast passes (FAIL, signoff/pending) | `make own-layout` flat-timing on S15 and TS9 |
+| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13d and T35 |
+| clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | instances 4.274 to 4.386 ns, skew 0.551 to 0.552 ns (pass); top's own clk 4.753 ns, skew 1.298 ns (FAIL: staging banks' A_CLK at 3.456 and 3.568 ns, flops 4.028 to 4.753 ns); ring_clk 0.968 ns, 0.020 ns | same, on TS9's netlists and slow extraction |
 | partition at this RTL: placement, tree, global and detailed route | | 76,402 cells, 53.0%, +0.053 ns placed; tree +0.041 ns, hold +0.095 / +0.029 ns; global route -0.647 ns; detailed route clean, -0.593 ns on extraction | R13 |
-| partition ECO at this RTL | 0 | -0.232 ns after rounds 1 and 2, -0.216 ns after `ecolast` (flow's Liberty; 43-buffer series caught and undone twice); earlier trial R13b -1.341 ns (46 rebuffers in series) | R13c (R13b) |
-| partition sign-off at this RTL | SIGNOFF PASS | FAIL: electrical, `u_r_odd.u_macro/A_DOUT[31]` 64.32 fF (at most 64); 28 items pass: setup +0.025717 ns, hold +0.06555 ns, DRC, LVS, routing, antennas, IR, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.49 mW | S14 on R13c |
-| top ECO at this RTL | 0 | round 1 -0.36 ns routed on 20 endpoints, round 2 without faults (flow mode), on the views before `ecolast` (stale) | T33b |
-| top at this RTL: placement, tree, global and detailed route | | 24,419 cells, 21.8%, +0.232 ns placed; tree -0.020 ns, 702 hold buffers; 0 overflow, trunk rule taken off 0 nets; detailed route clean after 32 stubborn-tile passes (7,555 s at four threads) | T33 |
-| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.09% placed (plan 52%, within 3.5 points), 57.45% routed | same |
-| IR drop of both levels added | 3% | 0.168% (partition 0.060%, top 0.108%, pass) | same |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass (R13c, and R12 before); top: 4 core chains of 6,612 to 6,617 flops and the ring chain of 78 pass (T32 with R12; not run at this RTL) | `make scan-shift-part` on R13c and on R12, `make scan-shift-top` on T32 with R12 |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit b143e8f (the RTL of T27 on) |
+| partition ECO at this RTL | 0 | -0.232 ns after rounds 1 and 2, -0.216 ns after `ecolast` and `ecocap` (flow's Liberty; 43-buffer series caught and undone twice); `ecocap` buffers the one bank output over 90% of its capacitance limit | R13c, R13d |
+| partition sign-off at this RTL | SIGNOFF PASS | PASS (29 items): setup +0.025717 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.49 mW; S14 on R13c failed on one bank output at 64.32 fF | S15 on R13d |
+| top ECO at this RTL | 0 | three rounds routed at +0.032, +0.079 and +0.083 ns, each with one slew fault (`u_stage_row.u_macro/A_ADDR[3]`, 0.65 ns of 0.595); `ecoinput` buffers it: +0.081 ns, hold +0.229 / +0.035 ns, 0 slew pins, 0 routing violations (flow mode) | T35 |
+| top at this RTL: placement, tree, global and detailed route | | 24,456 cells, 21.9%, +0.068 ns placed; tree +0.081 ns, 636 hold buffers; 0 overflow, trunk rule on 1,018 nets; detailed route clean after 9 stubborn-tile passes (4,591 s at eight threads) | T35 |
+| top sign-off at this RTL | SIGNOFF PASS | PASS (30 items): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.36 mW; TS8 failed on one open clock net, mended by `ecoinput` | TS9 on T35 |
+| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.02% placed (plan 52%, within 3.5 points), 57.34% routed | `make own-layout` util-channels on R13d and T35 |
+| IR drop of both levels added | 3% | 0.137% (partition 0.047%, top 0.090%, pass) | `make own-layout` ir-sum on S15 and TS9 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,613 to 6,618 flops and the ring chain of 71 pass | `make scan-shift-part` on R13d, `make scan-shift-top` on T35 |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 86113e0 |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
@@ -317,33 +322,37 @@ b143e8f (1,275 and 1,272 s on three cores).
   its partition's sequence, reads 427 cycles there; the specification
   budgets the first tone apart. The bench and the specification differ on
   that case, and the case is not one of the bench's runs.
-- Own checks at this RTL: `make xcheck` passes, and `make
-  scan-shift-part` passes on R13c's final netlist (4 chains of 1,392 to
-  1,393 flops). The top's scan shift, utilization and channels, the IR sum
-  and flat timing need the top's final database and were not run. The clock check of commit 780935f
-  counts every trunk net at both levels and the top's own trunk beside
-  each instance, and reads insertion and skew at every flop and SRAM
-  clock pin. On R13's and T33's route databases every trunk net carries
-  the rule and each instance reads 96.11 to 96.13% on it, but the top's
-  own trunk reads 92.67%, under 95%: 6,448 of its 8,881 um on Metal2 and
-  Metal3 lie on the 697 nets that span under 150 um, which the tree stage
-  left on the default rule until commit e7e1ac7 and the check skipped.
-  Insertion and skew at the SRAM clock pins and the top's own registers
-  are not measured yet; the staging banks' A_CLK leads (above) may miss
-  the skew bar.
+- Own checks at this RTL (on S15 and TS9): `make xcheck`, both scan
+  shifts, utilization and channels and the IR sum pass. Flat timing fails
+  (setup -0.158 ns inside `u_part3` on the kit's Liberty, hold -0.038 ns
+  on input-port paths at slow, whose external delay follows the mean clock
+  arrival over the partitions' flops as well). The clock check passes
+  every partition instance (95.30 to 95.34% on the rule, skew 0.551 ns)
+  and fails the top's own clk: trunk share 92.07%, most of the wire off
+  Metal4 and Metal5 on the short trunk nets of the flag array's gated
+  branches, and skew 1.298 ns, with the staging banks' A_CLK 0.46 to
+  0.57 ns ahead of the earliest flop (see the first open item) and the
+  flops themselves 0.725 ns apart. Neither is mended; both need the tree
+  stage changed and the top laid out again.
+- `flow/scripts/limits_check.tcl` reads a worst-pin row without a slack
+  figure (a fanout row, as at T35's `clkbuf_leaf_92_clk_regs`, whose ninth
+  load is an antenna diode) as a report that names no pin. It still
+  reports a fault, under the wrong words. Mending it reruns the
+  partition's `ecocap` round.
+- The ECO's open-wire check (`spef_opens.py`) does not see a pin that the
+  extraction leaves out altogether; only the top's `ecoinput` round checks
+  for that (`spef_unreached.py`, since commit 128699e). The partition's
+  rounds do not, and R13d has no such net (probe p19).
 - Top: the flag array (Floorplan, section Flag array) keeps the lookup off
   the worst path, and its box still holds cells on 65% of its area after
   the tree, most of them the 256 gated branches' clock buffers.
 
 ## Release
 
-There is no release 1.0. At this commit neither level is signed off: the
-partition's S14 fails on one bank output's capacitance, and the top's ECO
-runs again on the partition's final views (above). signoff/pending holds
-two rows (flat timing and the clock check). The last signed-off databases are
-those of commit b143e8f (R12 and T32, S12 and TS7), of the RTL before the
-repairs; `make handoff` at that commit builds their views (Integration
-notes, section Views). They do not carry the repairs.
+There is no release 1.0. Both levels are signed off at this RTL (S15 on
+R13d, TS9 on T35), but signoff/pending holds two rows (flat timing and the
+top's own clock), so no `--release` run was made, and `make handoff` was
+not run on these databases.
 
 ## RTL freeze
 
