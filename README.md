@@ -206,7 +206,8 @@ from 07:46 to 08:27 UTC (about 2,460 s). The top's mutants left eight
 survivors (16, 21, 26, 27; 91, 94, 97, 100): the seven of sign-off TS7 and
 mutant 21, which the ring repairs of commit b69d673 made equivalent
 (Top-level testbench, section Mutants). The commits after it change
-records, documents and the README. Earlier runs passed 7 of 7 in fresh
+records, documents, the README and the top's ECO stages (`ecoinput`,
+`spef_unreached.py`), which CI does not run. Earlier runs passed 7 of 7 in fresh
 clones of 2758a3d and e7d2879 (2,822 and 2,686 s on two cores), and 6 of 6
 steps (before the ring node's unit bench) in fresh clones of a5a3de8 and
 b143e8f (1,275 and 1,272 s on three cores).
