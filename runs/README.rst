@@ -1118,6 +1118,16 @@ clock tree and routing, and read n/a.
      - DRC, LVS, routing, antennas pass
      - power 238.36 mW; IR 0.0905%; 20,822 synthesised cells of the top's own; own checks: flat timing and the top's own clock fail (signoff/pending), scan shift, utilization, channels and IR sum pass
      - qru_top-signoff.rst, section Ninth and tenth runs
+   * - p20
+     - probe: a delay chain before each staging bank's clock buffer in the top's tree stage, on T35's ``place.odb`` at e84459a (``runs/probe-p20``, three threads)
+     - probe, tree stage (estimate on placement parasitics)
+     - +0.081
+     - n/a
+     - +0.080 / +0.043
+     - n/a
+     - n/a
+     - A_CLK leads 0.085 to 0.369 ns (T35's tree: 0.428 to 0.714); top's own skew 0.851 ns (T35's tree 1.244), registers alone 0.698 ns
+     - runs/probe-p20/README.rst
 
 F4r and T8 are ``make flow THREADS=8 FLOW_CPUS=0-7`` on a clean build
 folder. F4r repeated F4 to the last figure, since both ran eight threads.

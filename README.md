@@ -215,16 +215,21 @@ b143e8f (1,275 and 1,272 s on three cores).
 ## Open items
 
 - The staging banks' A_CLK leads their capture and write registers by
-  0.65 to 0.75 ns after the top's tree of T32 and T31 (T28: 0.54 to 0.75 ns),
-  against the 0.4 ns that the tree allows (settings of the tree stage;
-  Design review, the finding on an SRAM's capture flops and A_CLK). The
-  tree stage reports it as a fault and goes on. The tree hangs each bank's
-  clock buffer from a net with a free load, and the leaves and the level
-  above them are full (eight loads) near those registers, so the nearest
-  free net lies four or five levels up (trials T24, T25c). Sign-off times
-  the read and write paths with the early clock and passes them; the fix
-  is a tree level built for each bank feeder, which changes the tree
-  script of both levels and so needs a partition run.
+  0.428 to 0.714 ns and 0.546 to 0.713 ns after T35's tree (T32: 0.65 to
+  0.75 ns), against the 0.4 ns that the tree allows (settings of the tree
+  stage; Design review, the finding on an SRAM's capture flops and
+  A_CLK). The tree stage reports it as a fault and goes on. The tree
+  hangs each bank's clock buffer from a net with a free load, and the
+  leaves and the levels above them are full (eight loads) near those
+  registers, so the nearest free net lies five or six levels up (T35's
+  tree log; trials T24, T25c). Sign-off times the read and write paths
+  with the early clock and passes them. Probe p20 put a chain of three or
+  four `sg13g2_buf_2` before each bank's clock buffer in the tree stage
+  (an estimate on placement parasitics): A_CLK then leads by 0.085 to
+  0.369 ns, and the top's own skew falls from 1.244 to 0.851 ns, the rest
+  being the registers' own spread of 0.698 ns (staging write registers
+  from 4.182 ns, the flag array's gated branches to 4.880 ns). The chain
+  changes the tree script of both levels and so needs a partition run.
 - Top hold: the ECO's second antenna round puts a diode on the clock net
   `clknet_6_48__leaf_clk_regs`, whose rerouted wire grows from 0.116 to
   0.140 pF and slows a leaf buffer by 0.135 ns (probe p11). Since commit
