@@ -8,22 +8,23 @@ partitions, and 18 RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs in all. It runs
 on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
-Every measured figure names its run. The partition's last whole sign-off
-is S12 on its twelfth pass R12, which says SIGNOFF PASS: setup +0.11426 ns
-and hold +0.065639 ns in every mode and corner, no slew pin, DRC, LVS and
-routing clean, 51.307 mW at the workload (Partition sign-off, section
-Twelfth run). Tables below that name S2 keep the figures of the second
-pass R2 where no later run has replaced them. The top of the same build
-is T32, whose whole sign-off TS7 says SIGNOFF PASS: setup +0.22163 ns and
-hold +0.050563 ns, no slew, load or antenna miss, DRC, LVS, routing,
-gate-level simulation, equivalence, power, IR and the levels check clean
-(Top sign-off, section Eighth run). Both were built from an empty folder
-at commit b143e8f. The project's own flat timing and trunk-share checks
-fail (Open items). The top figures in the tables come from TS7 and T32
-where named; those still
-marked TS2 come from the top's second pass T19 on the views of the
-partition's first pass R1, and are kept with a run column until a top run
-replaces them.
+Every measured figure names its run. The figures below are of commit
+e84459a's RTL and layout: the partition's pass R13d and the top's pass
+T35 on R13d's views. ``make -k signoff`` in a fresh clone of that commit
+(build folder a copy of the one that made them, in which no stage's
+inputs had changed, so no stage ran again) ran sign-off S16 on R13d,
+which says SIGNOFF PASS: setup +0.025717 ns and hold +0.06555 ns in every
+mode and corner, no slew or load pin over, DRC, LVS and routing clean,
+51.49 mW at the workload (Partition sign-off, section Sixteenth run), and
+sign-off TS10 on T35, which says SIGNOFF PASS: setup +0.25426 ns and hold
++0.091296 ns, no slew, load or antenna miss, DRC, LVS, routing, gate-level
+simulation, equivalence, power, IR and the levels check clean (Top
+sign-off, section Eleventh run). S16 and TS10 repeat the figures of S15
+and TS9 on the same databases. Two of the project's own checks fail:
+flat timing and the top's own clock (Open items). Figures still marked
+TS2 or S2 come from the top's second pass T19 on the views of the
+partition's first pass R1, or from the partition's second pass R2, and
+are kept with a run column where no later run has replaced them.
 Figures that rest on a timing model of the partition, on a typical corner
 alone or on zero-delay activity are marked as estimates.
 
@@ -124,16 +125,17 @@ straps from above.
 ================================== ========================= ========== =====
 figure                             value                     estimate   run
 ================================== ========================= ========== =====
-power, workload, all levels        237.36 mW at typical      yes        TS7
-current, workload                  197.8 mA at 1.20 V        yes        TS7
-power, one partition               50.7 mW at typical        yes        S2
+power, workload, all levels        238.36 mW at typical      yes        TS10
+current, workload                  198.6 mA at 1.20 V        yes        TS10
+power, one partition               51.49 mW at typical       yes        S16
 ================================== ========================= ========== =====
 
 The power is the average over the ``test=workload`` bench run (356.2 us),
 timed at the typical corner only, with activity from a simulation without
-cell delays, so glitch power is left out. In TS7 each partition counted
-with the 51.31 mW of its own run S12 (50.57 mW of R1 in TS2). The current is that power at the
-typical corner's 1.20 V.
+cell delays, so glitch power is left out. In TS10 each partition counted
+with the 51.49 mW of its own run S16. Of the 238.36 mW, 207.37 mW is in
+the macros (the partitions and the staging banks) and 18.10 mW in the
+top's clock. The current is that power at the typical corner's 1.20 V.
 
 Static IR drop is judged per level with ideal supplies on the level's own
 supply pins, and the two drops are added by the project's layout check:
@@ -141,9 +143,9 @@ supply pins, and the two drops are added by the project's layout check:
 ================================== ========== ================ =====
 drop                               limit      measured         run
 ================================== ========== ================ =====
-top, from its TopMetal2 pins       1%         0.108% (1.29 mV) TS7
-partition, from its TopMetal1 pins 2%         0.060% (0.72 mV) S12
-both levels added                  3%         0.168%           TS7, S12
+top, from its TopMetal2 pins       1%         0.091% (1.09 mV) TS10
+partition, from its TopMetal1 pins 2%         0.047% (0.56 mV) S16
+both levels added                  3%         0.137%           TS10, S16
 ================================== ========== ================ =====
 
 The 3% is thus split as 1% for the top's grid and 2% for the partition's.
@@ -168,42 +170,48 @@ difference.
 ========================================== ======== ======== ======== =========
 figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
-``clk`` mean arrival, top registers (ns)   3.478    2.166    1.505    TS2
-``clk`` skew, top registers (ns)           0.543                      TS2
-``clk`` slew, top (ps)                              136               TS2
-``ring_clk`` mean arrival (ns)             1.287    0.835    0.593    TS2
-``clk`` mean arrival, partition alone (ns) 2.050    1.271    0.870    S2
-``clk`` skew, partition alone (ns)         0.335                      S2
+``clk`` mean arrival, top port registers   4.057    2.537    1.773    TS10
+(ns)
+``clk`` skew, top port registers (ns)      0.232    0.156    0.113    TS10
+``clk`` slew, top (ps)                              97.8              TS10
+``ring_clk`` mean arrival (ns)             0.882    0.539    0.360    TS10
+``clk`` mean arrival, partition port       2.092    1.298    0.889    S16
+registers alone (ns)
+``clk`` skew, partition port registers     0.214    0.150    0.117    S16
+alone (ns)
 ========================================== ======== ======== ======== =========
 
-The flat clock check links the top with the four partition netlists and
-reads the clock arrival at every flop and SRAM clock pin at the slow
-corner, for each instance and for the top's own logic, and it counts every
-trunk net of both levels. Its summary is handed off with the views. The
-table below is from the earlier form of the check, which read the
-instances' flops alone, on T32 with R12 (sign-off runs TS7 and S12, the
-RTL before the repairs). On T33's route database the new form reads 96.11
-to 96.13% for the instances and 92.67% for the top's own trunk (Top clock
-tree and routing, section Thirteenth pass).
+Sign-off measures the clock at the registers that the port budgets count
+from (414 in the top, 707 in the partition). The flat clock check links
+the top with the four partition netlists and reads the clock arrival at
+every flop and SRAM clock pin at the slow corner, for each instance and
+for the top's own logic, and it counts every trunk net of both levels
+(``make -f mk/own_layout.mk clock-flat`` on the final databases of T35
+and R13d and the netlists and slow extraction of TS10 and S16). Its
+summary is handed off with the views.
 
-=========== ================ ========== ============ ==========================
-instance    insertion (ns)   skew (ns)  trunk share  run
-=========== ================ ========== ============ ==========================
-u_part0     4.196            0.440      94.49%       T32 with R12 (TS7, S12)
-u_part1     4.166            0.440      94.41%       T32 with R12 (TS7, S12)
-u_part2     4.201            0.440      93.79%       T32 with R12 (TS7, S12)
-u_part3     4.183            0.440      94.41%       T32 with R12 (TS7, S12)
-=========== ================ ========== ============ ==========================
+=========== ======= ================ ========== ============ ==========================
+clock pins  clock   insertion (ns)   skew (ns)  trunk share  run
+=========== ======= ================ ========== ============ ==========================
+u_part0     clk     4.325            0.552      95.30%       T35 with R13d (TS10, S16)
+u_part1     clk     4.274            0.551      95.33%       T35 with R13d (TS10, S16)
+u_part2     clk     4.386            0.551      95.34%       T35 with R13d (TS10, S16)
+u_part3     clk     4.278            0.551      95.33%       T35 with R13d (TS10, S16)
+top's own   clk     4.753            1.298      92.07%       T35 with R13d (TS10, S16)
+top's own   ring    0.968            0.020                   T35 with R13d (TS10, S16)
+=========== ======= ================ ========== ============ ==========================
 
-The bars are 5.1 ns of insertion, 0.7 ns of skew and 95% of the trunk wire
-on the trunk rule. All four instances miss the share in T32, with the same
-figures as T31, as in T28 and T27 (in T19 ``u_part2`` and ``u_part3``
-did). Probe p12 traced it: the partition's own trunk is 95.62% on the rule
-after its route stage and 94.85% after its ECO, whose router moves about
-90 trunk nets partly onto Metal2 and Metal3, and at the top the three
-nets into the partitions' clk pins run 81 to 806 um on Metal2 and Metal3,
-since the global router treats a net that clocks the partition's clock
-pin as a leaf net (Top clock tree and routing, section Twelfth pass).
+Insertion is the latest arrival; each instance counts 5,571 flops and 4
+SRAMs, the top's own ``clk`` 4,181 flops and the 2 staging banks, and its
+``ring_clk`` 71 flops. The bars are 5.1 ns of insertion, 0.7 ns of skew
+and 95% of the trunk wire on the trunk rule, and every trunk net of both
+levels carries the rule. The instances pass. The top's own ``clk`` fails
+skew and trunk share: the staging banks' A_CLK arrives at 3.456 and
+3.568 ns and the flops at 4.028 to 4.753 ns, the latest in the flag
+array's gated branches, and 3,851 um on Metal2 and 6,225 um on Metal3 of
+its 127,044 um of trunk wire are off Metal4 and Metal5, most of it on
+the short trunk nets of the flag array (signoff/pending, ``clock_flat``;
+probe p20 for a tree stage that moves the banks' A_CLK).
 
 ``ring_clk`` enters on the west edge at y = 1625.40 um and clocks only the
 ring node and scan chain 4. It is asynchronous to ``clk``. Every path
@@ -233,14 +241,15 @@ Scan
 ======= ============== ======================================== ============= =====
 chain   clock          contents                                 flops         run
 ======= ============== ======================================== ============= =====
-0 to 3  ``clk``        ``u_part0`` to ``u_part3`` chains, then  6,594 to      T19
-                       the top's own ``clk`` flops              6,599
-4       ``ring_clk``   the ring node                            78            T19
+0 to 3  ``clk``        ``u_part0`` to ``u_part3`` chains, then  6,613 to      T35
+                       the top's own ``clk`` flops              6,618
+4       ``ring_clk``   the ring node                            71            T35
 ======= ============== ======================================== ============= =====
 
-Each partition holds four chains of 1,392 to 1,393 flops (R2), which the
-top's core chains join. Scan shift through every chain passed in simulation
-of the final netlists (``make scan-shift``, T19 with R1, and R2).
+Each partition holds four chains of 1,392 to 1,393 flops (R13d), which
+the top's core chains join. Scan shift through every chain passed in
+simulation of the final netlists (``make scan-shift`` in the run of
+``make -k signoff`` at commit e84459a, on T35 with R13d).
 
 For shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 both clocks at 25 MHz (40 ns). With ``test_mode`` at 1 the resets reach the
@@ -251,10 +260,10 @@ period outside each ``scan_in`` and ``scan_out`` pin.
 ===================================== ============ ============ =====
 shift mode, 40 ns                     setup (ns)   hold (ns)    run
 ===================================== ============ ============ =====
-top, slow corner                      +3.492       +0.271       TS2
-top, fast corner                      +6.916       +0.048       TS2
-partition, slow corner                +30.050      +0.084       S2
-partition, fast corner                +32.381      +0.012       S2
+top, slow corner                      +5.104       +0.290       TS10
+top, fast corner                      +7.685       +0.091       TS10
+partition, slow corner                +30.591      +0.158       S16
+partition, fast corner                +32.402      +0.066       S16
 ===================================== ============ ============ =====
 
 Port timing
@@ -269,16 +278,16 @@ are those of the chip, and they hold in shift mode too.
 ================== ===== ========== ======== =========== ========= =====
 ports              dir   clock      delay    setup (ns)  hold (ns) run
 ================== ===== ========== ======== =========== ========= =====
-``join_*`` (81)    in    clk        4.7 ns   +1.049      +0.607    TS2
-``join_ready``     out   clk        4.7 ns   +1.967      +0.765    TS2
-``coef_ready``     in    clk        3.8 ns   +0.376      +0.185    TS2
-``coef_*`` (82)    out   clk        3.8 ns   +3.133      +0.254    TS2
-``ring_in`` (8)    in    ring_clk   20 ns    +15.347               TS2
-``ring_out`` (8)   out   ring_clk   20 ns    +16.956     +0.732    TS2
-``scan_in[3:0]``   in    clk        4.0 ns   +2.674      +0.338    TS2
-``scan_out[3:0]``  out   clk        4.0 ns   +2.388      +0.373    TS2
-``scan_in[4]``     in    ring_clk   4.0 ns   +33.829     +0.545    TS2
-``scan_out[4]``    out   ring_clk   4.0 ns   +33.385     +0.766    TS2
+``join_*`` (81)    in    clk        4.7 ns   +0.357      +0.169    TS10
+``join_ready``     out   clk        4.7 ns   +3.121      +0.424    TS10
+``coef_ready``     in    clk        3.8 ns   +0.573      +0.966    TS10
+``coef_*`` (82)    out   clk        3.8 ns   +2.652      +0.371    TS10
+``ring_in`` (8)    in    ring_clk   20 ns    +16.807     +0.235    TS10
+``ring_out`` (8)   out   ring_clk   20 ns    +18.162     +0.383    TS10
+``scan_in[3:0]``   in    clk        4.0 ns   +2.319      +0.285    TS10
+``scan_out[3:0]``  out   clk        4.0 ns   +3.103      +0.390    TS10
+``scan_in[4]``     in    ring_clk   4.0 ns   +34.613     +0.203    TS10
+``scan_out[4]``    out   ring_clk   4.0 ns   +34.400     +0.391    TS10
 ================== ===== ========== ======== =========== ========= =====
 
 Setup slack is the func mode's at the slow corner and hold slack the worse
@@ -288,9 +297,10 @@ means that no register's worst path starts there. ``rst_n`` and
 ``ring_rst_n`` have no budget. Each is bounded by one core period from its
 pin, with no hold check.
 
-The block as a whole does not yet meet setup at the slow corner (-1.778 ns
-on 102 paths inside the top, TS2), so these budgets hold only once that is
-closed.
+The figures are those of the hand-off set's timing summary
+(``timing/summary.txt``, from TS10's reports). The tightest are
+``join_tone`` (+0.357 ns of setup at slow) and the joining inputs' hold at
+fast (+0.169 ns).
 
 Views
 -----
@@ -366,17 +376,18 @@ an extraction is not scaled by 1.12 and 0.88 against the typical one. With
 ``ACCEPT_MISMATCH=1`` such a set is handed off, and the mismatches are
 listed in ``provenance.txt`` and ``spef_scale.txt``.
 
-``make handoff`` ran at commit c625652 on T28 with R9 (sign-off runs TS4
-and S10) and wrote 74 files with every provenance claim passing (16
-checks). It ran again at commit f65b7a3 on T31 with R11 (sign-off runs
-TS6 and S11) and wrote 74 files with its provenance checks passing; that
-run's folder was lost with the machine. The last run, at commit c5e07d3
-(the flow inputs of b143e8f) on T32 with R12 (sign-off runs TS7 and S12),
-the pair signed off at both levels, wrote 74 files (``MANIFEST.txt``)
-with each of the ten provenance claims of ``provenance.txt`` passing:
-among them the top's GDS merged with the delivered partition GDS, the top
-routed on the implementation views whose LEF equals the delivered one,
-and both sign-off runs on the delivered databases.
+The last hand-off set is H2, made by ``make -k signoff`` in a fresh
+clone of commit e84459a on T35 with R13d (sign-off runs TS10 and S16,
+the pair signed off at both levels). It wrote 74 files
+(``MANIFEST.txt``, each naming commit e84459a) with each of the ten
+provenance claims of ``provenance.txt`` passing: among them the top's GDS
+merged with the delivered partition GDS, the top routed on the
+implementation views whose LEF equals the delivered one, and both
+sign-off runs on the delivered databases; the extractions of both levels
+are scaled by 1.12 and 0.88 against the typical one. H1, ``make
+handoff`` at the same commit on the same databases with sign-off runs TS9
+and S15, wrote the same 74 files. Earlier sets (commits c625652,
+f65b7a3 and c5e07d3) were of the RTL before the repairs.
 
 Open items
 ----------
@@ -384,24 +395,26 @@ Open items
 =================================================================== ============ ============
 item                                                                status       run
 =================================================================== ============ ============
-setup in func at slow in the top, +0.22163 ns (-1.778 ns in TS2)    closed       TS7
-setup in func at slow in the partition, +0.11426 ns                 closed       S12
-hold at fast in the top, +0.050563 ns (+0.001369 ns in TS6, from a  closed       TS7, T32
-diode on a clock leaf, repaired by the ECO's third round)
-slew at slow with maximum RC: no pin over in either level           closed       TS7, S12
-loads of the staging banks' data outputs within 64 fF               closed       TS5a on
-                                                                                 T29, TS7
-Metal4 shorts where the trunk-rule wire meets the partitions'       closed       TS7
+setup in func at slow in the top, +0.25426 ns                       closed       TS10
+setup in func at slow in the partition, +0.025717 ns                closed       S16
+hold at fast in the top, +0.091296 ns                               closed       TS10
+slew at slow with maximum RC: no pin over in either level           closed       TS10, S16
+loads of the banks' data outputs within 64 fF (worst 56.44 fF in    closed       TS10, S16
+the partition)
+Metal4 shorts where the trunk-rule wire meets the partitions'       closed       TS10
 clock pins (the mirrored two mended by the pin-wire stage)
-nets over the antenna ratio                                         closed       TS7
-flat hold +0.012 ns (slow) and +0.015 ns (fast) (-0.093 and         closed       T32 with R12
--0.056 ns on T31)
-flat setup -0.003 ns inside ``u_part2`` on the kit's Liberty, which  open         T32 with R12
-sign-off's Liberty reads at +0.114 ns; one dead buffer an instance
-without parasitics
-trunk share of 93.79 to 94.49% against 95% for all four instances,  open         T32 with R12
-and 3 top trunk nets without the rule
-top signed off on R12's views, GDS and sign-off report (S12)        closed       TS7
+nets over the antenna ratio                                         closed       TS10
+flat setup -0.158 ns at slow inside ``u_part3`` on the kit's        open         T35 with R13d
+Liberty, which sign-off's Liberty reads at +0.025717 ns                          (TS10, S16)
+flat hold -0.038 ns at slow on input-port paths, whose external     open         T35 with R13d
+delay follows the clock's mean arrival over the partitions' flops                (TS10, S16)
+as well
+trunk share 95.30 to 95.34% for the four instances, every trunk     closed       T35 with R13d
+net of both levels on the rule
+trunk share 92.07% for the top's own trunk against 95%              open         T35 with R13d
+top's own ``clk`` skew 1.298 ns against 0.7 ns (staging banks'      open         T35 with R13d
+A_CLK early, flops 0.725 ns apart)
+top signed off on R13d's views, GDS and sign-off report (S16)       closed       TS10
 partition views written from an extraction scaled by corner, with   closed       R4 on
 derated input checks
 the chip's share of the supply drop up to the TopMetal2 pins        not set

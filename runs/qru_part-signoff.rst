@@ -520,3 +520,31 @@ The worst bank output is now ``u_r_odd.u_macro/A_DOUT[37]`` at 56.44 fF
 the buffer is off the worst paths. Static IR drop is 0.04675% (VDD) and
 0.036583% (VSS), power 51.49 mW, and the mutant survivors are those of
 S14 (10, 21, 31, 111). The record in runs/signoff.csv holds these figures.
+
+Sixteenth run
+-------------
+
+S16 is the partition's half of ``make -k signoff THREADS=8
+SIGNOFF_JOBS=8`` (``signoff run signoff/qru_part.toml -j 8``, no core
+pinning) in a fresh clone of commit e84459a beside the main checkout,
+with ``build`` linked to a copy of R13d's and T35's build folder. Every
+stage's input hashes matched the clone's files (``sha256sum -c`` on each
+``.inputs`` file, and ``make flow`` ran no stage), so the run read R13d's
+databases as S15 did. It ran whole from 12:15 to 13:19 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 339 s
+    PASS  slack        42 of 42 items passed, 358 s
+    PASS  routing      6 of 6 items passed, 1028 s
+    PASS  gatesim      24 of 24 items passed, 1337 s
+    PASS  ir           2 of 2 items passed, 1388 s
+    PASS  lvs          10 of 10 items passed, 1433 s
+    PASS  mutants      2 of 2 items passed, 1639 s
+    PASS  drc          3 of 3 items passed, 3818 s
+    SIGNOFF PASS qru_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+
+Its figures equal S15's, which the record check compares with
+runs/signoff.csv: setup +0.025717 ns (func slow), hold +0.06555 ns,
+24,362 timed endpoints, 51.49 mW, 70,718 synthesised cells, and the
+mutant survivors 10, 21, 31 and 111.

@@ -558,3 +558,64 @@ unknown values after reset    PASS (``make xcheck`` at 86113e0)
 
 The top's scan shift ran on the first final netlist of T35; the second is
 the same file. signoff/pending lists the flat timing and the clock check.
+
+Eleventh run
+------------
+
+TS10 is the top's half of the same ``make -k signoff THREADS=8
+SIGNOFF_JOBS=8`` in the fresh clone of commit e84459a (Partition
+sign-off, section Sixteenth run), ``signoff run signoff/qru_top.toml -j
+8`` on T35 with the levels check reading S16. It ran whole from 13:19 to
+13:51 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 261 s
+    PASS  slack        39 of 39 items passed, 264 s
+    PASS  crossings    7 of 7 items passed, 274 s
+    PASS  gatesim      24 of 24 items passed, 692 s
+    PASS  power        4 of 4 items passed, 709 s
+    PASS  routing      6 of 6 items passed, 733 s
+    PASS  ir           2 of 2 items passed, 1201 s
+    PASS  lvs          11 of 11 items passed, 1767 s
+    PASS  drc          3 of 3 items passed, 1804 s
+    PASS  mutants      2 of 2 items passed, 1906 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS qru_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+Its figures equal TS9's: setup +0.25426 ns, hold +0.091296 ns, 19,228
+timed endpoints, 238.36 mW, 20,822 synthesised cells of the top's own,
+IR 0.0905% (VDD) and 0.08625% (VSS), and the mutant survivors 16, 21,
+26, 27, 91, 94, 97 and 100.
+
+The same make then ran the own checks and the hand-off, from 13:51 to
+14:23 UTC; it ended with exit status 2 on the two failing layout checks,
+and made the hand-off all the same (``-k``):
+
+============================= =============================================
+check                         result
+============================= =============================================
+scan shift                    PASS: partition 4 chains of 1,392 to 1,393
+                              flops (shift 39 s); top 4 core chains of
+                              6,613 to 6,618 flops and the ring chain of
+                              71 (shift 633 s)
+unknown values after reset    PASS (495 clk and 118 ring cycles)
+flat timing                   FAIL: setup -0.158 ns at slow func (TNS
+                              -2.687 ns), hold -0.038 ns at slow func and
+                              shift (TNS -0.178 ns); fast passes (setup
+                              +2.965 ns, hold +0.045 ns)
+clock per instance            partitions PASS (95.30 to 95.34% on the
+                              rule, insertion 4.274 to 4.386 ns, skew
+                              0.551 to 0.552 ns); top's own FAIL (trunk
+                              share 92.07%, clk skew 1.298 ns, insertion
+                              4.753 ns); ring_clk 0.968 ns, skew 0.020 ns
+utilization and channels      PASS: partition 53.02% placed (57.34%
+                              routed), channels 29.76 um
+IR drop summed                PASS: 0.137%
+hand-off (H2)                 74 files, ten provenance claims passing,
+                              extractions scaled 1.12, 1.00 and 0.88
+============================= =============================================
+
+Each figure equals that of the own checks on S15 and TS9. Both failures
+stand in signoff/pending.

@@ -46,11 +46,19 @@ layout of this RTL (build folder `/var/cache/qru/build-r14`):
   clean. TS8, on the first `ecoinput`, failed on one clock net that ECO
   round 2 had left in two pieces; the stage now routes such nets again.
 
-Both levels are signed off at this RTL. Two own checks still fail and
-stand in signoff/pending: flat timing (setup -0.158 ns inside `u_part3`
-on the kit's Liberty, hold -0.038 ns on input-port paths at slow) and the
-top's own clock (trunk share 92.07% against 95%, skew 1.298 ns against
-0.7 ns between the staging banks' A_CLK and the flag array's flops).
+Both levels are signed off at this RTL. `make -k signoff` in a fresh
+clone of commit e84459a, with `build/` linked to a copy of the folder
+above (every stage's input hashes matched, so no stage ran again), gave
+**SIGNOFF PASS qru_part** (S16, 30 items with the record check) and
+**SIGNOFF PASS qru_top** (TS10, 31 items), with the figures of S15 and
+TS9, then the own checks and the hand-off set H2 (74 files, its ten
+provenance claims passing), from 12:15 to 14:23 UTC on 2026-12-25. The
+make ends with exit status 2 on two own checks that fail and stand in
+signoff/pending: flat timing (setup -0.158 ns inside `u_part3` on the
+kit's Liberty, hold -0.038 ns on input-port paths at slow) and the top's
+own clock (trunk share 92.07% against 95%, skew 1.298 ns against 0.7 ns
+between the staging banks' A_CLK and the flag array's flops). The
+layout was not rebuilt from an empty folder at this commit.
 
 Earlier signed-off pairs (S12 and TS7 at commit b143e8f) are of the RTL
 before the repairs; rows of the table below that name them do not stand
@@ -94,19 +102,20 @@ T33 are of this RTL.
 | top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS7 |
 | levels (the partition's run on the same RTL and GDS) | PASS | pass (S12) | TS7 |
 | power, workload, all levels | | 237.36 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S12) | TS7 |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -0.158 ns at slow func inside `u_part3` on the kit's Liberty (S15 +0.025717 ns on sign-off's); hold -0.038 ns at slow on input-port paths whose external delay follows the clock's mean arrival over the partitions' flops too; fast passes (FAIL, signoff/pending) | `make own-layout` flat-timing on S15 and TS9 |
-| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13d and T35 |
+| flat timing, both levels' final netlists and parasitics | 0 | setup -0.158 ns at slow func inside `u_part3` on the kit's Liberty (S15 +0.025717 ns on sign-off's); hold -0.038 ns at slow on input-port paths whose external delay follows the clock's mean arrival over the partitions' flops too; fast passes (FAIL, signoff/pending) | `make own-layout` flat-timing on S15 and TS9, and on S16 and TS10 the same |
+| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13d and T35 (with S15 and TS9, and with S16 and TS10 the same) |
 | clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | instances 4.274 to 4.386 ns, skew 0.551 to 0.552 ns (pass); top's own clk 4.753 ns, skew 1.298 ns (FAIL: staging banks' A_CLK at 3.456 and 3.568 ns, flops 4.028 to 4.753 ns); ring_clk 0.968 ns, 0.020 ns | same, on TS9's netlists and slow extraction |
 | partition at this RTL: placement, tree, global and detailed route | | 76,402 cells, 53.0%, +0.053 ns placed; tree +0.041 ns, hold +0.095 / +0.029 ns; global route -0.647 ns; detailed route clean, -0.593 ns on extraction | R13 |
 | partition ECO at this RTL | 0 | -0.232 ns after rounds 1 and 2, -0.216 ns after `ecolast` and `ecocap` (flow's Liberty; 43-buffer series caught and undone twice); `ecocap` buffers the one bank output over 90% of its capacitance limit | R13c, R13d |
-| partition sign-off at this RTL | SIGNOFF PASS | PASS (29 items): setup +0.025717 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.49 mW; S14 on R13c failed on one bank output at 64.32 fF | S15 on R13d |
+| partition sign-off at this RTL | SIGNOFF PASS | PASS (29 items): setup +0.025717 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.49 mW; S14 on R13c failed on one bank output at 64.32 fF | S15 on R13d; S16 (`make -k signoff` in a fresh clone of e84459a) the same, 30 items with the record check |
 | top ECO at this RTL | 0 | three rounds routed at +0.032, +0.079 and +0.083 ns, each with one slew fault (`u_stage_row.u_macro/A_ADDR[3]`, 0.65 ns of 0.595); `ecoinput` buffers it: +0.081 ns, hold +0.229 / +0.035 ns, 0 slew pins, 0 routing violations (flow mode) | T35 |
 | top at this RTL: placement, tree, global and detailed route | | 24,456 cells, 21.9%, +0.068 ns placed; tree +0.081 ns, 636 hold buffers; 0 overflow, trunk rule on 1,018 nets; detailed route clean after 9 stubborn-tile passes (4,591 s at eight threads) | T35 |
-| top sign-off at this RTL | SIGNOFF PASS | PASS (30 items): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.36 mW; TS8 failed on one open clock net, mended by `ecoinput` | TS9 on T35 |
+| top sign-off at this RTL | SIGNOFF PASS | PASS (30 items): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.36 mW; TS8 failed on one open clock net, mended by `ecoinput` | TS9 on T35; TS10 (same make as S16) the same, 31 items with the record check |
+| hand-off set | written | 74 files, each naming commit e84459a; ten provenance claims pass; extractions scaled 1.12, 1.00 and 0.88 at both levels | H2 (same make as S16; `runs/handoff-h2`) |
 | channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.02% placed (plan 52%, within 3.5 points), 57.34% routed | `make own-layout` util-channels on R13d and T35 |
 | IR drop of both levels added | 3% | 0.137% (partition 0.047%, top 0.090%, pass) | `make own-layout` ir-sum on S15 and TS9 |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,613 to 6,618 flops and the ring chain of 71 pass | `make scan-shift-part` on R13d, `make scan-shift-top` on T35 |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 86113e0 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,613 to 6,618 flops and the ring chain of 71 pass | `make scan-shift-part` on R13d, `make scan-shift-top` on T35; `make scan-shift` in the make of S16 and TS10 the same |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 86113e0, and at e84459a in the make of S16 and TS10 |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
@@ -151,7 +160,7 @@ the views and the ECO read. The project's sign-off is the installed
 | `make qru_part-<stage>`, `make qru_top-<stage>` | one stage of one level: synth, floorplan, pdn, place, cts, grt, route, eco, final; in the partition also ecolast and ecocap, in that order between eco and final (ecolast: the scan flops that launch a path under the ECO's margin sized up; ecocap: a buffer beside each bank output above 90% of its capacitance limit; each then one more ECO round without setup passes); at the top also ecoinput and pinwire, in that order between eco and final (ecoinput: a buffer before each staging-bank input above 90% of its slew limit, then one more ECO round; pinwire: the trunk-rule wires into the partitions' clock pins laid on the pins) |
 | `make flow-check` | the floorplan and scan check of both placed levels |
 | `make clock-report-part` | the partition's clock insertion, skew, slew and trunk-rule report after its tree |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks and the hand-off set (`make -k signoff` makes the hand-off even when an own check fails) |
 | `make prove`, `make prove-bad` | the equivalence proof of the rotation generator's normalisation, and its broken twin (Verification, section Proofs) |
 | `make scan-shift`, `make xcheck`, `make own-layout` | the own checks: scan shift through every chain, unknown values after reset, and the layout checks (Verification, section Own checks); each has a `-bad` twin |
 | `make early` | `signoff run --early` on both levels |
@@ -328,7 +337,8 @@ b143e8f (1,275 and 1,272 s on three cores).
   its partition's sequence, reads 427 cycles there; the specification
   budgets the first tone apart. The bench and the specification differ on
   that case, and the case is not one of the bench's runs.
-- Own checks at this RTL (on S15 and TS9): `make xcheck`, both scan
+- Own checks at this RTL (on S15 and TS9, and again on S16 and TS10 with
+  the same figures): `make xcheck`, both scan
   shifts, utilization and channels and the IR sum pass. Flat timing fails
   (setup -0.158 ns inside `u_part3` on the kit's Liberty, hold -0.038 ns
   on input-port paths at slow, whose external delay follows the mean clock
@@ -355,10 +365,11 @@ b143e8f (1,275 and 1,272 s on three cores).
 
 ## Release
 
-There is no release 1.0. Both levels are signed off at this RTL (S15 on
-R13d, TS9 on T35), but signoff/pending holds two rows (flat timing and the
-top's own clock), so no `--release` run was made, and `make handoff` was
-not run on these databases.
+There is no release 1.0. Both levels are signed off at this RTL (S15 and
+S16 on R13d, TS9 and TS10 on T35), and `make signoff` made the hand-off
+set H2 (Integration notes, section Views), but signoff/pending holds two
+rows (flat timing and the top's own clock), so no `--release` run was
+made.
 
 ## RTL freeze
 
