@@ -237,8 +237,12 @@ b143e8f (1,275 and 1,272 s on three cores).
   (an estimate on placement parasitics): A_CLK then leads by 0.085 to
   0.369 ns, and the top's own skew falls from 1.244 to 0.851 ns, the rest
   being the registers' own spread of 0.698 ns (staging write registers
-  from 4.182 ns, the flag array's gated branches to 4.880 ns). The chain
-  changes the tree script of both levels and so needs a partition run.
+  from 4.182 ns, the flag array's gated branches to 4.880 ns). A buffer
+  before the write gate's clock pin narrows the registers to 0.602 ns,
+  but the skew over flops and SRAM pins stays 0.854 ns while each bank
+  leads its registers; the flag array's late branches have to come in by
+  about 0.15 ns as well. These changes touch the tree script of both
+  levels and so need a partition run.
 - Top hold: the ECO's second antenna round puts a diode on the clock net
   `clknet_6_48__leaf_clk_regs`, whose rerouted wire grows from 0.116 to
   0.140 pF and slows a leaf buffer by 0.135 ns (probe p11). Since commit
