@@ -208,18 +208,17 @@ they gave 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20
 mutants caught, the survivors being those argued in Top-level testbench,
 section Mutants; the later runs print only the verdicts and the survivors.
 
-The last CI run passed 8 of 8 steps in a fresh clone of commit 799e9a9
+The last CI run passed 8 of 8 steps in a fresh clone of commit 100516b
 with an empty HOME, pinned to two cores at two flow threads
-(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`) beside the top's ECO,
-from 07:46 to 08:27 UTC (about 2,460 s). The top's mutants left eight
-survivors (16, 21, 26, 27; 91, 94, 97, 100): the seven of sign-off TS7 and
-mutant 21, which the ring repairs of commit b69d673 made equivalent
-(Top-level testbench, section Mutants). The commits after it change
-records, documents, the README and the top's ECO stages (`ecoinput`,
-`spef_unreached.py`), which CI does not run. Earlier runs passed 7 of 7 in fresh
-clones of 2758a3d and e7d2879 (2,822 and 2,686 s on two cores), and 6 of 6
-steps (before the ring node's unit bench) in fresh clones of a5a3de8 and
-b143e8f (1,275 and 1,272 s on three cores).
+(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`), from 14:24 to 15:04
+UTC on 2026-12-25 (2,350 s). The top's mutants left the eight survivors
+of TS9 and TS10 (16, 21, 26, 27; 91, 94, 97, 100), argued in Top-level
+testbench, section Mutants. The commits after it change records, probes,
+documents and the README only. Earlier runs passed 8 of 8 in a fresh
+clone of 799e9a9 (about 2,460 s), 7 of 7 in fresh clones of 2758a3d and
+e7d2879 (2,822 and 2,686 s on two cores), and 6 of 6 steps (before the
+ring node's unit bench) in fresh clones of a5a3de8 and b143e8f (1,275
+and 1,272 s on three cores).
 
 ## Open items
 
