@@ -270,9 +270,12 @@ netlists and parasitics that sign-off writes.
 * The worst static drops of both levels' sign-off ``ir`` checks are added
   and held to 3%.
 
-In the flat session ``at_mean_arrival`` counts the partitions' registers as
-well, so a port budget's reference can differ from the one in the top's own
-sign-off run. Insertion and skew are taken from the late arrival at each
+The top SDC refers each port budget to the mean clock arrival at the
+top's own registers (``at_mean_arrival``, which in an OpenROAD session
+leaves out the instances of block masters: the partitions and the banks).
+The flat session links the partitions as netlists, so while it reads the
+SDC its register query lists the top's own flops only, and the session
+prints the reference pin that each clock took. Insertion and skew are taken from the late arrival at each
 pin's active edge. The banks' ``A_BIST_CLK`` is tied to 0 in the wrapper
 and is not listed. Gaps of 60 um or more count as placement regions and
 are listed, not judged.

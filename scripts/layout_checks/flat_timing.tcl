@@ -90,7 +90,48 @@ set ::SIGNOFF_CORNER $::env(FLAT_CORNER_NAME)
 set ::SIGNOFF_ROLE $corner
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+# The port budgets' reference
+# The top's SDC counts each port delay from the mean clock arrival at the
+# top's own registers (Integration notes, section Port timing): the query
+# that it calls (at_mean_arrival, from the sign-off command's sdc.tcl)
+# leaves out the instances of block masters, that is the partitions and the
+# banks, in the OpenROAD sessions of the flow and of sign-off. This session
+# links the partitions as netlists and has no block masters, so their flops
+# would join the mean and move the reference: run TS10 with S16 read the
+# input hold paths 0.59 ns early that way (u_part2's fetched_column[465]_reg
+# as the reference, at 3.463 ns, where the top's own registers average
+# 4.057 ns). While the SDC is read, the register query of this session
+# therefore lists the top's own registers only.
+rename ::sta::all_registers ::sta::all_registers_of_sta
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_of_sta {*}$args] {
+    set name [get_full_name $object]
+    if {[lindex [split $name /] 0] in $::instances} continue
+    if {[catch {$object instance} instance]} {
+      set instance $object
+    }
+    if {[string match RM_IHPSG13_* [[$instance cell] name]]} continue
+    lappend kept $object
+  }
+  if {![llength $kept]} {
+    error "flat timing: no register of the top's own for the port budgets' reference"
+  }
+  return $kept
+}
+set sdc_status [catch {read_sdc $::env(FLAT_SDC)} sdc_message sdc_options]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_of_sta ::sta::all_registers
+if {$sdc_status} {
+  return -options $sdc_options $sdc_message
+}
+if {![array size ::clock_arrival::chosen]} {
+  error "flat timing: the SDC took no port budget reference"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock_name label
+  puts "port budget reference of $clock_name: $label"
+}
 foreach file $extra_sdc {
   read_sdc $file
 }
