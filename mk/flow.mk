@@ -11,7 +11,7 @@ VIEW_CORNERS = slow typ fast
 FLOW_DESIGNS ?= designs
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGNS)/$(1).json"))["files"]))')
 constraint_files = constraints/$(1).sdc constraints/grade.tcl
-early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl %/eco_cap.tcl %/eco_inputs.tcl,$(wildcard flow/settings/$(1)/*.tcl))
+early_settings = $(filter-out %/cts.tcl %/route.tcl %/eco.tcl %/eco_last.tcl %/eco_cap.tcl %/eco_path.tcl %/eco_inputs.tcl,$(wildcard flow/settings/$(1)/*.tcl))
 tree_settings = $(call early_settings,$(1)) flow/settings/$(1)/cts.tcl
 route_settings = $(call tree_settings,$(1)) flow/settings/$(1)/route.tcl
 part_views = $(BUILD)/qru_part/qru_part.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/qru_part/qru_part_$(corner).lib)
@@ -155,10 +155,10 @@ clock-report-part: $(BUILD)/qru_part/cts.done
 # The ECO stage repairs the routed database on extracted parasitics at
 # sign-off's RC and routes the changed nets again; the final views come from
 # its database. FINAL_SOURCE_<level>=route leaves it out, for a trial only.
-# The partition's final database comes from its macro-output ECO round
-# (ecocap, below); FINAL_SOURCE_qru_part=ecolast or eco leaves the last
+# The partition's final database comes from its path round (ecopath,
+# below); FINAL_SOURCE_qru_part=ecocap, ecolast or eco leaves the last
 # rounds out.
-FINAL_SOURCE_qru_part ?= ecocap
+FINAL_SOURCE_qru_part ?= ecopath
 FINAL_SOURCE_qru_top ?= pinwire
 
 # clock tree, global route, detailed route, ECO and GDS, both levels
@@ -215,6 +215,15 @@ $(eval $(call flow_stage,qru_part,ecocap,$(BUILD)/qru_part/ecolast.odb $(call co
   flow/scripts/eco_cap.tcl flow/scripts/limits_check.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_part) flow/settings/qru_part/eco.tcl flow/settings/qru_part/eco_cap.tcl,\
   env ECO_SOURCE=ecolast ECO_STAGE=ecocap $(OPENROAD) flow/scripts/eco_cap.tcl))
 $(BUILD)/qru_part/ecocap.odb: $(BUILD)/qru_part/ecocap.done
+
+# The partition's path round: on the setup paths under its margin, series of
+# buffers that drive only the next one taken out and a buffer beside each
+# weak gate that drives a long wire, then one round of the ECO
+# (flow/scripts/eco_path.tcl)
+$(eval $(call flow_stage,qru_part,ecopath,$(BUILD)/qru_part/ecocap.odb $(call constraint_files,qru_part) \
+  flow/scripts/eco_path.tcl flow/scripts/limits_check.tcl flow/scripts/eco_round.tcl flow/scripts/eco_estimate.tcl flow/scripts/extract.tcl flow/scripts/spef_opens.py flow/scripts/spef_ratio.py flow/scripts/spef_drop.py flow/scripts/corners.tcl flow/scripts/util.tcl flow/settings/common.tcl $(call route_settings,qru_part) flow/settings/qru_part/eco.tcl flow/settings/qru_part/eco_path.tcl,\
+  env ECO_SOURCE=ecocap ECO_STAGE=ecopath $(OPENROAD) flow/scripts/eco_path.tcl))
+$(BUILD)/qru_part/ecopath.odb: $(BUILD)/qru_part/ecopath.done
 
 # The top's macro-input round: a buffer before each staging-bank input near
 # its slew limit, then one round of the ECO without setup passes

@@ -157,7 +157,7 @@ the views and the ECO read. The project's sign-off is the installed
 | `make cases`, `make model-test` | regenerate the vectors, test the model |
 | `make flow-part`, `make flow-top`, `make flow` | each level from synthesis through floorplan, grid, placement, clock tree, global and detailed routing and the ECO to its GDS, and the partition's LEF and Liberty views from its final database |
 | `make flow-part-place` | the partition through placement, with its views from the placed database (what CI runs) |
-| `make qru_part-<stage>`, `make qru_top-<stage>` | one stage of one level: synth, floorplan, pdn, place, cts, grt, route, eco, final; in the partition also ecolast and ecocap, in that order between eco and final (ecolast: the scan flops that launch a path under the ECO's margin sized up; ecocap: a buffer beside each bank output above 90% of its capacitance limit; each then one more ECO round without setup passes); at the top also ecoinput and pinwire, in that order between eco and final (ecoinput: a buffer before each staging-bank input above 90% of its slew limit, then one more ECO round; pinwire: the trunk-rule wires into the partitions' clock pins laid on the pins) |
+| `make qru_part-<stage>`, `make qru_top-<stage>` | one stage of one level: synth, floorplan, pdn, place, cts, grt, route, eco, final; in the partition also ecolast, ecocap and ecopath, in that order between eco and final (ecolast: the scan flops that launch a path under the ECO's margin sized up; ecocap: a buffer beside each bank output above 90% of its capacitance limit; each then one more ECO round without setup passes; ecopath: on the setup paths under 0.1 ns, each buffer that drives only another buffer over less than 10 fF taken out and a buffer beside each gate that drives 20 fF or more at a slew of 0.35 ns or more, then one more ECO round); at the top also ecoinput and pinwire, in that order between eco and final (ecoinput: a buffer before each staging-bank input above 90% of its slew limit, then one more ECO round; pinwire: the trunk-rule wires into the partitions' clock pins laid on the pins) |
 | `make flow-check` | the floorplan and scan check of both placed levels |
 | `make clock-report-part` | the partition's clock insertion, skew, slew and trunk-rule report after its tree |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks and the hand-off set (`make -k signoff` makes the hand-off even when an own check fails) |
