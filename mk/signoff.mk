@@ -1,7 +1,14 @@
 # sign-off of both levels from a clean checkout, then the project's own checks
 .PHONY: signoff signoff-part signoff-top own-checks
 
-signoff: signoff-part signoff-top own-checks handoff
+# With -j the two levels' sign-off runs and the top's flow go side by side
+# (signoff-levels); the own checks and the hand-off follow them, in that
+# order, since the hand-off reads the own clock check's summary.
+.NOTPARALLEL: signoff
+signoff: signoff-levels own-checks handoff
+
+.PHONY: signoff-levels
+signoff-levels: signoff-part signoff-top
 
 signoff-part: flow-part
 	$(SIGNOFF) run signoff/qru_part.toml -j $(SIGNOFF_JOBS)
