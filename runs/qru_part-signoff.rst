@@ -548,3 +548,39 @@ Its figures equal S15's, which the record check compares with
 runs/signoff.csv: setup +0.025717 ns (func slow), hold +0.06555 ns,
 24,362 timed endpoints, 51.49 mW, 70,718 synthesised cells, and the
 mutant survivors 10, 21, 31 and 111.
+
+Seventeenth run
+---------------
+
+S17 is the partition's half of ``make -j2 -k signoff THREADS=9
+FLOW_CPUS=0-8 SIGNOFF_JOBS=6 SIGNOFF="taskset -c 9-14 signoff"`` in a
+fresh clone of commit 36fdc93 beside the main checkout, with ``build``
+linked to the main build folder ``/var/cache/qru/build-r14``. The make ran
+the partition's final and abstract stages on R13e's ``ecopath.odb`` (every
+earlier stage's input hashes matched), then this run (``signoff run
+signoff/qru_part.toml -j 6`` on cores 9 to 14) beside the top's ECO. It
+ran whole from 16:48 to 17:58 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 486 s
+    PASS  slack        42 of 42 items passed, 490 s
+    PASS  routing      6 of 6 items passed, 1175 s
+    PASS  ir           2 of 2 items passed, 1498 s
+    PASS  gatesim      24 of 24 items passed, 1888 s
+    PASS  lvs          10 of 10 items passed, 2085 s
+    PASS  mutants      2 of 2 items passed, 3052 s
+    PASS  drc          3 of 3 items passed, 4206 s
+    SIGNOFF PASS qru_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+
+Setup reads +0.046262 ns at func slow (S16: +0.025717 ns), on a bank read,
+``u_r_even.u_macro/A_DOUT[44]`` to ``u_seq.captured[172]_reg/D``; hold
++0.06555 ns at fast, as before. The worst bank output is still
+``u_r_odd.u_macro/A_DOUT[37]`` at 56.44 fF of 64. Shift mode reads
++30.611 ns of setup and +0.158 ns of hold at slow, +32.402 and +0.066 ns
+at fast. IR 0.04675% (0.561 mV), power 51.494 mW, clock mean arrival at
+the port registers 2.092 ns with 0.214 ns of skew at slow, 24,362 timed
+endpoints and the mutant survivors 10, 21, 31 and 111, each as in S16.
+The record check found the run's main figures within 2% of
+runs/signoff.csv, which holds S16's; the run was not made with
+``--record``.

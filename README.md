@@ -77,14 +77,14 @@ T33 are of this RTL.
 |---|---|---|---|
 | cycles for a 256-tone 7-to-8 join | at most 47,000 | 24,001 | bench `test=workload` (`make bench`, commit 5a7600e); sign-off S3, S4 and TS2 the same |
 | cycles per tone and partition | at most 720 | 683 | same runs |
-| partition setup slack, every mode and corner | 0 | +0.11426 ns (pass) | S12 on R12 (S11 on R11 the same) |
-| partition hold slack | 0 | +0.065639 ns (pass) | S12 |
-| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over) | S12 |
-| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S12 |
+| partition setup slack, every mode and corner | 0 | +0.046262 ns at func slow (pass), on a bank read | S17 on R13e |
+| partition hold slack | 0 | +0.06555 ns at fast (pass) | S17 |
+| partition slew, capacitance, port buffers | Liberty and SDC limits | pass (0 pins over; worst bank output 56.44 fF of 64) | S17 |
+| partition DRC (with the extra rules), LVS, antennas, routing | clean | pass | S17 |
 | partition clock: insertion (aim 2.4 ns), spread (aim 0.35 ns) | | 2.050 ns mean latency, 0.335 ns skew, 69 ps slew (slow) | S3 |
 | partition utilization (standard cells over core less banks) | 52% placed, within 3.5 points (Floorplan, section Partition) | 53.11% placed (pass), 57.37% routed | `make own-layout` util-channels on R2, commit 990a42e |
-| partition static IR drop | 2% | pass, supplies ideal at its TopMetal1 pins; 0.06% in S6 | S12 (`ir`), S6 |
-| partition power, workload | | 51.307 mW (estimate: typical corner, activity without cell delays) | S12 |
+| partition static IR drop | 2% | 0.04675% (0.561 mV, pass), supplies ideal at its TopMetal1 pins | S17 (`ir`) |
+| partition power, workload | | 51.494 mW (estimate: typical corner, activity without cell delays) | S17 |
 | synthesised cells, partition | at most 120,000 (twice the planned 60,000) | 60,307 without buffers and ties | S3 |
 | synthesised cells, top's own logic | at most 30,000 (1.5 x 20,000) | 14,697 without buffers and ties | T8 |
 | channel between partitions | at most 30 um | 29.8 um | top floorplan |
@@ -106,8 +106,8 @@ T33 are of this RTL.
 | clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13d and T35 (with S15 and TS9, and with S16 and TS10 the same) |
 | clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | instances 4.274 to 4.386 ns, skew 0.551 to 0.552 ns (pass); top's own clk 4.753 ns, skew 1.298 ns (FAIL: staging banks' A_CLK at 3.456 and 3.568 ns, flops 4.028 to 4.753 ns); ring_clk 0.968 ns, 0.020 ns | same, on TS9's netlists and slow extraction |
 | partition at this RTL: placement, tree, global and detailed route | | 76,402 cells, 53.0%, +0.053 ns placed; tree +0.041 ns, hold +0.095 / +0.029 ns; global route -0.647 ns; detailed route clean, -0.593 ns on extraction | R13 |
-| partition ECO at this RTL | 0 | -0.232 ns after rounds 1 and 2, -0.216 ns after `ecolast` and `ecocap` (flow's Liberty; 43-buffer series caught and undone twice); `ecocap` buffers the one bank output over 90% of its capacitance limit | R13c, R13d |
-| partition sign-off at this RTL | SIGNOFF PASS | PASS (29 items): setup +0.025717 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.49 mW; S14 on R13c failed on one bank output at 64.32 fF | S15 on R13d; S16 (`make -k signoff` in a fresh clone of e84459a) the same, 30 items with the record check |
+| partition ECO at this RTL | 0 | rounds 1 and 2 -0.232 ns, `ecolast` and `ecocap` -0.216 ns (eight endpoints); `ecopath` +0.035 ns, no endpoint under 0, hold +0.139 / +0.050 ns, 0 routing violations, 0 limit faults (flow's Liberty, the kit's); the partition alone on the kit's Liberty with S17's netlist and extraction +0.035 ns | R13d, R13e; probe p21 |
+| partition sign-off at this RTL | SIGNOFF PASS | PASS (30 items with the record check): setup +0.046262 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.494 mW | S17 on R13e (`make -j2 -k signoff` in a fresh clone of 36fdc93) |
 | top ECO at this RTL | 0 | three rounds routed at +0.032, +0.079 and +0.083 ns, each with one slew fault (`u_stage_row.u_macro/A_ADDR[3]`, 0.65 ns of 0.595); `ecoinput` buffers it: +0.081 ns, hold +0.229 / +0.035 ns, 0 slew pins, 0 routing violations (flow mode) | T35 |
 | top at this RTL: placement, tree, global and detailed route | | 24,456 cells, 21.9%, +0.068 ns placed; tree +0.081 ns, 636 hold buffers; 0 overflow, trunk rule on 1,018 nets; detailed route clean after 9 stubborn-tile passes (4,591 s at eight threads) | T35 |
 | top sign-off at this RTL | SIGNOFF PASS | PASS (30 items): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.36 mW; TS8 failed on one open clock net, mended by `ecoinput` | TS9 on T35; TS10 (same make as S16) the same, 31 items with the record check |
