@@ -208,17 +208,13 @@ they gave 99.8% of lines and 98.8% of branches, and 27 of 30 and 16 of 20
 mutants caught, the survivors being those argued in Top-level testbench,
 section Mutants; the later runs print only the verdicts and the survivors.
 
-The last CI run passed 8 of 8 steps in a fresh clone of commit 100516b
+The last CI run passed 8 of 8 steps in a fresh clone of commit bd8d202
 with an empty HOME, pinned to two cores at two flow threads
-(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`), from 14:24 to 15:04
-UTC on 2026-12-25 (2,350 s). The top's mutants left the eight survivors
-of TS9 and TS10 (16, 21, 26, 27; 91, 94, 97, 100), argued in Top-level
-testbench, section Mutants. The commits after it change records, probes,
-documents and the README only. Earlier runs passed 8 of 8 in a fresh
-clone of 799e9a9 (about 2,460 s), 7 of 7 in fresh clones of 2758a3d and
-e7d2879 (2,822 and 2,686 s on two cores), and 6 of 6 steps (before the
-ring node's unit bench) in fresh clones of a5a3de8 and b143e8f (1,275
-and 1,272 s on three cores).
+(`THREADS=2 FLOW_CPUS=13-14`, `taskset -c 13-14`), from 18:03 to 18:41
+UTC on 2026-12-25 (2,282 s), beside the top's ECO of T36. The top's
+mutants left the eight survivors 16, 21, 26, 27, 91, 94, 97 and 100,
+argued in Top-level testbench, section Mutants. The commits after it
+change records, documents and the README only.
 
 ## Open items
 
@@ -267,10 +263,12 @@ and 1,272 s on three cores).
   section Wire model), which took the routed top from -0.742 ns (T29) to
   -0.109 ns (T31) before its ECO; the partition's is not, since a change
   reruns every partition stage and its sign-off passes on it.
-- Partition, next: a registered decode of `u_seq.size` would remove at
-  its cause the worst path before the ECO (`u_seq.size[1]_reg` to
+- Partition: a registered decode of `u_seq.size` would remove at its
+  cause the worst path before the ECO (`u_seq.size[1]_reg` to
   `u_seq.bank_write_data[200]_reg` through a seven-deep buffer tree, S2's
-  worst path too), which the ECO mends today.
+  worst path too). The layout mends such paths instead: the ECO rounds,
+  and `ecopath` for the gates on them that drive long wires and have no
+  stronger size.
 - Four partition mutants survive (10, 21, 31, 111) and seven top mutants
   (16, 26, 27; 91, 94, 97, 100), each argued in Top-level testbench,
   section Mutants.
@@ -287,9 +285,9 @@ and 1,272 s on three cores).
   the kit's Liberty files (revision 0.1.4) and sign-off the flow scripts'
   platform copies (0.1.3), whose cells are 2 to 4% faster; the flow is the
   more pessimistic of the two (Timing constraints, section Wire model):
-  R12's ECO ended at -0.003 ns on the flow's Liberty, S12 read +0.114 ns,
-  and the flat check, which reads the kit's Liberty too, finds the same
-  -0.003 ns (probe p12, `part_path.tcl`, on the partition alone).
+  R13e's ECO ends at +0.035 ns on the flow's Liberty, the partition alone
+  on the kit's Liberty with S17's netlist and extraction reads the same
+  +0.035 ns (probe p21, `part_sta.tcl`), and S17 reads +0.046262 ns.
 - The flow's placement, tree and global route time the flow mode, in which
   scan_en switches at the func period; sign-off never times those paths
   (scan_en is 0 in func and shifts at 40 ns).
@@ -315,20 +313,21 @@ and 1,272 s on three cores).
   partition's ECO, so the earlier rounds' fault lists can still miss a
   limit.
 - Partition ECO: setup repair's rebuffering strings buffers in series
-  to isolate loads (43 `sg13g2_buf_1` in one pass, twice in R13c; 46 in
-  R13's round 1, each stage routed 20 to 30% slower than the view had
-  it). Since commit 7b221a7 a pass that strings more than three added
-  buffers in series is undone and run again without buffering, so on
-  R13c only the first pass of round 1 buffered and rounds 1 and 2 both
-  ended at -0.232 ns on the flow's Liberty. The last round (`ecolast`)
-  sized four launch scan flops; sign-off S14 passes slack with the flow's
-  view at -0.216 ns. A chain that the guard undoes also takes the pass's useful
-  buffers with it; keeping the rebuffering off the one net whose chain it
-  strings would keep them, and is not written.
+  to isolate loads, each stage routing 20 to 30% slower than the view has
+  it, so a pass that strings more than three added buffers in series is
+  undone and run again without buffering. That also takes the pass's
+  useful buffers: R13's rounds 1 and 2 ended at -0.232 ns on the flow's
+  Liberty, and `ecolast` and `ecocap` at -0.216 ns. The round `ecopath`
+  then rebuilds the paths under 0.1 ns: it removes buffers that drive
+  only another buffer over less than 10 fF and puts an `sg13g2_buf_4`
+  beside each gate driving 20 fF or more at 0.35 ns of slew or more
+  (R13e: +0.035 ns, Partition routing, section Tenth pass). It reads no
+  path above that margin, and it places each new buffer at its driver's
+  centre before legalisation.
 - `flow/scripts/eco_last.tcl` prints each sized flop's slack multiplied by
   1e9 (the slack is already in ns); the run record gives the true figures.
-  Mending the line changes the stage's inputs and reruns it, which was left
-  for the next partition run.
+  Mending the line changes the stage's inputs and reruns it and every
+  round after it.
 - The pin-wire stage's stops (a patch on the run, a vertical wire of
   another layer at the via, a run too far from the pin) fire on small
   cases (`make pin-wires-test`, a CI step).
