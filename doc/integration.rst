@@ -9,19 +9,18 @@ on ``clk`` at 105.984 MHz (9.435 ns) and on the ring clock ``ring_clk`` at
 25 MHz, and is built in IHP SG13G2 for the 15-year, 125 C junction grade.
 
 Every measured figure names its run. The figures below are of commit
-e84459a's RTL and layout: the partition's pass R13d and the top's pass
-T35 on R13d's views. ``make -k signoff`` in a fresh clone of that commit
-(build folder a copy of the one that made them, in which no stage's
-inputs had changed, so no stage ran again) ran sign-off S16 on R13d,
-which says SIGNOFF PASS: setup +0.025717 ns and hold +0.06555 ns in every
-mode and corner, no slew or load pin over, DRC, LVS and routing clean,
-51.49 mW at the workload (Partition sign-off, section Sixteenth run), and
-sign-off TS10 on T35, which says SIGNOFF PASS: setup +0.25426 ns and hold
-+0.091296 ns, no slew, load or antenna miss, DRC, LVS, routing, gate-level
-simulation, equivalence, power, IR and the levels check clean (Top
-sign-off, section Eleventh run). S16 and TS10 repeat the figures of S15
-and TS9 on the same databases. Two of the project's own checks fail:
-flat timing and the top's own clock (Open items). Figures still marked
+36fdc93's RTL and layout: the partition's pass R13e and the top's pass
+T36 on R13e's views. ``make -j2 -k signoff`` in a fresh clone of that
+commit ran R13e's final and view stages and T36's ECO and later stages,
+then sign-off S17 on R13e, which says SIGNOFF PASS: setup +0.046262 ns
+and hold +0.06555 ns in every mode and corner, no slew or load pin over,
+DRC, LVS and routing clean, 51.494 mW at the workload (Partition
+sign-off, section Seventeenth run), and sign-off TS11 on T36, which says
+SIGNOFF PASS: setup @TS11_SETUP@ ns and hold @TS11_HOLD@ ns, no slew, load
+or antenna miss, DRC, LVS, routing, gate-level simulation, equivalence,
+power, IR and the levels check clean (Top sign-off, section Twelfth run).
+The project's own flat timing check passes, and its clock check fails on
+the top's own clock (Open items), so the design is not signed off. Figures still marked
 TS2 or S2 come from the top's second pass T19 on the views of the
 partition's first pass R1, or from the partition's second pass R2, and
 are kept with a run column where no later run has replaced them.
@@ -125,15 +124,15 @@ straps from above.
 ================================== ========================= ========== =====
 figure                             value                     estimate   run
 ================================== ========================= ========== =====
-power, workload, all levels        238.36 mW at typical      yes        TS10
-current, workload                  198.6 mA at 1.20 V        yes        TS10
-power, one partition               51.49 mW at typical       yes        S16
+power, workload, all levels        238.38 mW at typical      yes        TS11
+current, workload                  198.7 mA at 1.20 V        yes        TS11
+power, one partition               51.494 mW at typical      yes        S17
 ================================== ========================= ========== =====
 
 The power is the average over the ``test=workload`` bench run (356.2 us),
 timed at the typical corner only, with activity from a simulation without
-cell delays, so glitch power is left out. In TS10 each partition counted
-with the 51.49 mW of its own run S16. Of the 238.36 mW, 207.37 mW is in
+cell delays, so glitch power is left out. In TS11 each partition counted
+with the 51.494 mW of its own run S17. Of the 238.38 mW, 207.39 mW is in
 the macros (the partitions and the staging banks) and 18.10 mW in the
 top's clock. The current is that power at the typical corner's 1.20 V.
 
@@ -143,9 +142,9 @@ supply pins, and the two drops are added by the project's layout check:
 ================================== ========== ================ =====
 drop                               limit      measured         run
 ================================== ========== ================ =====
-top, from its TopMetal2 pins       1%         0.091% (1.09 mV) TS10
-partition, from its TopMetal1 pins 2%         0.047% (0.56 mV) S16
-both levels added                  3%         0.137%           TS10, S16
+top, from its TopMetal2 pins       1%         0.091% (1.09 mV) TS11
+partition, from its TopMetal1 pins 2%         0.047% (0.56 mV) S17
+both levels added                  3%         0.137%           TS11, S17
 ================================== ========== ================ =====
 
 The 3% is thus split as 1% for the top's grid and 2% for the partition's.
@@ -170,14 +169,14 @@ difference.
 ========================================== ======== ======== ======== =========
 figure                                     slow     typical  fast     run
 ========================================== ======== ======== ======== =========
-``clk`` mean arrival, top port registers   4.057    2.537    1.773    TS10
+``clk`` mean arrival, top port registers   4.057    2.537    1.773    TS11
 (ns)
-``clk`` skew, top port registers (ns)      0.232    0.156    0.113    TS10
-``clk`` slew, top (ps)                              97.8              TS10
-``ring_clk`` mean arrival (ns)             0.882    0.539    0.360    TS10
-``clk`` mean arrival, partition port       2.092    1.298    0.889    S16
+``clk`` skew, top port registers (ns)      0.232    0.156    0.113    TS11
+``clk`` slew, top (ps)                              97.8              TS11
+``ring_clk`` mean arrival (ns)             0.882    0.539    0.360    TS11
+``clk`` mean arrival, partition port       2.092    1.298    0.889    S17
 registers alone (ns)
-``clk`` skew, partition port registers     0.214    0.150    0.117    S16
+``clk`` skew, partition port registers     0.214    0.150    0.117    S17
 alone (ns)
 ========================================== ======== ======== ======== =========
 
@@ -186,19 +185,19 @@ from (414 in the top, 707 in the partition). The flat clock check links
 the top with the four partition netlists and reads the clock arrival at
 every flop and SRAM clock pin at the slow corner, for each instance and
 for the top's own logic, and it counts every trunk net of both levels
-(``make -f mk/own_layout.mk clock-flat`` on the final databases of T35
-and R13d and the netlists and slow extraction of TS10 and S16). Its
+(``make -f mk/own_layout.mk clock-flat`` on the final databases of T36
+and R13e and the netlists and slow extraction of TS11 and S17). Its
 summary is handed off with the views.
 
 =========== ======= ================ ========== ============ ==========================
 clock pins  clock   insertion (ns)   skew (ns)  trunk share  run
 =========== ======= ================ ========== ============ ==========================
-u_part0     clk     4.325            0.552      95.30%       T35 with R13d (TS10, S16)
-u_part1     clk     4.274            0.551      95.33%       T35 with R13d (TS10, S16)
-u_part2     clk     4.386            0.551      95.34%       T35 with R13d (TS10, S16)
-u_part3     clk     4.278            0.551      95.33%       T35 with R13d (TS10, S16)
-top's own   clk     4.753            1.298      92.07%       T35 with R13d (TS10, S16)
-top's own   ring    0.968            0.020                   T35 with R13d (TS10, S16)
+u_part0     clk     4.325            0.552      95.30%       T36 with R13e (TS11, S17)
+u_part1     clk     4.274            0.551      95.33%       T36 with R13e (TS11, S17)
+u_part2     clk     4.386            0.551      95.34%       T36 with R13e (TS11, S17)
+u_part3     clk     4.278            0.551      95.33%       T36 with R13e (TS11, S17)
+top's own   clk     4.753            1.298      92.07%       T36 with R13e (TS11, S17)
+top's own   ring    0.968            0.020                   T36 with R13e (TS11, S17)
 =========== ======= ================ ========== ============ ==========================
 
 Insertion is the latest arrival; each instance counts 5,571 flops and 4
@@ -241,15 +240,15 @@ Scan
 ======= ============== ======================================== ============= =====
 chain   clock          contents                                 flops         run
 ======= ============== ======================================== ============= =====
-0 to 3  ``clk``        ``u_part0`` to ``u_part3`` chains, then  6,613 to      T35
+0 to 3  ``clk``        ``u_part0`` to ``u_part3`` chains, then  6,613 to      T36
                        the top's own ``clk`` flops              6,618
-4       ``ring_clk``   the ring node                            71            T35
+4       ``ring_clk``   the ring node                            71            T36
 ======= ============== ======================================== ============= =====
 
-Each partition holds four chains of 1,392 to 1,393 flops (R13d), which
+Each partition holds four chains of 1,392 to 1,393 flops (R13e), which
 the top's core chains join. Scan shift through every chain passed in
 simulation of the final netlists (``make scan-shift`` in the run of
-``make -k signoff`` at commit e84459a, on T35 with R13d).
+``make -j2 -k signoff`` at commit 36fdc93, on T36 with R13e).
 
 For shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 both clocks at 25 MHz (40 ns). With ``test_mode`` at 1 the resets reach the
@@ -260,10 +259,10 @@ period outside each ``scan_in`` and ``scan_out`` pin.
 ===================================== ============ ============ =====
 shift mode, 40 ns                     setup (ns)   hold (ns)    run
 ===================================== ============ ============ =====
-top, slow corner                      +5.104       +0.290       TS10
-top, fast corner                      +7.685       +0.091       TS10
-partition, slow corner                +30.591      +0.158       S16
-partition, fast corner                +32.402      +0.066       S16
+top, slow corner                      +5.104       +0.290       TS11
+top, fast corner                      +7.685       +0.091       TS11
+partition, slow corner                +30.611      +0.158       S17
+partition, fast corner                +32.402      +0.066       S17
 ===================================== ============ ============ =====
 
 Port timing
@@ -278,16 +277,16 @@ are those of the chip, and they hold in shift mode too.
 ================== ===== ========== ======== =========== ========= =====
 ports              dir   clock      delay    setup (ns)  hold (ns) run
 ================== ===== ========== ======== =========== ========= =====
-``join_*`` (81)    in    clk        4.7 ns   +0.357      +0.169    TS10
-``join_ready``     out   clk        4.7 ns   +3.121      +0.424    TS10
-``coef_ready``     in    clk        3.8 ns   +0.573      +0.966    TS10
-``coef_*`` (82)    out   clk        3.8 ns   +2.652      +0.371    TS10
-``ring_in`` (8)    in    ring_clk   20 ns    +16.807     +0.235    TS10
-``ring_out`` (8)   out   ring_clk   20 ns    +18.162     +0.383    TS10
-``scan_in[3:0]``   in    clk        4.0 ns   +2.319      +0.285    TS10
-``scan_out[3:0]``  out   clk        4.0 ns   +3.103      +0.390    TS10
-``scan_in[4]``     in    ring_clk   4.0 ns   +34.613     +0.203    TS10
-``scan_out[4]``    out   ring_clk   4.0 ns   +34.400     +0.391    TS10
+``join_*`` (81)    in    clk        4.7 ns   +0.357      +0.169    TS11
+``join_ready``     out   clk        4.7 ns   +3.121      +0.424    TS11
+``coef_ready``     in    clk        3.8 ns   +0.573      +0.966    TS11
+``coef_*`` (82)    out   clk        3.8 ns   +2.652      +0.371    TS11
+``ring_in`` (8)    in    ring_clk   20 ns    +16.807     +0.235    TS11
+``ring_out`` (8)   out   ring_clk   20 ns    +18.162     +0.383    TS11
+``scan_in[3:0]``   in    clk        4.0 ns   +2.319      +0.285    TS11
+``scan_out[3:0]``  out   clk        4.0 ns   +3.103      +0.390    TS11
+``scan_in[4]``     in    ring_clk   4.0 ns   +34.613     +0.203    TS11
+``scan_out[4]``    out   ring_clk   4.0 ns   +34.400     +0.391    TS11
 ================== ===== ========== ======== =========== ========= =====
 
 Setup slack is the func mode's at the slow corner and hold slack the worse
@@ -298,7 +297,7 @@ means that no register's worst path starts there. ``rst_n`` and
 pin, with no hold check.
 
 The figures are those of the hand-off set's timing summary
-(``timing/summary.txt``, from TS10's reports). The tightest are
+(``timing/summary.txt``, from TS11's reports). The tightest are
 ``join_tone`` (+0.357 ns of setup at slow) and the joining inputs' hold at
 fast (+0.169 ns).
 
@@ -376,18 +375,15 @@ an extraction is not scaled by 1.12 and 0.88 against the typical one. With
 ``ACCEPT_MISMATCH=1`` such a set is handed off, and the mismatches are
 listed in ``provenance.txt`` and ``spef_scale.txt``.
 
-The last hand-off set is H2, made by ``make -k signoff`` in a fresh
-clone of commit e84459a on T35 with R13d (sign-off runs TS10 and S16,
-the pair signed off at both levels). It wrote 74 files
-(``MANIFEST.txt``, each naming commit e84459a) with each of the ten
-provenance claims of ``provenance.txt`` passing: among them the top's GDS
-merged with the delivered partition GDS, the top routed on the
-implementation views whose LEF equals the delivered one, and both
+The last hand-off set is H3, made by ``make -j2 -k signoff`` in a fresh
+clone of commit 36fdc93 on T36 with R13e (sign-off runs TS11 and S17).
+It wrote 74 files (``MANIFEST.txt``, each naming commit 36fdc93) with
+each of the ten provenance claims of ``provenance.txt`` passing: among
+them the top's GDS merged with the delivered partition GDS, the top
+routed on the implementation views whose LEF equals the delivered one,
+the top repaired by its ECO on the delivered partition views, and both
 sign-off runs on the delivered databases; the extractions of both levels
-are scaled by 1.12 and 0.88 against the typical one. H1, ``make
-handoff`` at the same commit on the same databases with sign-off runs TS9
-and S15, wrote the same 74 files. Earlier sets (commits c625652,
-f65b7a3 and c5e07d3) were of the RTL before the repairs.
+are scaled by 1.12 and 0.88 against the typical one.
 
 Open items
 ----------
@@ -395,26 +391,23 @@ Open items
 =================================================================== ============ ============
 item                                                                status       run
 =================================================================== ============ ============
-setup in func at slow in the top, +0.25426 ns                       closed       TS10
-setup in func at slow in the partition, +0.025717 ns                closed       S16
-hold at fast in the top, +0.091296 ns                               closed       TS10
-slew at slow with maximum RC: no pin over in either level           closed       TS10, S16
-loads of the banks' data outputs within 64 fF (worst 56.44 fF in    closed       TS10, S16
+setup in func at slow in the top, +0.25426 ns                       closed       TS11
+setup in func at slow in the partition, +0.046262 ns                closed       S17
+hold at fast in the top, +0.091296 ns                               closed       TS11
+slew at slow with maximum RC: no pin over in either level           closed       TS11, S17
+loads of the banks' data outputs within 64 fF (worst 56.44 fF in    closed       TS11, S17
 the partition)
-Metal4 shorts where the trunk-rule wire meets the partitions'       closed       TS10
+Metal4 shorts where the trunk-rule wire meets the partitions'       closed       TS11
 clock pins (the mirrored two mended by the pin-wire stage)
-nets over the antenna ratio                                         closed       TS10
-flat setup -0.158 ns at slow inside ``u_part3`` on the kit's        open         T35 with R13d
-Liberty, which sign-off's Liberty reads at +0.025717 ns                          (TS10, S16)
-flat hold -0.038 ns at slow on input-port paths, whose external     open         T35 with R13d
-delay follows the clock's mean arrival over the partitions' flops                (TS10, S16)
-as well
-trunk share 95.30 to 95.34% for the four instances, every trunk     closed       T35 with R13d
+nets over the antenna ratio                                         closed       TS11
+flat setup +0.035 ns and hold +0.135 / +0.054 ns on the kit's       closed       T36 with R13e
+Liberty, port budgets referred to the top's own registers                        (TS11, S17)
+trunk share 95.30 to 95.34% for the four instances, every trunk     closed       T36 with R13e
 net of both levels on the rule
-trunk share 92.07% for the top's own trunk against 95%              open         T35 with R13d
-top's own ``clk`` skew 1.298 ns against 0.7 ns (staging banks'      open         T35 with R13d
+trunk share 92.07% for the top's own trunk against 95%              open         T36 with R13e
+top's own ``clk`` skew 1.298 ns against 0.7 ns (staging banks'      open         T36 with R13e
 A_CLK early, flops 0.725 ns apart)
-top signed off on R13d's views, GDS and sign-off report (S16)       closed       TS10
+top signed off on R13e's views, GDS and sign-off report (S17)       closed       TS11
 partition views written from an extraction scaled by corner, with   closed       R4 on
 derated input checks
 the chip's share of the supply drop up to the TopMetal2 pins        not set

@@ -619,3 +619,71 @@ hand-off (H2)                 74 files, ten provenance claims passing,
 
 Each figure equals that of the own checks on S15 and TS9. Both failures
 stand in signoff/pending.
+
+Twelfth run
+-----------
+
+TS11 is the top's half of the ``make -j2 -k signoff THREADS=9
+FLOW_CPUS=0-8 SIGNOFF_JOBS=6 SIGNOFF="taskset -c 9-14 signoff"`` in the
+fresh clone of commit 36fdc93 (Partition sign-off, section Seventeenth
+run), ``signoff run signoff/qru_top.toml -j 6`` on cores 9 to 14 on T36,
+with the levels check reading S17. It ran whole from 19:07 to 19:43 UTC::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 329 s
+    PASS  slack        39 of 39 items passed, 343 s
+    PASS  routing      6 of 6 items passed, 621 s
+    PASS  power        4 of 4 items passed, 783 s
+    PASS  gatesim      24 of 24 items passed, 787 s
+    PASS  ir           2 of 2 items passed, 1511 s
+    PASS  drc          3 of 3 items passed, 1868 s
+    PASS  lvs          11 of 11 items passed, 1912 s
+    PASS  mutants      2 of 2 items passed, 2178 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS qru_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+Setup reads +0.25426 ns (func slow, ``u_distrib.issue_word[2]_reg`` to
+``u_stage.u_input.spare_data[59]_reg``) and hold +0.091296 ns (fast), as
+in TS10; slow hold +0.28979 ns (TS10 +0.289864 ns). The power is
+238.38 mW with each partition at S17's 51.494 mW (TS10: 238.36 mW), IR
+0.0905% (VDD) and 0.08625% (VSS), 19,228 timed endpoints, 20,822
+synthesised cells of the top's own, and the mutant survivors 16, 21, 26,
+27, 91, 94, 97 and 100. The record check found the main figures within
+2% of runs/signoff.csv (TS10's); the run was not made with ``--record``.
+
+The same make then ran the own checks and the hand-off, from 19:43 to
+20:05 UTC; it ended with exit status 2 on the failing clock check, and
+made the hand-off all the same (``-k``):
+
+============================= =============================================
+check                         result
+============================= =============================================
+scan shift                    PASS: partition 4 chains of 1,392 to 1,393
+                              flops (shift 39 s); top 4 core chains of
+                              6,613 to 6,618 flops and the ring chain of
+                              71 (shift 655 s)
+unknown values after reset    PASS (495 clk and 118 ring cycles)
+flat timing                   PASS: setup +0.035 ns at slow func (TNS 0),
+                              hold +0.135 ns at slow, +0.054 ns at fast;
+                              fast setup +2.898 ns; port budgets referred
+                              to ``u_stage.u_input.out_data[30]_reg`` at
+                              slow and ``u_distrib.col_capture[18]_reg``
+                              at fast
+clock per instance            partitions PASS (95.30 to 95.34% on the
+                              rule, insertion 4.274 to 4.386 ns, skew
+                              0.551 to 0.552 ns); top's own FAIL (trunk
+                              share 92.07%, clk skew 1.298 ns, insertion
+                              4.753 ns); ring_clk 0.968 ns, skew 0.020 ns
+utilization and channels      PASS: partition 53.02% placed (57.36%
+                              routed), channels 29.76 um
+IR drop summed                PASS: 0.137%
+hand-off (H3)                 74 files, ten provenance claims passing,
+                              extractions scaled 1.12, 1.00 and 0.88
+============================= =============================================
+
+The flat session's worst setup path is a bank read inside ``u_part0``
+(``u_r_even.u_macro`` to ``u_seq.captured[172]_reg``), and its worst hold
+paths are bank writes inside ``u_part0``. The clock check's failures
+stand in signoff/pending.

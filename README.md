@@ -9,60 +9,61 @@ and precoding order to the precoder. It is built on IHP SG13G2 for a 15-year,
 identical hardened partitions (`qru_part`, one per tone residue mod 4) and 18
 single-port 1024x64 SRAMs.
 
-![Routed top level, run T35 on R13d's partition (commit 128699e), after its ECO, the round ecoinput and the pin-wire stage](runs/qru_top-route.png)
+![Routed top level, run T36 on R13e's partition (commit 36fdc93), after its ECO, the round ecoinput and the pin-wire stage](runs/qru_top-route.png)
 
-![Routed partition, run R13d (commit 019ba77), after its ECO rounds, ecolast and ecocap: the four SRAM banks in the corners, the cells in the cross between them](runs/qru_part-route.png)
+![Routed partition, run R13e (commit 36fdc93), after its ECO rounds, ecolast, ecocap and ecopath: the four SRAM banks in the corners, the cells in the cross between them](runs/qru_part-route.png)
 
 ![Placed top level, run T28: the flag array of 16 x 16 tone clusters at the spine's west end](runs/qru_top-place.png)
 
-**Status at this commit.** The RTL carries six repairs, each with a test
-that fails before it (section RTL freeze): the order move no longer swaps
-at B = 0, a word one edge after a join meets an idle block, a W1C of an
-ERROR bit no longer wipes a later error, the handshake words between the
-two clock domains stay steady through the other domain's reset, a core
-reset no longer lets the ring count an unanswered handshake round, and a
-ring reset at the edge that sends a start sends it with its own n and L or
-not at all. The twelve bench runs and the ring node's unit bench pass. The
-layout of this RTL (build folder `/var/cache/qru/build-r14`):
+**Status at this commit.** The design is not signed off. Both levels give
+SIGNOFF PASS, but one of the project's own sign-off checks fails: the
+top's own clock (trunk share 92.07% against 95%, skew 1.298 ns
+against 0.7 ns), which stands in signoff/pending. Flat timing across
+both levels passes: setup +0.035 ns and hold +0.135 ns at slow, hold
++0.054 ns at fast.
 
-- Partition R13d: R13's route (76,402 cells placed at 53.0%, detailed
-  route clean) with its ECO under a guard on series of added buffers
-  (commit 7b221a7), a round that sizes up the scan flops launching the
-  paths still under the margin (`ecolast`, commit 2758a3d) and a round
-  that buffers the one bank output over 90% of its capacitance limit
-  (`ecocap`, commit 019ba77). Sign-off S15 says **SIGNOFF PASS
-  qru_part**: 29 items, setup +0.025717 ns, hold +0.06555 ns, the worst
-  bank output at 56.44 fF of 64, DRC and LVS clean (Partition routing,
-  section Ninth pass). The ring repairs change the top's RTL only; S15
-  ran the bench on the RTL that carries them.
-- Top T35: synthesised, placed, clocked and routed again on the RTL with
-  the ring repairs (24,456 cells at 21.9%, route clean at 8 threads in
-  4,591 s), its ECO in three rounds (routed +0.083 ns, hold +0.035 ns at
-  fast, one slew fault at a staging bank's address pin), then the round
-  `ecoinput` (a buffer before that pin, and a new route for any net whose
-  extraction leaves out a pin) and the pin-wire stage (Top clock tree and
-  routing, section Fifteenth pass). Sign-off TS9 says **SIGNOFF PASS
-  qru_top**: 30 items, setup +0.25426 ns, hold +0.091296 ns, DRC and LVS
-  clean. TS8, on the first `ecoinput`, failed on one clock net that ECO
-  round 2 had left in two pieces; the stage now routes such nets again.
+The RTL carries six repairs, each with a test that fails before it
+(section RTL freeze): the order move no longer swaps at B = 0, a word one
+edge after a join meets an idle block, a W1C of an ERROR bit no longer
+wipes a later error, the handshake words between the two clock domains
+stay steady through the other domain's reset, a core reset no longer lets
+the ring count an unanswered handshake round, and a ring reset at the edge
+that sends a start sends it with its own n and L or not at all. The twelve
+bench runs and the ring node's unit bench pass. The layout of this RTL
+(build folder `/var/cache/qru/build-r14`):
 
-Both levels are signed off at this RTL. `make -k signoff` in a fresh
-clone of commit e84459a, with `build/` linked to a copy of the folder
-above (every stage's input hashes matched, so no stage ran again), gave
-**SIGNOFF PASS qru_part** (S16, 30 items with the record check) and
-**SIGNOFF PASS qru_top** (TS10, 31 items), with the figures of S15 and
-TS9, then the own checks and the hand-off set H2 (74 files, its ten
-provenance claims passing), from 12:15 to 14:23 UTC on 2026-12-25. The
-make ends with exit status 2 on two own checks that fail and stand in
-signoff/pending: flat timing (setup -0.158 ns inside `u_part3` on the
-kit's Liberty, hold -0.038 ns on input-port paths at slow) and the top's
-own clock (trunk share 92.07% against 95%, skew 1.298 ns against 0.7 ns
-between the staging banks' A_CLK and the flag array's flops). The
-layout was not rebuilt from an empty folder at this commit.
+- Partition R13e: R13's route (76,402 cells placed at 53.0%, detailed
+  route clean) with its ECO under a guard on series of added buffers,
+  a round that sizes up the scan flops launching the paths still under
+  the margin (`ecolast`), a round that buffers the one bank output over
+  90% of its capacitance limit (`ecocap`) and a round that rebuilds the
+  setup paths under 0.1 ns (`ecopath`: series of buffers that drive only
+  the next one taken out, a buffer beside each single-size gate on a long
+  wire), which ends at +0.035 ns on the flow's Liberty (Partition
+  routing, section Tenth pass).
+- Top T36: T35's synthesis, placement, tree and route on R13's routed
+  views (24,456 cells at 21.9%, route clean), which R13e leaves as they
+  were, with its ECO, the round `ecoinput` and the pin-wire stage run
+  again on R13e's final views (Top clock tree and routing, section
+  Sixteenth pass).
 
-Earlier signed-off pairs (S12 and TS7 at commit b143e8f) are of the RTL
-before the repairs; rows of the table below that name them do not stand
-for this commit's RTL. No `--release` run was made.
+Every ECO and metal script of the flow (`eco`, `ecolast`, `ecocap` and
+`ecopath` in the partition; `eco`, `ecoinput` and `pinwire` at the top)
+runs in the build of this commit; none has been retired.
+
+`make -j2 -k signoff THREADS=9 FLOW_CPUS=0-8 SIGNOFF_JOBS=6` in a fresh
+clone of commit 36fdc93, with `build/` linked to the folder above, ran
+R13e's final and view stages and T36's ECO, `ecoinput`, pin-wire and
+final stages (every other stage's input hashes matched), then gave
+**SIGNOFF PASS qru_part** (S17: 30 items with the record check, setup
++0.046262 ns, hold +0.06555 ns) and **SIGNOFF PASS qru_top** (TS11:
+31 items with the record check, setup +0.25426 ns, hold +0.091296 ns), then the own
+checks and the hand-off set H3, from 16:38 to 20:05 UTC on 2026-12-25.
+Of the own checks, scan shift at both levels, unknown
+values after reset, flat timing, utilization and channels and the IR sum
+pass; the clock check fails on the top's own clock, so the make ends with
+exit status 2. The layout was not rebuilt from an empty folder at this
+commit. No `--release` run was made.
 
 ## Targets and results
 
@@ -70,8 +71,8 @@ Each figure names the run that made it. Runs are listed in the run table
 ([Runs](runs/README.rst)). Figures from `signoff run` use parasitics
 extracted from the final layout with the kit's nominal rules, taken 12%
 up and down for the slow and fast corners. Rows that name R12, T32, S12 or
-TS7 are of commit b143e8f's RTL, before the repairs; rows that name R13 or
-T33 are of this RTL.
+TS7 are of commit b143e8f's RTL, before the repairs; rows that name R13,
+T33 or later runs are of this RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,27 +96,27 @@ T33 are of this RTL.
 | top detailed route | clean | 0 violations after 28 passes, antenna rounds of 56, 8 and 0 nets, 3.43 m of wire, 2,988 s at 6 threads | T32 |
 | top routed timing before and after the ECO (three rounds) | 0 | -0.109 ns on 34 endpoints, 0 slew pins before; +0.042 ns, 0 slew pins, 0 antenna nets after, fast hold -0.012 ns on one endpoint in the flow's view (-0.083 ns after round 2; flow extraction at sign-off's RC, both corners in one session, flow mode) | T32, ECO stage |
 | top GDS with the partition's | | written, after the pin-wire stage | T32 |
-| top setup slack, every mode and corner | 0 | +0.22163 ns at func slow (pass) | TS7 on T32 (TS6 on T31: +0.22218 ns) |
-| top hold slack | 0 | +0.050563 ns (fast, pass; TS6 +0.001369 ns) | TS7 |
-| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | pass: 0 pins over any limit, 0 antenna nets | TS7 |
-| top DRC (extra rules left out), LVS, routing | clean | pass (TS5: 2 Metal4 shorts at the mirrored partitions' clk pins, mended by the pin-wire stage) | TS7 |
-| top gate-level simulation, equivalence | pass | pass (22 of 22 runs) | TS7 |
-| levels (the partition's run on the same RTL and GDS) | PASS | pass (S12) | TS7 |
-| power, workload, all levels | | 237.36 mW (estimate: typical corner, activity without cell delays; each partition 51.31 mW from S12) | TS7 |
-| flat timing, both levels' final netlists and parasitics | 0 | setup -0.158 ns at slow func inside `u_part3` on the kit's Liberty (S15 +0.025717 ns on sign-off's); hold -0.038 ns at slow on input-port paths whose external delay follows the clock's mean arrival over the partitions' flops too; fast passes (FAIL, signoff/pending) | `make own-layout` flat-timing on S15 and TS9, and on S16 and TS10 the same |
-| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13d and T35 (with S15 and TS9, and with S16 and TS10 the same) |
-| clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | instances 4.274 to 4.386 ns, skew 0.551 to 0.552 ns (pass); top's own clk 4.753 ns, skew 1.298 ns (FAIL: staging banks' A_CLK at 3.456 and 3.568 ns, flops 4.028 to 4.753 ns); ring_clk 0.968 ns, 0.020 ns | same, on TS9's netlists and slow extraction |
+| top setup slack, every mode and corner | 0 | +0.25426 ns at func slow (pass) | TS11 on T36 |
+| top hold slack | 0 | +0.091296 ns at fast (pass) | TS11 |
+| top slew, capacitance, port buffers, antennas | Liberty and SDC limits, antenna rule | pass: 0 pins over any limit (worst slew 0.4817 ns of 0.5952 at `u_stage_row.u_macro/A_DIN[28]`), 0 antenna nets | TS11 |
+| top DRC (extra rules left out), LVS, routing | clean | pass | TS11 |
+| top gate-level simulation, equivalence | pass | pass (24 of 24 runs; equivalence 6 of 6 items) | TS11 |
+| levels (the partition's run on the same RTL and GDS) | PASS | pass (S17) | TS11 |
+| power, workload, all levels | | 238.38 mW (estimate: typical corner, activity without cell delays; each partition 51.494 mW from S17) | TS11 |
+| flat timing, both levels' final netlists and parasitics | 0 | setup +0.035 ns at slow func (`u_part0`, the bank read `u_r_even.u_macro` to `u_seq.captured[172]_reg`), hold +0.135 ns at slow and +0.054 ns at fast (bank writes inside `u_part0`), on the kit's Liberty, with the port budgets referred to the top's own registers as the SDC states (pass) | `make own-layout` flat-timing in the make of S17 and TS11 |
+| clock trunk, every trunk net at both levels on the trunk rule, share on the rule per instance and for the top's own trunk | every net, 95% | every trunk net on the rule; instances 95.30 to 95.34%; top's own trunk 92.07% (FAIL: 3,851 um on Metal2 and 6,225 um on Metal3 in 127,044 um, most on short nets of the flag array) | `make own-layout` clock-flat on R13e and T36, in the make of S17 and TS11 |
+| clock insertion and skew at every flop and SRAM clock pin, per instance and for the top's own | 5.1 ns, 0.7 ns | instances 4.274 to 4.386 ns, skew 0.551 to 0.552 ns (pass); top's own clk 4.753 ns, skew 1.298 ns (FAIL: staging banks' A_CLK at 3.456 and 3.568 ns, flops 4.028 to 4.753 ns); ring_clk 0.968 ns, 0.020 ns | same, on TS11's netlists and slow extraction |
 | partition at this RTL: placement, tree, global and detailed route | | 76,402 cells, 53.0%, +0.053 ns placed; tree +0.041 ns, hold +0.095 / +0.029 ns; global route -0.647 ns; detailed route clean, -0.593 ns on extraction | R13 |
 | partition ECO at this RTL | 0 | rounds 1 and 2 -0.232 ns, `ecolast` and `ecocap` -0.216 ns (eight endpoints); `ecopath` +0.035 ns, no endpoint under 0, hold +0.139 / +0.050 ns, 0 routing violations, 0 limit faults (flow's Liberty, the kit's); the partition alone on the kit's Liberty with S17's netlist and extraction +0.035 ns | R13d, R13e; probe p21 |
 | partition sign-off at this RTL | SIGNOFF PASS | PASS (30 items with the record check): setup +0.046262 ns, hold +0.06555 ns, worst bank output 56.44 fF of 64, DRC, LVS, routing, antennas, IR 0.04675%, gatesim (24 runs), mutants (survivors 10, 21, 31, 111), power 51.494 mW | S17 on R13e (`make -j2 -k signoff` in a fresh clone of 36fdc93) |
-| top ECO at this RTL | 0 | three rounds routed at +0.032, +0.079 and +0.083 ns, each with one slew fault (`u_stage_row.u_macro/A_ADDR[3]`, 0.65 ns of 0.595); `ecoinput` buffers it: +0.081 ns, hold +0.229 / +0.035 ns, 0 slew pins, 0 routing violations (flow mode) | T35 |
-| top at this RTL: placement, tree, global and detailed route | | 24,456 cells, 21.9%, +0.068 ns placed; tree +0.081 ns, 636 hold buffers; 0 overflow, trunk rule on 1,018 nets; detailed route clean after 9 stubborn-tile passes (4,591 s at eight threads) | T35 |
-| top sign-off at this RTL | SIGNOFF PASS | PASS (30 items): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.36 mW; TS8 failed on one open clock net, mended by `ecoinput` | TS9 on T35; TS10 (same make as S16) the same, 31 items with the record check |
-| hand-off set | written | 74 files, each naming commit e84459a; ten provenance claims pass; extractions scaled 1.12, 1.00 and 0.88 at both levels | H2 (same make as S16; `runs/handoff-h2`) |
-| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.02% placed (plan 52%, within 3.5 points), 57.34% routed | `make own-layout` util-channels on R13d and T35 |
-| IR drop of both levels added | 3% | 0.137% (partition 0.047%, top 0.090%, pass) | `make own-layout` ir-sum on S15 and TS9 |
-| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,613 to 6,618 flops and the ring chain of 71 pass | `make scan-shift-part` on R13d, `make scan-shift-top` on T35; `make scan-shift` in the make of S16 and TS10 the same |
-| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` at commit 86113e0, and at e84459a in the make of S16 and TS10 |
+| top ECO at this RTL | 0 | three rounds routed at +0.032, +0.079 and +0.083 ns, each with one slew fault (`u_stage_row.u_macro/A_ADDR[3]`, 0.65 ns of 0.595); `ecoinput` buffers it: +0.081 ns, hold +0.229 / +0.035 ns, 0 slew pins, 0 routing violations (flow mode); the same on R13d's views (T35) and on R13e's (T36) | T36 |
+| top at this RTL: placement, tree, global and detailed route | | 24,456 cells, 21.9%, +0.068 ns placed; tree +0.081 ns, 636 hold buffers; 0 overflow, trunk rule on 1,018 nets; detailed route clean after 9 stubborn-tile passes (4,591 s at eight threads) | T35 (T36 keeps these stages) |
+| top sign-off at this RTL | SIGNOFF PASS | PASS (31 items with the record check): setup +0.25426 ns, hold +0.091296 ns, DRC, LVS, routing, antennas, IR 0.0905%, gatesim, equivalence, levels (S17), mutants (survivors 16, 21, 26, 27, 91, 94, 97, 100), power 238.38 mW | TS11 on T36 (`make -j2 -k signoff` in a fresh clone of 36fdc93) |
+| hand-off set | written | 74 files, each naming commit 36fdc93; ten provenance claims pass; extractions scaled 1.12, 1.00 and 0.88 at both levels | H3 (same make as S17; `runs/handoff-h3`) |
+| channels between partitions | 30 um | 29.76 um (pass); partition utilization 53.02% placed (plan 52%, within 3.5 points), 57.36% routed | `make own-layout` util-channels on R13e and T36, in the make of S17 and TS11 |
+| IR drop of both levels added | 3% | 0.137% (partition 0.047%, top 0.090%, pass) | `make own-layout` ir-sum on S17 and TS11 |
+| scan shift through every chain | every chain | partition: 4 chains of 1,392 to 1,393 flops pass; top: 4 core chains of 6,613 to 6,618 flops and the ring chain of 71 pass | `make scan-shift` in the make of S17 and TS11 (R13e, T36) |
+| no unknown control output after reset | none | pass (495 clk and 118 ring cycles) | `make xcheck` in the make of S17 and TS11 at commit 36fdc93 |
 
 At the first synthesis of the full RTL (run P0, commit 5966871) the
 partition had 57,972 cells and the top's own logic 14,731, against the plan's
@@ -339,19 +340,16 @@ change records, documents and the README only.
   its partition's sequence, reads 427 cycles there; the specification
   budgets the first tone apart. The bench and the specification differ on
   that case, and the case is not one of the bench's runs.
-- Own checks at this RTL (on S15 and TS9, and again on S16 and TS10 with
-  the same figures): `make xcheck`, both scan
-  shifts, utilization and channels and the IR sum pass. Flat timing fails
-  (setup -0.158 ns inside `u_part3` on the kit's Liberty, hold -0.038 ns
-  on input-port paths at slow, whose external delay follows the mean clock
-  arrival over the partitions' flops as well). The clock check passes
-  every partition instance (95.30 to 95.34% on the rule, skew 0.551 ns)
-  and fails the top's own clk: trunk share 92.07%, most of the wire off
-  Metal4 and Metal5 on the short trunk nets of the flag array's gated
-  branches, and skew 1.298 ns, with the staging banks' A_CLK 0.46 to
-  0.57 ns ahead of the earliest flop (see the first open item) and the
-  flops themselves 0.725 ns apart. Neither is mended; both need the tree
-  stage changed and the top laid out again.
+- Own checks at this commit (in the make of S17 and TS11): `make
+  xcheck`, both scan shifts, flat timing, utilization and channels and
+  the IR sum pass. The clock check passes every partition instance
+  (95.30 to 95.34% on the rule, skew 0.551 ns) and fails the top's own
+  clk: trunk share 92.07%, most of the wire off Metal4 and Metal5 on the
+  short trunk nets of the flag array's gated branches, and skew 1.298 ns,
+  with the staging banks' A_CLK 0.46 to 0.57 ns ahead of the earliest
+  flop (see the first open item) and the flops themselves 0.725 ns apart.
+  It is not mended; it needs the tree stage changed and both levels laid
+  out again.
 - `flow/scripts/limits_check.tcl` reads a worst-pin row without a slack
   figure (a fanout row, as at T35's `clkbuf_leaf_92_clk_regs`, whose ninth
   load is an antenna diode) as a report that names no pin. It still
@@ -360,18 +358,19 @@ change records, documents and the README only.
 - The ECO's open-wire check (`spef_opens.py`) does not see a pin that the
   extraction leaves out altogether; only the top's `ecoinput` round checks
   for that (`spef_unreached.py`, since commit 128699e). The partition's
-  rounds do not, and R13d has no such net (probe p19).
+  rounds do not; R13d had no such net (probe p19), and S17's parasitics,
+  routing and LVS checks pass on R13e.
 - Top: the flag array (Floorplan, section Flag array) keeps the lookup off
   the worst path, and its box still holds cells on 65% of its area after
   the tree, most of them the 256 gated branches' clock buffers.
 
 ## Release
 
-There is no release 1.0. Both levels are signed off at this RTL (S15 and
-S16 on R13d, TS9 and TS10 on T35), and `make signoff` made the hand-off
-set H2 (Integration notes, section Views), but signoff/pending holds two
-rows (flat timing and the top's own clock), so no `--release` run was
-made.
+There is no release 1.0. Both levels give SIGNOFF PASS at this commit (S17
+on R13e, TS11 on T36), and `make signoff` made the hand-off set H3
+(Integration notes, section Views), but the own clock check fails and
+signoff/pending holds its row, so the design is not signed off and no
+`--release` run was made.
 
 ## RTL freeze
 
